@@ -1,0 +1,553 @@
+Bislig-SCE specification
+========================
+
+Bislig-SCE runs one 3x3x3 submanifold convolution over a tile of up to 1,024
+occupied voxels, with 16 INT8 input channels and 16 output channels, and
+returns 16 partial sums of 24 bits for every voxel of the tile. It is one flat
+level, ``bislig_sce``, in ASAP7, with 25 single-port SRAM macros and about
+78,000 standard cells as placed. The core clock runs at 1.47 GHz (0.680 ns).
+What you see at the ports and registers is specified in the Bislig-SCE
+interface.
+
+Operation
+---------
+
+A tile passes through a load, a compute and a drain phase. In the load phase
+you fill the coordinate list, the voxel map, the input features and the
+weights over the load stream. An accepted start enters the compute phase, in
+which the accumulator first clears the rows of the tile's voxels. The engine
+then walks the 27 kernel offsets in order, and within each offset the windows
+of 32 output voxels in voxel order. For every output voxel of a window the
+probe forms the neighbour's key at that offset and looks it up in the voxel
+map. Each match becomes a pair (input index, output index, offset) in the pair
+queue. For each pair the lanes multiply the input voxel's 16 features by the
+offset's 16 x 16 weights, and the accumulator adds the 16 results to the
+output voxel's partial sums. When the last pair has been written back,
+STATUS.done is set and the drain sends every voxel's sums in voxel order,
+three beats per voxel. After the last beat has been taken the engine is back
+in the load phase and STATUS.idle is set.
+
+Output voxels are the input voxels, so every output has at least its centre
+pair (k = 13). A product of two INT8 values is at most 2^14 in magnitude, and
+a sum has at most 27 x 16 products, so it stays below
+27 x 16 x 2^14 = 7,077,888 < 2^23 and never overflows 24 bits.
+
+The bucket of a key is made of the low bits of each axis (x[3:0], y[2:0],
+z[2:0]). A dense box of 16 x 8 x 8 voxels therefore fills each of the 1,024
+buckets once, and the fully occupied tile loads without a collision. The bank
+is x[1:0], so four neighbouring voxels along x are probed in four different
+banks.
+
+Sizing parameter
+----------------
+
+LANES, the number of MAC lanes, is the sizing parameter. It is planned at 8
+and accepted from 4 to 8. All lanes share one pair, and lane l computes output
+channels l, l + LANES and so on, one channel a cycle. A pair thus takes
+P = ceil(16/LANES) cycles, and pairs leave the queue at most once every P
+cycles, on fixed issue slots.
+
+=======  ===
+LANES    P
+=======  ===
+4, 5     4
+6, 7     3
+8        2
+=======  ===
+
+You set LANES at the first synthesis to the legal value that comes nearest to
+78,000 cells as placed. The count as placed is the synthesized count plus the
+hold cells on the SRAM inputs (see `Hold repair at the SRAM inputs`_) and the
+buffers that placement and repair add. Four lanes in place of eight remove
+about a third of the cells (estimate). The ID register reports LANES.
+
+Memories
+--------
+
+==================  ======================  =================================  ==========================================
+Memory              Macros                  Word                               Placement of data
+==================  ======================  =================================  ==========================================
+Coordinate list     1 x fakeram_256x128     four coordinates                   voxel i in row i[9:2], field i[1:0]
+Voxel map           4 x fakeram_256x64      one bucket of two ways             bank b[1:0], row b[9:2]
+Input features      4 x fakeram_256x128     16 features of one voxel           bank i[1:0], row i[9:2]
+Weights             4 x fakeram7_64x256     output channels 2j and 2j + 1 of   word j (0 to 7) of offset k in bank j[1:0],
+                                            one offset, 16 weights each        row 2k + j[2]
+Accumulator         12 x fakeram_256x128    three macros form one 384-bit      bank i[1:0], row i[9:2], macro m holding
+                                            row of 16 sums                     bits 128m + 127:128m
+==================  ======================  =================================  ==========================================
+
+The weight memory holds 27 x 2 = 54 of its 64 rows. An offset's weights are
+8 words of 256 bits, 2,048 bits read in two cycles of four banks.
+
+Wrappers and models
+~~~~~~~~~~~~~~~~~~~
+
+Every macro sits behind a wrapper named for its shape (``sram_256x128``,
+``sram_256x64``, ``sram_64x256``). The wrapper registers each request in
+flip-flops beside the macro, so every macro input comes straight from a
+flip-flop, with only the scan gate on the chip enable in between. The chip
+enable is held low while ``scan_en`` is high, so a shift never reads or writes
+a memory. Read data is valid only in the cycle after the access, and the read
+register beside the macro loads only in that cycle and then holds the word
+until the next read. A request that you drive in cycle t is thus performed by
+the macro in cycle t + 1, and its data is in the read register from cycle
+t + 3.
+
+The project has its own simulation model of each of the three shapes, used
+for RTL and netlist simulation, and a write in it replaces the whole word. The
+kit's models of the two ``fakeram_`` shapes OR a write into the old word, and
+fakeram7_64x256 comes with none.
+
+The fakeram views are typical only, so sign-off derates them by 10% at every
+corner. Clock to output becomes 240 ps (218 ps in the view), and setup and
+hold become 55 ps (50 ps). A read then leaves 680 - 20 - 240 = 420 ps for the
+wire to the read register and its setup, and no logic is placed in that path.
+
+Hold repair at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the fast corner every SRAM input needs 55 ps of hold plus 8 ps of
+uncertainty, 63 ps in all, while the flip-flop that drives it gives about
+35 ps of clock to output. Each input is thus about 28 ps short before clock
+skew, which takes two to five of the kit's HB delay cells, and hold repair is
+allowed to use them. The inputs are counted from the macros' pins:
+
+==================  ====  ==  ==  ===  ==========  ======  ======
+Macro               addr  ce  we  wd   Per macro   Count   Inputs
+==================  ====  ==  ==  ===  ==========  ======  ======
+fakeram_256x128     8     1   1   128  138         17      2,346
+fakeram_256x64      8     1   1   64   74          4       296
+fakeram7_64x256     6     1   1   256  264         4       1,056
+All                                                25      3,698
+==================  ====  ==  ==  ===  ==========  ======  ======
+
+At two to five cells an input, the 3,698 inputs take 7,400 to 18,500 hold
+cells, or 430 to 1,080 um2 at 0.058 um2 for HB1xp67. They are part of the
+78,000 cells as placed, but not of the outline, because the synthesized
+netlist has none.
+
+The hold cells and the wrapper flip-flops sit in a channel on the macro's pin
+side. A weight macro has 521 signal pins (265 inputs and 256 outputs) along its
+46.8 um pin edge. With one SDFHx1 (0.365 um2) for each pin and two to five
+HB1xp67 cells for each input, the channel holds 190 + 31 = 221 to
+190 + 77 = 267 um2 of cells. At 63% density that is 351 to 424 um2, a strip
+7.5 to 9.1 um wide along the edge, so the channel beside each weight macro is
+at least 10 um wide. The same count gives about 2.6 um for a 256x128 macro,
+whose channel is set instead by the logic beside it.
+
+Units
+-----
+
+========================  ========  ========================================================================
+Unit                      Clock     Function
+========================  ========  ========================================================================
+``reg_port``              reg_clk   request and acknowledge handshake, holding registers, crossing to the core
+``csr``                   clk       register file, counters, start and status
+``loader``                clk       parses segment headers on the load stream and writes the target memory
+``probe``                 clk       neighbour keys, bucket and tag, up to four map lookups a cycle (one a
+                                    bank), a 32-bit mask and the matched indices of each window
+``compactor``             clk       prefix sum of the mask, packs the matched pairs into the pair queue
+``weight_fetch``          clk       reads the offset's 2,048 weight bits into the lanes
+``feature_fetch``         clk       one 128-bit feature read a pair, registered at the macros, one repeater
+                                    stage, broadcast to every lane
+``mac_lane`` (x LANES)    clk       one output channel a cycle: 16 signed 8 x 8 products and a pipelined
+                                    24-bit adder tree
+``accumulator``           clk       collects a pair's 16 sums, reads, adds and writes the 384-bit row, with
+                                    the in-flight compare and the bypass, and clears the rows
+``drain``                 clk       reads the rows in voxel order and sends three beats a voxel
+========================  ========  ========================================================================
+
+The pair queue holds 64 entries in flip-flops. An entry is 25 bits: the
+10-bit input index, the 10-bit output index and the 5-bit offset.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+The accumulate loop is fixed. A pair's sums are written back exactly P + 9
+cycles after the pair leaves the queue, with no stall and no arbitration. This
+meets the requirement of 16/lanes + 9 cycles with 16/lanes rounded up, as for
+the pair rate. The bound is exact at LANES = 4 and 8.
+
+The accumulator reads the row late, in cycle R after issue, so that the row is
+in the read register for the add in cycle P + 8. The row is written in cycle
+P + 9. Cycles at a macro count the cycle in which the macro performs the
+access.
+
+===  ======  ===  ========  =========  ==========  ==========  =========================
+P    LANES   R    Row read  Add        Write-back  R and 9     Older pair pending at
+                  usable                           mod P       the read
+===  ======  ===  ========  =========  ==========  ==========  =========================
+2    8       8    10        10         11          0 and 1     one slot ahead
+3    6, 7    8    10        11         12          2 and 0     one slot ahead
+4    4, 5    10   12        12         13          2 and 1     none
+===  ======  ===  ========  =========  ==========  ==========  =========================
+
+Issue slots are P cycles apart, so reads fall on cycles that equal R modulo P
+and writes on cycles that equal 9 modulo P. The two differ at every P, so a read and a write never meet on a
+bank in one cycle. At P = 3 the row arrives one cycle before the add and is
+held for it. Clear and drain never overlap compute.
+
+A pair must not add to a row that an older pair of the same voxel has yet to
+write. An older pair issued d cycles earlier writes after the read when
+d < P + 9 - R. At P = 2 and 3 that holds only for the pair one slot ahead
+(d = P), and a pair after an empty slot has none pending. At P = 4 no pair
+has one. In the cycle a pair leaves the queue, its output index is compared
+with that of the pair issued one slot earlier, and the match and the bypass
+select are registered in that same cycle. On a match the pair adds to the
+older pair's new sums in place of the row read. The write-data register holds
+those sums for P cycles, up to the younger pair's add, and is the only bypass
+source. Updates to one voxel are thus applied in issue order,
+and none is lost.
+
+Offset changes
+~~~~~~~~~~~~~~
+
+Every pair carries its offset, so the issue logic sees a change at the queue
+head and skips offsets that have no pair. The lane weights are single
+buffered. The first pair of a new offset therefore waits until the last pair
+of the old one has passed the multipliers and the new weights are loaded,
+about four cycles at each of the 27 offsets. The probe and compactor run
+ahead. A window of a dense tile takes the probe 8 cycles (32 lookups, four a
+cycle) and the lanes up to 64 cycles at P = 2, so the pair queue stays full in
+the peak workload.
+
+Pipeline timing
+---------------
+
+The table gives the cycle in which each step of one pair takes place, counted
+from the cycle in which the pair leaves the queue. The figures are the planned
+ones, and every cycle number in it is to be confirmed against the RTL.
+
+============================================================  ==================  ==========================
+Step                                                          Unit                Cycle after issue
+                                                                                  (to be confirmed)
+============================================================  ==================  ==========================
+pair leaves the queue, in-flight match and bypass registered  ``accumulator``     0
+feature read at the macro                                     ``feature_fetch``   to be confirmed
+features at the lanes, after the repeater stage               ``feature_fetch``   to be confirmed
+products registered                                           ``mac_lane``        to be confirmed
+adder tree result                                             ``mac_lane``        to be confirmed
+16 sums collected                                             ``accumulator``     to be confirmed
+row read at the macro                                         ``accumulator``     R
+row in the read register                                      ``accumulator``     R + 2
+add                                                           ``accumulator``     P + 8
+write-back at the macro                                       ``accumulator``     P + 9
+first pair of a new offset after the last of the old one      ``weight_fetch``    to be confirmed
+============================================================  ==================  ==========================
+
+Throughput
+----------
+
+The dense 16 x 8 x 8 tile is the peak workload. Along an axis of n voxels,
+the offsets -1, 0 and +1 give n + 2(n - 1) = 3n - 2 matches, so the tile has
+46 x 22 x 22 = 22,264 pairs. The goal is
+
+  cycles / (pairs x P) <= 1.05
+
+with cycles counted from the accepted start to done, as CYCLES counts them.
+At P = 2 the pairs alone take 44,528 cycles, and the goal allows 2,226 more.
+The overheads are the clear of ceil(N/4) = 256 rows (the four banks clear in
+parallel), about four cycles at each of the 27 offset changes (108), and the
+loop latency of P + 9 = 11 cycles after the last issue. That is about 44,900
+cycles and a ratio of 1.008. The margin would still hold with up to about 72
+cycles at each offset change. At P = 3 and 4 the same overheads weigh less
+(1.006 and 1.004).
+
+Interfaces
+----------
+
+Ports, registers, data formats, the order of requests that meet and the
+effect of each reset are given in the Bislig-SCE interface. The ports lie on
+the edges that face their traffic:
+
+=======================================================  ========================
+Ports                                                    Edge
+=======================================================  ========================
+``clk``                                                  south, at the SW corner
+``rst_n``, ``reg_clk``, ``reg_rst_n``                    west
+``load_*``, ``reg_*``                                    west
+``scan_en``, ``scan_in``, ``scan_out``                   west
+``result_*``                                             east
+=======================================================  ========================
+
+The register file is in the core domain. ``reg_port`` passes each request to
+it with a toggle synchroniser, while the address, write data and direction
+are held (qualified) from the request to the acknowledge. The acknowledge and
+the read data come back the same way.
+
+Each reset is asserted asynchronously at its pin, passes a two-stage reset
+synchroniser in each of the two domains, and is then used synchronously,
+because ASAP7's scan flip-flops have no asynchronous reset. Either reset
+clears both sides of the register-port handshake (toggles, mirrors and
+synchroniser stages) together. The synchronised reset of each domain is ORed
+into the enable of every clock gate of that domain, so that it reaches the
+flip-flops behind a closed gate.
+
+The minimum reset length is set by the slower clock, because each reset is
+synchronised into both domains. Counted in periods of that clock, the pin
+needs one period to be sampled, two for the synchroniser stages, and one in
+which the reset is held at every flip-flop. In reg_clk that is
+4 x 4.000 ns = 16 ns, and in clk 4 x 0.680 ns = 2.72 ns, so 16 ns covers both.
+The clock gates add no period. Their enable has the reset ORed in, and the
+gate's latch passes it in the low phase before the edge at which the other
+flip-flops take it.
+
+Clocks, modes and test
+----------------------
+
+========  ========  ==========  ============
+Clock     Port      func        scan_shift
+========  ========  ==========  ============
+clk       clk       0.680 ns    5.000 ns
+reg_clk   reg_clk   4.000 ns    5.000 ns
+========  ========  ==========  ============
+
+The constraints are written by mode, func (``scan_en`` at 0) and scan_shift
+(``scan_en`` at 1). Setup is met at SS, 0.63 V, 100 C, and hold at SS and FF,
+in both modes. Uncertainty is 20 ps for setup and 8 ps for hold, and 5% OCV
+derates apply to cells and nets, early and late. The SRAM views carry the
+further 10% derate given under `Wrappers and models`_. LVT is named first in
+the flow, so it gives the flip-flops and the clock buffers. At most 28% of the
+cells are SLVT.
+
+Port budgets
+~~~~~~~~~~~~
+
+==========================================  ============  =============  =====================================
+Ports                                       Input delay   Output delay   Clock
+==========================================  ============  =============  =====================================
+``load_*``, ``result_*``                    300 ps        300 ps         clk
+``reg_*``                                   1.6 ns        1.6 ns         reg_clk
+``scan_en``, ``scan_in``, ``scan_out``      20%           20%            clk, and reg_clk for chain 16
+==========================================  ============  =============  =====================================
+
+The budgets hold in both modes, with a minimum delay of 0 for hold. The scan
+budgets are 20% of the period of the clock that times them, 1.0 ns when
+shifting. Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every
+output as driving 5 fF.
+
+A port budget counts from the mean clock arrival at the block's registers,
+which is how sign-off times it, and not from the clock pin. The clock tree's
+insertion delay is therefore not charged against the 300 ps. The SoC balances
+its own clock against the block's insertion delay, as the Bislig-SCE
+integration notes describe. In return, every register on a port path must be
+clocked close to that mean, and the tree holds them within 30 ps of it.
+
+Crossings
+~~~~~~~~~
+
+The two clocks are asynchronous, and no clock groups are used. Every crossing
+path between them gets ``set_max_delay -ignore_clock_latency`` of one core
+period, 0.680 ns, with ``set_false_path -hold``. The bound keeps the held
+address, data and read data settled within one core cycle of changing, before
+the toggle that qualifies them has passed its two synchroniser stages.
+The reset pins, which are asynchronous inputs, are bounded the same way.
+
+Scan
+~~~~
+
+Every flip-flop is an ASAP7 scan flip-flop, SDFH, whose only output is QN.
+The chains therefore invert, and a bit comes out at ``scan_out`` inverted once
+for every flip-flop that it passes. There are 17 chains. Chains 0 to 15 are on
+clk and balanced in length, and chain 16 is on reg_clk. No chain mixes clocks,
+so no lockup latch is needed. No chain ends on the first stage of a
+synchroniser. The flow swaps the flip-flops for scan flip-flops after the
+floorplan and stitches the chains by location after the first global
+placement. ``scan_en`` is buffered as a tree of its own.
+
+The clock gates are the kit's ICG cells (ICGx1) behind the ``clock_gate``
+wrapper, with SE on ``scan_en``, so every gate is open while shifting. They
+gate the weight registers, the lane pipelines, the probe, the accumulator
+stages, the loader and the drain.
+
+Floorplan
+---------
+
+Data flows from west to east. Signals use M1 to M7, and M8 and M9 carry only
+power.
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle in which the synthesized netlist's cells and
+the macros fill 63% of the core. With A the sum of the cell and macro areas,
+
+  W = sqrt(1.5 A / 0.63),  H = W / 1.5
+
+The macro areas come from the kit's LEF views:
+
+==================  ===============  ===========  ======  ============
+Macro               Size (um)        Area (um2)   Count   Total (um2)
+==================  ===============  ===========  ======  ============
+fakeram_256x128     16.72 x 84.0     1,404.48     17      23,876.16
+fakeram_256x64      16.72 x 42.0     702.24       4       2,808.96
+fakeram7_64x256     33.25 x 46.8     1,556.10     4       6,224.40
+All                                               25      32,909.52
+==================  ===============  ===========  ======  ============
+
+The cell area is taken from the first synthesis. The first estimate of about
+12,000 um2 of cells gives A = 44,910 um2 and an outline of about
+327 x 218 um, rounded to 330 x 220 um. The outline is sized without hold
+cells, since the synthesized netlist has none, and the hold cells are placed
+in the margin that the 63% leaves. The outline is fixed at RTL freeze.
+
+The east bump column (x = 325 um, see `Power`_) lies inside the die only when
+W > 325 um, that is when A > 325^2 x 0.63 / 1.5 = 44,363 um2, or more than
+about 11,450 um2 of cells. An outline of 323 x 215 um, from about 10,900 um2
+of cells, has six columns. The grid is designed for the bumps that the frozen
+outline gives, whichever that is.
+
+Placement
+~~~~~~~~~
+
+================  ====================================================================  ===============================
+Region            Contents                                                              Macro pins face
+================  ====================================================================  ===============================
+West band         ``reg_port``, ``csr``, ``loader``, the coordinate list and the four   the probe and compactor
+                  map banks, with ``probe`` and ``compactor`` beside them
+Centre west       the four feature and the four weight macros                           east, toward the lanes
+Centre            the MAC lanes, with ``weight_fetch`` and ``feature_fetch`` on their   (no macros)
+                  west side
+East band         the twelve accumulator macros, each bank's three together, and the    west, toward the adders and
+                  drain at the centre of the east edge                                  the bypass
+================  ====================================================================  ===============================
+
+The macro pins are all on M4 along one vertical edge, the west edge in R0.
+Macros are therefore placed R0 or MY only, with their pins toward their logic
+and a channel on the pin side.
+
+Clock tree
+----------
+
+The insertion delay of clk is at most 380 ps and its skew at most 60 ps, at
+every corner. The clock pin is on the south edge at the SW corner, beside the
+SoC's clock spine. A buffered trunk on M6 and M7, with a wide non-default
+rule, runs from the pin to the root of a balanced tree at the die centre, and
+the tree has one level of clock gates. The SRAM clock pins hang on the
+register tree, not on a tree of their own.
+
+The budget follows the Bislig-SCE design review (R9). A path of 595 um from
+the pin to a root near the register mass and back to the west band takes
+about 226 ps of trunk, 0.38 ps/um. With a clock gate and a leaf buffer the
+deepest path comes to 320 to 360 ps in LVT and about 400 ps in RVT, which is
+why LVT is named first. With the root at the die centre of a 323 x 215 um
+die, the longest path is 269 um from the pin to the root and 269 um from the
+root to a corner, about 540 um, so the same cells stay within the LVT figure
+and leave 20 to 60 ps of margin. The trunk is common to every register and
+adds no skew.
+
+The tree reaches the load registers on the west edge and the result registers
+on the east edge over equal distances from the centre, which keeps the port
+registers near the mean arrival (see `Port budgets`_). reg_clk has a small
+tree of its own in the west band.
+
+Power
+-----
+
+The grid has M1 and M2 followpins, straps on M5, M6 and M7, macro grids from
+M5 onto the SRAMs' M4 supply pins, and a dense M8 and M9 mesh under the
+bumps.
+
+Bumps
+~~~~~
+
+The bumps sit at (25 + 50i, 25 + 50j) um from the die's SW corner. A bump is
+VDD where i + j is even and VSS where it is odd. Only bumps whose centre lies
+inside the die feed the block, and each of them is given to sign-off as
+source points on the M9 straps under its pad.
+
+==============  =======================  ==================  =====  ===  ===
+Outline (um)    Columns (x in um)        Rows (y in um)      All    VDD  VSS
+==============  =======================  ==================  =====  ===  ===
+330 x 220       7 (25 to 325)            4 (25 to 175)       28     14   14
+323 x 215       6 (25 to 275)            4 (25 to 175)       24     12   12
+==============  =======================  ==================  =====  ===  ===
+
+The grid, the IR budget and the placement of the accumulator are designed for
+the bumps of the frozen outline, and no margin is taken from a seventh column.
+At 323 x 215 um the east band is fed from the column at x = 275 um, and the
+M8 and M9 mesh carries its current the last 48 um to the east edge.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
+scales with current, so at the workload's own power the limit is
+3% / 1.25 = 2.4%, which is 16.8 mV on each rail at the typical corner's
+0.70 V. The drop is measured at the power of the peak workload's activity.
+
+The SRAM power is an estimate:
+
+==================  ======  ===========  ===========
+Macro               Count   Each (mW)    Total (mW)
+==================  ======  ===========  ===========
+fakeram_256x128     17      2.5          42.5
+fakeram7_64x256     4       2.5          10.0
+fakeram_256x64      4       1.5          6.0
+All                 25                   58.5
+==================  ======  ===========  ===========
+
+Sign-off adds these figures to what each macro's Liberty view states. The
+fakeram views carry a placeholder clock energy, so the macro views used for
+power carry no power tables, and each macro counts exactly its estimate. With
+the cells the block draws about 2 W/mm2 (estimate), about 140 mW at
+323 x 215 um. That is 200 mA on each rail, or about 17 mA for each of 12
+bumps, and it makes the grid the hardest physical target. Every IR figure that
+rests on these SRAM estimates is an estimate too.
+
+Verification
+------------
+
+This specification and a Python reference model come before the RTL. The
+model builds the voxel map and the expected sums, and writes the cases that
+the testbench reads from ``tests/cases/``. The self-checking testbench is
+written from this specification, independently of the RTL. Its workload run
+prints the FIGURE lines pairs, pair_cycles (P) and cycles (from the accepted
+start to done), and gives the activity for power.
+
+================  =================================================================================
+Bench run         Contents
+================  =================================================================================
+workload          the dense 16 x 8 x 8 tile with random data, 22,264 pairs, and its offset changes
+r1 distances      two pairs of one voxel at every distance from one slot to the loop's length,
+                  within one offset and across an offset change, and the two-voxel tile
+                  (0,0,0) and (1,0,0)
+two tiles         two tiles in a row with different data, and a reload of every memory over old
+                  contents
+one voxel         a one-voxel tile, with 26 offsets that have no pair
+sparse            sparse and tiny tiles with stream backpressure and register traffic at random
+                  times
+resets            each reset alone in mid-traffic and in each cycle of a register transfer,
+                  ``rst_n`` at minimum length during a drain with ``result_ready`` low and during
+                  a paused segment, both resets together at minimum length from a random start,
+                  and an access in the first cycle after each reset ends
+bad headers       an unknown target, a range past the end, and a weight segment with an odd first
+                  beat or count, each followed by a good segment that must load
+refused start     a start during compute, during the drain, with a segment open, and with
+                  VOXEL_COUNT at 0 and 1,025, and a VOXEL_COUNT write during the drain
+================  =================================================================================
+
+An assertion in the accumulator checks that every pair is written back
+exactly P + 9 cycles after it leaves the queue.
+
+Two Murphi models come before the RTL and run with ``make model``, outside CI.
+The first follows the accumulate loop cycle by cycle, with its in-flight
+compare and bypass, at the smallest size at which updates to one voxel
+collide. The second covers the tile protocol of loads, start, drain, register
+accesses and both resets, and a message that a state does not expect is an
+error. Both check ownership, data, order and deadlock, and every
+counterexample becomes a bench case.
+
+================================================  ===============================================================
+Target                                            Checked by
+================================================  ===============================================================
+function, coverage and mutants                    the testbench on RTL and netlists, in sign-off
+pair rate                                         the workload run's FIGURE lines, against the goal
+setup, hold, port budgets, port-register skew     sign-off timing of the routed design, both modes, SS and FF
+clock insertion delay and skew                    the project's insertion-delay and skew script, every corner
+SLVT share                                        the project's script on the routed netlist
+static IR drop                                    sign-off, at the workload's power, from the real bump sources
+scan chains                                       a scan shift simulation through every chain
+known state after reset                           a short four-state simulation, no control output unknown
+floorplan and scan targets                        a CI script on the placed design and the flow's settings
+================================================  ===============================================================
