@@ -1,0 +1,25 @@
+// Level synchroniser
+
+module sync_bit (
+  input  logic clk,
+  input  logic clear,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= d;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign q = second_stage;
+
+endmodule
