@@ -1,0 +1,48 @@
+# Synthesis and equivalence
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/bislig_sce.v
+EQCHECK_DIR   := $(BUILD)/eqcheck
+RTL_LIST      := rtl/files.f
+RTL_SOURCES   := $(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST))
+
+# Pin both tools to six threads at most
+TOOL_THREADS := $(shell threads=$(THREADS); [ $$threads -gt 6 ] && threads=6; echo $$threads)
+
+# Slow-corner Liberty in the order that synthesis reads it
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+              $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
+
+# The netlist that eqcheck proves against the RTL; pass the routed one as EQCHECK_NETLIST=...
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_WALL    ?= 3600
+
+.PHONY: synth eqcheck synth-lanes
+
+synth: $(SYNTH_NETLIST)
+
+# Record LANES, so that a new value synthesizes again
+$(SYNTH_DIR)/lanes.txt: synth-lanes
+	@mkdir -p $(SYNTH_DIR)
+	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+# Synthesize at the functional clock
+$(SYNTH_NETLIST): SHELL := /bin/bash
+$(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc constraints/common.sdc $(SYNTH_DIR)/lanes.txt
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(RTL_LIST) $(LANES) $@ $(TOOL_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt
+
+# Prove a netlist equal to the RTL, scan outputs aside
+eqcheck: SHELL := /bin/bash
+eqcheck:
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top bislig_sce $(addprefix --lib ,$(SYNTH_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_SOURCES)
+	$(if $(wildcard $(SYNTH_DIR)/stages),cp -rl $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages)
+	$(PYTHON) tools/eqcheck_job.py $(EQCHECK_NETLIST) $(EQCHECK_DIR) --libs $(SYNTH_LIBS) --remove-port scan_out \
+	  $(if $(wildcard $(SYNTH_DIR)/stages),--hints in/stages) --threads $(TOOL_THREADS) --wall $(EQCHECK_WALL)
+	cd $$(realpath $(EQCHECK_DIR)) && time eqcheck --config job.yaml
