@@ -150,8 +150,9 @@ hold all four stable until ``reg_ack`` is high. ``reg_ack`` is high for one
 the edge at which you see ``reg_ack`` you must drop ``reg_req``, and keep it
 low for at least one cycle. A new request can then follow at any time. An
 access takes between 4 and 12 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``, so a period of at least 24 ``reg_clk`` cycles with no
-acknowledge means a fault.
+``reg_ack`` (6 or 7 in most cases), counted from the later of ``reg_req``
+rising and both domains leaving reset. A period of at least 24 ``reg_clk``
+cycles with no acknowledge therefore means a fault.
 
 The registers are 32 bits wide at byte addresses that are multiples of four.
 An address that names no register reads as zero, ignores a write, and is
@@ -188,9 +189,10 @@ STATUS.start_error. A start written during the compute or drain phase, or
 while a segment is open, is therefore refused. Wait for STATUS.idle, or for
 ``result_last``, before the next start.
 
-CYCLES counts every core cycle from the accepted start to the cycle in which
-done is set, and then holds. PAIRS counts the pairs of the tile as they leave
-the pair queue. Both can be read while they count. Each pair takes
+CYCLES (32 bits) counts every core cycle of the compute phase, from the
+cycle after the accepted start to the cycle in which the last pair is written
+back, and then holds. PAIRS (bits 14:0, the others read as zero) counts the
+pairs of the tile as they leave the pair queue. Both can be read while they count. Each pair takes
 P = ceil(16 / LANES) cycles of the lanes, so a tile takes at least PAIRS x P
 cycles.
 
@@ -208,6 +210,7 @@ write to ID, STATUS, CYCLES or PAIRS             ignored
 load beats during compute or drain               wait, since ``load_ready`` is low
 two loads of one place                           the later beat wins
 start while a segment is open                    refused, start_error set
+header beside an accepted start                  a header taken in the cycle of the start or the one after opens its segment, and the segment's data beats are taken after the tile, in the next load phase
 read of CYCLES or PAIRS while counting           the count at some cycle during the access
 ===============================================  ===========================================
 
@@ -231,7 +234,10 @@ No port accepts a transfer while the logic behind it is in reset:
 and no request is taken, nor ``reg_ack`` raised, until both domains are out of
 reset. ``load_ready`` and ``result_valid`` fall within three ``clk`` cycles of
 ``rst_n`` falling, and a load beat taken in those cycles belongs to the
-aborted tile. A request that had already reached the core when a reset
+aborted tile, so the segment that it belongs to must be sent again. In the
+same way ``reg_ack`` can still rise, with valid read data, in the first three
+``reg_clk`` cycles after either reset pin falls, for a request that reached
+the core before the reset. A request that had already reached the core when a reset
 arrives may take effect without an acknowledge. If ``reg_req`` is still high
 when both domains are out of reset, the request is taken again as a new one
 and acknowledged.

@@ -204,9 +204,11 @@ Offset changes
 
 Every pair carries its offset, so the issue logic sees a change at the queue
 head and skips offsets that have no pair. The lane weights are single
-buffered. The first pair of a new offset therefore waits until the last pair
-of the old one has passed the multipliers and the new weights are loaded,
-about four cycles at each of the 27 offsets. The probe and compactor run
+buffered. The first pair of a new offset therefore must not reach the
+multipliers before the last pair of the old one has passed them and the new
+weights are loaded. The weight reads start in the last cycle of the old
+offset's last slot and each lane row loads just before its first use, so the
+change costs no issue slot (see `Pipeline timing`_). The probe and compactor run
 ahead. A window of a dense tile takes the probe 8 cycles (32 lookups, four a
 cycle) and the lanes up to 64 cycles at P = 2, so the pair queue stays full in
 the peak workload.
@@ -214,26 +216,52 @@ the peak workload.
 Pipeline timing
 ---------------
 
-The table gives the cycle in which each step of one pair takes place, counted
-from the cycle in which the pair leaves the queue. The figures are the planned
-ones, and every cycle number in it is to be confirmed against the RTL.
+The table gives the cycle of each step of one pair, counted from the cycle in
+which the pair leaves the queue (cycle 0). A step at "end n" loads a register
+at the edge that ends cycle n. A memory access is counted in the cycle in
+which the macro performs it, one cycle after its request, because every
+wrapper registers the request beside its macro. Row s of a lane is its
+channel l + LANES x s (s = 0 to P - 1).
 
-============================================================  ==================  ==========================
-Step                                                          Unit                Cycle after issue
-                                                                                  (to be confirmed)
-============================================================  ==================  ==========================
-pair leaves the queue, in-flight match and bypass registered  ``accumulator``     0
-feature read at the macro                                     ``feature_fetch``   to be confirmed
-features at the lanes, after the repeater stage               ``feature_fetch``   to be confirmed
-products registered                                           ``mac_lane``        to be confirmed
-adder tree result                                             ``mac_lane``        to be confirmed
-16 sums collected                                             ``accumulator``     to be confirmed
-row read at the macro                                         ``accumulator``     R
-row in the read register                                      ``accumulator``     R + 2
-add                                                           ``accumulator``     P + 8
-write-back at the macro                                       ``accumulator``     P + 9
-first pair of a new offset after the last of the old one      ``weight_fetch``    to be confirmed
-============================================================  ==================  ==========================
+=====================================================================  ==================  =======================
+Step                                                                   Unit                Cycle after issue
+=====================================================================  ==================  =======================
+pair leaves the queue, compare with the pair P cycles ahead, match     ``pair_issue``,     0
+registered                                                             ``accumulator``
+``pair_issued`` to csr, feature request (bank i[1:0], row i[9:2])      ``feature_fetch``   1
+feature read at the macro                                              ``feature_fetch``   2
+feature word in the wrapper's read register                            ``feature_fetch``   end 3
+bank multiplexer, word into each lane's own repeater register          ``mac_lane``        end 4
+weight row s selected                                                  ``mac_lane``        end 4 + s
+16 products of row s registered                                        ``mac_lane``        end 5 + s
+four 4-term sums of row s registered                                   ``mac_lane``        end 6 + s
+lane sum of row s registered                                           ``mac_lane``        end 7 + s
+row s collected in the accumulator                                     ``accumulator``     end 8 + s
+row read request                                                       ``accumulator``     R - 1
+row read at the macro                                                  ``accumulator``     R (8, 8, 10 at P = 2, 3, 4)
+row in the read register                                               ``accumulator``     end R + 1
+old-row or bypass select registered                                    ``accumulator``     end P + 7
+add, write request, write-data register loaded                         ``accumulator``     P + 8
+write-back at the macro                                                ``accumulator``     P + 9 (11, 12, 13)
+``compute_done`` after the last pair                                   ``accumulator``     P + 10
+=====================================================================  ==================  =======================
+
+Modulo P the reads fall on cycles 0, 2 and 2 and the writes on 1, 0 and 1 at
+P = 2, 3 and 4, so a read and a write never meet on one bank. At P = 2 and 3 a
+pair whose output voxel equals that of the pair one slot ahead adds to that
+pair's new sums, which the write-data register holds for P cycles. At P = 4
+the older write has landed before the read, and no bypass is needed. A
+concurrent assertion in the accumulator checks that every write request comes
+exactly P + 8 cycles after its issue, which puts the macro write at P + 9.
+
+At an offset change, let the last pair of the old offset issue in cycle L.
+The change is seen in cycle L + P - 1, the two weight rows of the new offset
+are read at the macros in cycles L + P and L + P + 1, channels 0 to 7 load at
+the end of L + P + 3 and channels 8 to 15 at the end of L + P + 4, and the
+first pair of the new offset issues in cycle L + P. Each lane selects a weight
+row in the cycle after that row has loaded, so the change costs no issue slot
+when the queue holds the next pair. The clear of a tile takes ceil(N/4)
+cycles after the accepted start, and issue opens after it.
 
 Throughput
 ----------
@@ -247,11 +275,10 @@ the offsets -1, 0 and +1 give n + 2(n - 1) = 3n - 2 matches, so the tile has
 with cycles counted from the accepted start to done, as CYCLES counts them.
 At P = 2 the pairs alone take 44,528 cycles, and the goal allows 2,226 more.
 The overheads are the clear of ceil(N/4) = 256 rows (the four banks clear in
-parallel), about four cycles at each of the 27 offset changes (108), and the
-loop latency of P + 9 = 11 cycles after the last issue. That is about 44,900
-cycles and a ratio of 1.008. The margin would still hold with up to about 72
-cycles at each offset change. At P = 3 and 4 the same overheads weigh less
-(1.006 and 1.004).
+parallel), no issue slot at an offset change (see `Pipeline timing`_), and the
+loop latency of P + 10 = 12 cycles after the last issue to done, about 44,800
+cycles in all and a ratio near 1.006. The workload run measures the figure,
+and the README gives it.
 
 Interfaces
 ----------
