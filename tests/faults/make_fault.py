@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# Bad inputs for the project's checks
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
+
+from netlist import PHYSICAL_ONLY, Netlist, NetlistError, kit_cells  # noqa: E402
+from scan_chains import Graph, trace  # noqa: E402
+
+FAULT_CHAIN = 5
+
+
+def statement_span(text, instance):
+    """Start and end of an instance statement in the netlist text."""
+    name = instance.name.lstrip("\\")
+    pattern = re.compile(r"\b" + re.escape(instance.cell) + r"\s+\\?" + re.escape(name) + r"\s*\(")
+    match = pattern.search(text)
+    if match is None:
+        raise NetlistError(f"cannot find the statement of {instance.name}")
+    end = text.find(";", match.end())
+    return match.start(), end + 1
+
+
+def edit_pin(text, instance, pin, value):
+    start, end = statement_span(text, instance)
+    statement = text[start:end]
+    edited, count = re.subn(r"\.\s*" + pin + r"\s*\((?:[^()]*)\)", f".{pin}({value})", statement, count=1)
+    if count != 1:
+        raise NetlistError(f"{instance.name} has no pin {pin} to edit")
+    return text[:start] + edited + text[end:]
+
+
+def chain_flop(path):
+    netlist = Netlist(path, "bislig_sce")
+    flops, _, problem = trace(Graph(netlist, kit_cells()), FAULT_CHAIN)
+    if problem or len(flops) < 3:
+        raise NetlistError(f"chain {FAULT_CHAIN} of {path} cannot serve: {problem or 'too short'}")
+    return flops[len(flops) // 2]
+
+
+def broken_chain(source, target):
+    # Cut the scan input of the middle flip-flop of one chain
+    with open(source) as handle:
+        text = handle.read()
+    flop = chain_flop(source)
+    text = edit_pin(text, flop, "SI", "1'b0")
+    print(f"broken chain: scan input of {flop.name} on chain {FAULT_CHAIN} tied low")
+    return text
+
+
+def scan_enable(source, target):
+    # Tie the scan enable of one flip-flop low, so the chain stays whole in the netlist but does not shift there
+    with open(source) as handle:
+        text = handle.read()
+    flop = chain_flop(source)
+    text = edit_pin(text, flop, "SE", "1'b0")
+    print(f"scan enable cut: SE of {flop.name} on chain {FAULT_CHAIN} tied low")
+    return text
+
+
+def slvt(source, target, share=0.30):
+    # Turn cells to SLVT in netlist order until they pass the share
+    netlist = Netlist(source, "bislig_sce")
+    cells = [instance for instance in netlist.instances
+             if "_ASAP7_75t_" in instance.cell and not PHYSICAL_ONLY.match(instance.cell)]
+    present = sum(1 for instance in cells if instance.cell.endswith("_SL"))
+    needed = max(0, int(share * len(cells)) + 1 - present)
+    with open(source) as handle:
+        text = handle.read()
+    changed = 0
+
+    def swap(match):
+        nonlocal changed
+        if changed >= needed or PHYSICAL_ONLY.match(match.group(1).strip()):
+            return match.group(0)
+        changed += 1
+        return f"{match.group(1)}_ASAP7_75t_SL{match.group(3)}"
+
+    text = re.sub(r"(?m)^(\s*\w+)_ASAP7_75t_(R|L)(\s)", swap, text)
+    if changed < needed:
+        raise NetlistError(f"only {changed} of {needed} cells could be turned to SLVT")
+    print(f"slvt: {changed} cells turned to SLVT, {present + changed} of {len(cells)} in all")
+    return text
+
+
+def rtl_reset(file_list, target_dir):
+    # Copy the RTL and drop the reset of result_valid, so that it keeps its unknown power-up value
+    with open(file_list) as handle:
+        sources = [line.strip() for line in handle if line.strip() and not line.strip().startswith(("//", "#"))]
+    os.makedirs(target_dir, exist_ok=True)
+    copies = []
+    edited = 0
+    for source in sources:
+        with open(source) as handle:
+            text = handle.read()
+        if os.path.basename(source) == "drain.sv":
+            text, edited = re.subn(r"result_valid\s*<=\s*1'b0\s*;", "result_valid <= result_valid;", text, count=1)
+        copy = os.path.join(os.path.abspath(target_dir), os.path.basename(source))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        copies.append(copy)
+    if edited != 1:
+        raise NetlistError("drain.sv has no reset of result_valid to drop")
+    with open(os.path.join(target_dir, "files.f"), "w") as handle:
+        handle.write("\n".join(copies) + "\n")
+    print(f"rtl reset: {len(copies)} files copied to {target_dir}, the reset of result_valid in drain.sv dropped")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a bad input for one of the project's checks")
+    parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "rtl-reset"])
+    parser.add_argument("source", help="netlist, or the RTL file list for rtl-reset")
+    parser.add_argument("target", help="netlist to write, or a folder for rtl-reset")
+    options = parser.parse_args()
+    try:
+        if options.fault == "rtl-reset":
+            rtl_reset(options.source, options.target)
+            return 0
+        making = {"broken-chain": broken_chain, "scan-enable": scan_enable, "slvt": slvt}[options.fault]
+        text = making(options.source, options.target)
+    except (NetlistError, OSError) as error:
+        print(f"{options.fault}: {error}")
+        return 1
+    os.makedirs(os.path.dirname(os.path.abspath(options.target)), exist_ok=True)
+    with open(options.target, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
