@@ -186,6 +186,36 @@ def edge_coordinates(rng, voxels):
     return chosen
 
 
+# For every axis and every field of a coordinate row, a voxel on the top face whose key at +1 would wrap onto a
+# voxel on the bottom face, and that voxel, whose key at -1 would wrap back
+def face_coordinates():
+    top = 1023
+    coordinates = [None] * 24
+    for axis in range(3):
+        for field in range(4):
+            others = (100 + 7 * field + 30 * axis, 200 + 11 * field)
+            high = list(others)
+            low = list(others)
+            high.insert(axis, top)
+            low.insert(axis, 0)
+            coordinates[8 * axis + field] = tuple(high)
+            coordinates[8 * axis + 4 + field] = tuple(low)
+    assert fits_map(coordinates)
+    return coordinates
+
+
+# Rows of four isolated voxels five apart along x, so that the keys of a row fall in four banks at every offset
+def row_coordinates(base):
+    coordinates = []
+    for row in range(32):
+        x = base[0] + 20 * (row % 4)
+        y = base[1] + 2 * (row // 4 % 4)
+        z = base[2] + 2 * (row // 16)
+        coordinates += [(x + 5 * field, y, z) for field in range(4)]
+    assert fits_map(coordinates)
+    return coordinates
+
+
 def make_tile(rng, coordinates, weights=None):
     return Tile(coordinates, random_features(rng, len(coordinates)), weights or random_weights(rng))
 
@@ -219,6 +249,13 @@ def loop_cases():
     for followers in range(1, 8):
         add(f"loop_far_{followers + 1}", far_tile(followers, base()))
     add("loop_banks", bank_tile(base()))
+
+    # Voxel 0 is the last output of offset 14 and the only one of 15, so its second pair takes the bypass
+    bypass_features = [[index + 1] * CHANNELS for index in range(3)]
+    bypass_weights = [[[k - 10 if 11 <= k <= 15 else 0] * CHANNELS for _ in range(CHANNELS)] for k in range(OFFSETS)]
+    bypass = Tile([(1, 0, 0), (2, 0, 0), (0, 1, 0)], bypass_features, bypass_weights)
+    assert [row[0] for row in bypass.sums()] == [416, 128, 160]
+    cases.append(Case("loop_bypass", bypass, memory.load(bypass)))
     return cases
 
 
@@ -248,6 +285,13 @@ def tile_cases():
 
     full = make_tile(rng, sparse_coordinates(rng, (1008, 1008, 1008), (16, 16, 16), 1024))
     cases.append(Case("tiles_e", full, memory.load(full)))
+
+    faces = Tile(face_coordinates(), random_features(rng, 24), weights)
+    cases.append(Case("tiles_faces", faces, memory.load(faces)))
+
+    rows = Tile(row_coordinates((400, 700, 300)), random_features(rng, 128), weights)
+    assert all(k == 13 for k, _, _ in rows.pairs())
+    cases.append(Case("tiles_rows", rows, memory.load(rows)))
     return cases
 
 
@@ -271,6 +315,17 @@ def centre_cases():
     second = Tile(first.coordinates, first.features, weights)
     assert all(k == 13 for k, _, _ in first.pairs())
     return [Case("centre", first, memory.load(first, full=True)), Case("centre_weights", second, memory.load(second))]
+
+
+# One voxel, then only its features changed, for headers offered around a start
+def header_start_cases():
+    rng = random.Random(7)
+    memory = Memory()
+    first = make_tile(rng, [(321, 654, 987)])
+    second = Tile(first.coordinates, random_features(rng, 1), first.weights)
+    assert first.result_beats() != second.result_beats()
+    return [Case("header_start", first, memory.load(first, full=True)),
+            Case("header_start_features", second, memory.load(second))]
 
 
 # Refused headers, each followed by a segment that must load
@@ -333,7 +388,8 @@ def describe(cases):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    cases = dense_case() + loop_cases() + tile_cases() + single_cases() + centre_cases() + error_case()
+    cases = (dense_case() + loop_cases() + tile_cases() + single_cases() + centre_cases() + header_start_cases()
+             + error_case())
     assert len(cases[0].tile.pairs()) == 22264
     for case in cases:
         case.write()

@@ -31,11 +31,11 @@ module bislig_sce_tb;
   localparam logic [15:0] UNMAPPED [UNMAPPED_COUNT] = '{16'h0018, 16'h001C, 16'h0020, 16'h0100, 16'h1000,
                                                         16'h100C, 16'h8000, 16'h8004, 16'h4008, 16'hFFFC};
 
-  localparam int LOOP_COUNT = 19;
+  localparam int LOOP_COUNT = 20;
   localparam string LOOP_CASES [LOOP_COUNT] = '{"loop_pair", "loop_single", "loop_diagonal",
       "loop_near_1", "loop_near_2", "loop_near_3", "loop_near_4", "loop_near_5", "loop_near_6", "loop_near_7",
       "loop_near_8", "loop_far_2", "loop_far_3", "loop_far_4", "loop_far_5", "loop_far_6", "loop_far_7",
-      "loop_far_8", "loop_banks"};
+      "loop_far_8", "loop_banks", "loop_bypass"};
 
   // Pins
   logic clk = 1'b0;
@@ -830,6 +830,24 @@ module bislig_sce_tb;
     run_tile("tiles_c");
     run_tile("tiles_d");
     run_tile("tiles_e");
+    run_tile("tiles_faces");
+    run_tile("tiles_rows");
+    check_probe_rate();
+  endtask
+
+  // Bound CYCLES of a tile whose rows each probe four banks. The probe then takes one cycle a row at each of
+  // the 27 offsets, and the bound adds the clear, PAIRS x P and 64 cycles of pipeline.
+  task automatic check_probe_rate();
+    int rows;
+    int limit;
+    rows = (voxel_count + 3) / 4;
+    limit = 27 * rows + rows + pairs_value * pair_cycles + 64;
+    if (cycles_value > limit)
+      fail($sformatf("%s: CYCLES %0d for %0d rows of four banks and %0d pairs, at most %0d", case_name,
+                     cycles_value, rows, pairs_value, limit));
+    else
+      $display("%s: CYCLES %0d for %0d rows of four banks and %0d pairs, within %0d", case_name, cycles_value, rows,
+               pairs_value, limit);
   endtask
 
   task automatic test_stalls();
@@ -1036,6 +1054,173 @@ module bislig_sce_tb;
       fail($sformatf("CYCLES %0d was not cleared by the start", value));
     collect_results();
     check_counters('0);
+
+    header_races();
+  endtask
+
+  // Offer one beat at the next falling edge of clk and hold it until it is taken
+  task automatic offer_beat(input logic [127:0] beat, output realtime taken);
+    int waited;
+    @(negedge clk);
+    load_valid = 1'b1;
+    load_data = beat;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (load_ready !== 1'b1 && waited < LOAD_TIMEOUT);
+    taken = $realtime;
+    if (load_ready !== 1'b1)
+      fail($sformatf("load_ready low for %0d cycles in a header race", waited));
+  endtask
+
+  // Offer a feature segment of one voxel in every clk cycle around a start of that voxel's tile.
+  // A start is refused while the segment is open. A segment that the start overtakes loads after the drain,
+  // so the tile sees the new features only if the data beat was taken before the compute phase.
+  task automatic header_races();
+    logic [127:0] restore [2];
+    logic [127:0] race [2];
+    logic [127:0] old_beats [3];
+    logic [127:0] new_beats [3];
+    int index;
+    int refused_count;
+    int before_count;
+    int after_count;
+
+    $display("headers around a start");
+    read_case("header_start_features");
+    race[0] = load_beat[0];
+    race[1] = load_beat[1];
+    for (int beat = 0; beat < 3; beat++)
+      new_beats[beat] = result_beat[beat];
+    run_tile("header_start");
+    index = find_segment(2);
+    restore[0] = load_beat[index];
+    restore[1] = load_beat[index + 1];
+    for (int beat = 0; beat < 3; beat++)
+      old_beats[beat] = result_beat[beat];
+
+    refused_count = 0;
+    before_count = 0;
+    after_count = 0;
+    for (int lead = -12; lead <= 72; lead++)
+      header_race(lead, restore, race, old_beats, new_beats, refused_count, before_count, after_count);
+    $display("header races: %0d starts refused, %0d segments loaded before the tile, %0d after it", refused_count,
+             before_count, after_count);
+    if (refused_count == 0 || before_count == 0 || after_count == 0)
+      fail("the header races did not cross the start");
+  endtask
+
+  // Offer the header lead clk cycles after reg_port takes the start request, or -lead cycles before it
+  task automatic header_race(input int lead, input logic [127:0] restore [2], input logic [127:0] race [2],
+                             input logic [127:0] old_beats [3], input logic [127:0] new_beats [3],
+                             inout int refused_count, inout int before_count, inout int after_count);
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [127:0] beats [3];
+    logic [2:0] last;
+    realtime beat_time [3];
+    realtime header_time;
+    realtime data_time;
+    logic decided;
+    logic refused;
+    int count;
+    int waited;
+
+    // Put the old features back
+    offer_beat(restore[0], header_time);
+    offer_beat(restore[1], data_time);
+    @(negedge clk);
+    load_valid = 1'b0;
+    repeat (4)
+      @(posedge clk);
+
+    abort = 1'b0;
+    expect_results = 1'b1;
+    first_valid_cycle = -1;
+    start_cycle = clk_cycles;
+    decided = 1'b0;
+    refused = 1'b0;
+    count = 0;
+    port_acquire();
+    fork
+      // Start the tile and read whether the start was refused
+      begin
+        if (lead < 0)
+          repeat (-lead)
+            @(posedge clk);
+        reg_transfer(1'b1, CONTROL_ADDRESS, START, unused);
+        reg_transfer(1'b0, STATUS_ADDRESS, '0, status);
+        refused = status[9];
+        decided = 1'b1;
+      end
+
+      // Offer the new features
+      begin
+        if (lead >= 0) begin
+          wait (reg_req === 1'b1);
+          @(posedge reg_clk);
+          repeat (lead)
+            @(posedge clk);
+        end
+        offer_beat(race[0], header_time);
+        offer_beat(race[1], data_time);
+        @(negedge clk);
+        load_valid = 1'b0;
+        load_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
+
+      // Take the result beats of an accepted start
+      begin
+        @(negedge clk);
+        result_ready = 1'b1;
+        waited = 0;
+        while (count < 3 && !(decided && refused) && waited < RESULT_TIMEOUT) begin
+          @(posedge clk);
+          waited++;
+          if (result_valid === 1'b1) begin
+            beats[count] = result_data;
+            last[count] = result_last;
+            beat_time[count] = $realtime;
+            count++;
+          end
+        end
+        @(negedge clk);
+        result_ready = 1'b0;
+      end
+    join
+    expect_results = 1'b0;
+    port_release();
+
+    // Judge the outcome from STATUS, the result beats and the time of the data beat
+    if (refused) begin
+      refused_count++;
+      if (count != 0)
+        fail($sformatf("header race %0d: refused start gave %0d result beats", lead, count));
+      reg_expect(STATUS_ADDRESS, DONE | IDLE | START_ERROR, 32'hFFFF_FFFF, "STATUS after a refused start");
+      reg_write(CONTROL_ADDRESS, ERROR_CLEAR);
+    end else if (count != 3) begin
+      fail($sformatf("header race %0d: %0d result beats", lead, count));
+    end else begin
+      if (data_time < beat_time[0]) begin
+        before_count++;
+        for (int beat = 0; beat < 3; beat++)
+          if (beats[beat] !== new_beats[beat])
+            fail($sformatf("header race %0d: data beat taken before the tile, beat %0d is %h, expected %h", lead,
+                           beat, beats[beat], new_beats[beat]));
+      end else if (data_time > beat_time[2]) begin
+        after_count++;
+        for (int beat = 0; beat < 3; beat++)
+          if (beats[beat] !== old_beats[beat])
+            fail($sformatf("header race %0d: data beat taken after the tile, beat %0d is %h, expected %h", lead,
+                           beat, beats[beat], old_beats[beat]));
+      end else begin
+        fail($sformatf("header race %0d: data beat taken during the drain", lead));
+      end
+      if (last !== 3'b100)
+        fail($sformatf("header race %0d: result_last %b on beats 2 to 0", lead, last));
+      check_counters('0);
+    end
   endtask
 
   task automatic test_core_reset();
