@@ -7,9 +7,9 @@ FLOW_HOME              ?= /opt/orfs/flow
 CHECKS_DIR             := $(BUILD)/checks
 
 # Final layout
-LAYOUT_FINAL           ?= $(BUILD)/layout/results/asap7/bislig_sce/base
-FINAL_NETLIST          ?= $(LAYOUT_FINAL)/6_final.v
-FINAL_DEF              ?= $(LAYOUT_FINAL)/6_final.def
+CHECKS_LAYOUT          ?= $(BUILD)/layout/results/asap7/bislig_sce/eco
+FINAL_NETLIST          ?= $(CHECKS_LAYOUT)/6_final.v
+FINAL_DEF              ?= $(CHECKS_LAYOUT)/6_final.def
 PARASITICS_DIR         ?= $(BUILD)/signoff/bislig_sce/parasitics
 FINAL_SPEF_SS          ?= $(PARASITICS_DIR)/SS.spef
 FINAL_SPEF_TT          ?= $(PARASITICS_DIR)/TT.spef

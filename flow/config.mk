@@ -1,0 +1,117 @@
+# Layout settings of bislig_sce
+
+# Design
+export DESIGN_NAME     = bislig_sce
+export DESIGN_NICKNAME = bislig_sce
+export PLATFORM        = asap7
+FLOW_DIR              := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR           := $(abspath $(FLOW_DIR)/..)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
+export NUM_CORES       = 8
+
+# Libraries
+# LVT comes first, so it gives the flip-flops and the clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+MACRO_NAMES            = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+MACRO_LIBS             = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan outline, written by flow/size_outline.py from the synthesized netlist
+OUTLINE_MK            ?= $(FLOW_DIR)/outline.mk
+include $(OUTLINE_MK)
+export TARGET_UTILIZATION = 63
+export OUTLINE_ASPECT     = 1.5
+
+# Routing layers
+# M8 and M9 carry only the supply mesh. Clock nets above the leaves, the trunk among them, route on M6 and M7,
+# whose wires have 12 ohm/um against 19 to 20 on M4 and M5.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER     = M7
+
+# Scan
+export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS_CORE              = 16
+export SCAN_SYNC_FIRST_STAGE         = *first_stage*
+export SCAN_CHAIN_FILE               = $(RESULTS_DIR)/scan_chains.txt
+
+# Macros
+# A channel on the pin side holds the wrapper registers beside the SRAM and about five hold cells on each input:
+#   256x128  267 SDFHx1 (0.365 um2) + 5 x 138 inputs x BUFx2 (0.073 um2) = 148 um2 along 84.0 um
+#   256x64   139 SDFHx1 + 5 x 74 inputs x BUFx2                          =  78 um2 along 42.0 um
+#   64x256   521 SDFHx1 + 5 x 264 inputs x BUFx2                         = 286 um2 along 46.8 um
+# That is 1.8, 1.9 and 6.1 um of full rows. Cells may fill a third of a channel, and the rest is left to the pins'
+# escape on M4 and the router, so 5.4 um plus the halo. The weight channel opens into the lane region and may fill
+# to 60%, 10.2 um plus the halo. Its first 4.32 um, two fifths of it, are kept free in global placement for the pins.
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
+export MACRO_HALO            = 1.08
+export MACRO_ROWS_HALO_X     = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y     = $(MACRO_HALO)
+export MACRO_CHANNEL         = 6.48
+export MACRO_CHANNEL_WEIGHT  = 11.88
+export MACRO_CHANNEL_WEIGHT_FREE = 4.32
+export MACRO_STACK_GAP       = 1.08
+export MACRO_WEST_ROWS       = 14.04
+
+# Pins
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5 M7
+export PLACE_PINS_ARGS       = -min_distance 0.384 -corner_avoidance 4
+
+# Power grid
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/pdn_check.tcl
+export BUMP_PITCH            = 50
+export BUMP_OFFSET           = 25
+export BUMP_PAD              = 16
+export MESH_PITCH            = 6.25
+export MESH_WIDTH            = 1.6
+
+# Placement
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.55
+export SKIP_REPORT_METRICS    = 1
+
+# Clock tree
+# LVT buffers only, since RVT would take the tree past 380 ps. The SDC is read again behind the tree, so that the
+# port budgets count from its mean arrival. It leaves scan_en free, so that the shift paths get hold repair too.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEVELS      = 2
+export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_LEVELS     = 3
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                BUFx16f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_TREE_ARGS)
+
+# Timing repair
+# Hold is repaired behind the tree with a margin of 10 ps, in the SDC's unit, for the wires still to come. Sign-off
+# read 2.3 ps of hold slack at FF on the final layout, 3 ps under the flow's own extraction.
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL       = $(FLOW_DIR)/route_setup.tcl
+export ROUTE_ADJUSTMENT           = 0.25
+export ROUTE_ADJUSTMENT_M4        = 0.15
+export ROUTE_ADJUSTMENT_M6        = 0.10
+export ROUTE_HOLD_SLACK_MARGIN    = 5
+
+# Final views
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_views.tcl
+
+# ECO on the routed design
+# The ECO times extracted wires, as sign-off does, so a few ps of hold margin suffice.
+export ECO_SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN  = 3

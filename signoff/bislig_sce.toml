@@ -1,0 +1,76 @@
+include = ["signoff/bislig_sce.limits.toml", "signoff/bumps.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/bislig_sce.v"
+def = "build/layout/results/asap7/bislig_sce/eco/6_final.def"
+gds = "build/layout/results/asap7/bislig_sce/eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# Project models with a replacing write; the kit's OR a write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "compute_start_ns"
+to_ns = "compute_end_ns"
+
+# Reset pins, each sampled by a two-stage synchroniser in both clock domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins; u_core_reset, u_core_reg_reset, u_reg_reset and u_reg_core_reset sample them"
+
+# Register write data above bit 10
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above 10, so synthesis drops the holding bits; the port keeps the 32-bit width of the SoC's register bus"
+
+# Register request, from reg_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_toggle"]
+reason = "the request toggle flips once per access and is held until acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr*", "u_reg_port.hold_wdata*"]
+reason = "held from the take until the acknowledge; the core loads them on the synchronised request toggle"
+
+# Acknowledge and read data, from clk to reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge_toggle", "u_reg_port.core_ready"]
+reason = "the acknowledge toggle flips once per access; core_ready is a level that changes only at a reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_rdata*"]
+reason = "held from the acknowledge toggle until the next access; reg_rdata loads on the synchronised toggle"
