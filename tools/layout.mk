@@ -1,0 +1,188 @@
+# Layout of bislig_sce from the netlist to the final views, by laypnr in OpenROAD-flow-scripts
+
+FLOW_HOME       ?= /opt/orfs/flow
+LAYOUT_DIR      := $(abspath $(BUILD)/layout)
+LAYOUT_NETLIST  ?= $(BUILD)/synth/bislig_sce.v
+LAYOUT_OUTLINE  ?= flow/outline.mk
+LAYOUT_RESULTS  := $(LAYOUT_DIR)/results/asap7/bislig_sce/base
+LAYOUT_REPORTS  := $(LAYOUT_DIR)/reports/asap7/bislig_sce/base
+LAYOUT_LOGS     := $(LAYOUT_DIR)/logs/asap7/bislig_sce/base
+LAYOUT_PLACED   := $(LAYOUT_RESULTS)/3_place.def
+LAYOUT_ROUTED   := $(LAYOUT_RESULTS)/5_route.def
+ECO_RESULTS     := $(LAYOUT_DIR)/results/asap7/bislig_sce/eco
+LAYOUT_FINAL    := $(ECO_RESULTS)/6_final
+PNR             := /usr/local/bin/laypnr
+
+# The platform sets DONT_USE_CELLS after the design's settings, so it is given here. It bars the weak cells but
+# frees the HB delay cells for hold repair on the SRAM inputs, and bars the flip-flops that have no scan twin.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                   INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+                   ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN*
+
+# The tree builder spends skew on data paths unless -max_skew bounds it, and it buys a tighter bound with latency.
+# Under 30 ps it built a tree of 365 ps by its own count, which routed to 373.5 ps at SS against the limit of 380.
+# From 32 ps on it builds one of 340 ps, which routed to 335.5 ps with 29.8 ps of skew against the limit of 60.
+LAYOUT_CTS_ARGS := -max_skew 35
+
+# The router's own check of the wiring for opens, which OpenROAD lacks
+LAYOUT_WIRING_CHECK := check_wiring -verbose
+
+# Hold repair pads ends that meet the margin narrowly unless told not to, which an ECO on the routed design must not
+# do: each padded end is a net to route again.
+LAYOUT_ECO_HOLD_ARGS := -hold_missed_only
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_DIR) FLOW_HOME=$(FLOW_HOME) \
+  OUTLINE_MK=$(abspath $(LAYOUT_OUTLINE)) OPENROAD_EXE=$(PNR) NUM_CORES=8 \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  CTS_TREE_ARGS="$(LAYOUT_CTS_ARGS)" \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-final layout-eco \
+        layout-stage layout-def layout-image layout-timing layout-route-checks layout-congestion layout-check \
+        layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures bumps
+
+# Run the layout from the netlist to the final views of the ECO, with the checks of the floorplan and of the flow
+layout:
+	$(MAKE) --no-print-directory layout-place
+	$(MAKE) --no-print-directory layout-check
+	$(MAKE) --no-print-directory layout-cts
+	$(MAKE) --no-print-directory layout-route
+	$(MAKE) --no-print-directory layout-final
+	$(MAKE) --no-print-directory layout-eco
+	$(MAKE) --no-print-directory layout-pictures
+	status=0; \
+	$(MAKE) --no-print-directory layout-check-flow || status=1; \
+	$(MAKE) --no-print-directory layout-check-flow CHECK_VARIANT=eco || status=1; \
+	exit $$status
+
+# Size the outline from the synthesized netlist
+layout-outline:
+	$(PYTHON) flow/size_outline.py --netlist $(LAYOUT_NETLIST) --output $(LAYOUT_OUTLINE) \
+	  --lib "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" \
+	  --lef $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Hand the netlist and the layout constraints, with scan_en free, to the flow in place of its synthesis. The flow is told that
+# both files are old, so that it never runs its own synthesis, and a new netlist therefore removes the database
+# that the flow reads it into.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc constraints/common.sdc
+	mkdir -p $(LAYOUT_RESULTS)
+	echo "source $(abspath constraints/flow.sdc)" > $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) floorplan
+
+layout-place: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) place
+	$(MAKE) --no-print-directory layout-def layout-timing layout-image
+
+# Build the clock trees and repair setup and hold behind them
+layout-cts: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) cts
+	$(MAKE) --no-print-directory layout-timing TIMING_STAGE=4_cts
+
+# Route globally and in detail, fill the rows, and check the routed design
+layout-route: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) route
+	$(MAKE) --no-print-directory layout-route-checks
+
+# Write the final database, DEF, netlist, SPEF and the merged GDS of the routed design
+layout-final: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) finish
+
+# Mend the last setup and hold misses on the routed design, route the touched nets again, and write the final views
+# of the ECO variant, which sign-off reads
+layout-eco:
+	mkdir -p $(ECO_RESULTS)
+	$(LAYOUT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_FROM=$(LAYOUT_RESULTS)/6_final ECO_HOLD_ARGS="$(LAYOUT_ECO_HOLD_ARGS)"
+	$(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(LAYOUT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/route_checks.tcl) RUN_LOG_NAME_STEM=6_checks \
+	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
+
+# Rerun one step from the database of the step before it, e.g. make layout-stage STAGE=3_3_place_gp
+layout-stage:
+	$(LAYOUT_FLOW) do-$(STAGE)
+
+# Write the floorplan and the placement as DEF, which sign-off and the picture read
+DEF_STAGES ?= 2_floorplan 3_place
+layout-def:
+	for stage in $(DEF_STAGES); do \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$${stage}_def DEF_STAGE=$$stage \
+	    || exit 1; \
+	done
+
+# Report the timing of a saved stage at both corners, by default the placement
+TIMING_STAGE ?= 3_place
+layout-timing:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing \
+	  TIMING_STAGE=$(TIMING_STAGE)
+
+# Draw a layout from its DEF with OpenROAD's own viewer, by default the placement
+IMAGE_DEF        ?= $(LAYOUT_PLACED)
+IMAGE_FILE       ?= $(LAYOUT_DIR)/bislig_sce_placed.png
+IMAGE_RESOLUTION ?= 0.125
+IMAGE_HIDE       ?= Layers/M6 Layers/M7
+layout-image:
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/save_image.tcl) RUN_LOG_NAME_STEM=image \
+	  IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_HIDE="$(IMAGE_HIDE)"
+
+# Draw the final layout with all its signal wires, and about 800 pixels wide with the clock tree over the cells for
+# the README
+layout-pictures:
+	$(MAKE) --no-print-directory layout-image IMAGE_DEF=$(LAYOUT_FINAL).def \
+	  IMAGE_FILE=$(LAYOUT_DIR)/bislig_sce_routed.png IMAGE_RESOLUTION=0.1 IMAGE_HIDE=
+	$(MAKE) --no-print-directory layout-image IMAGE_DEF=$(LAYOUT_FINAL).def \
+	  IMAGE_FILE=$(LAYOUT_DIR)/bislig_sce_small.png IMAGE_RESOLUTION=0.41 IMAGE_HIDE=Nets/Signal
+
+# Report the constraints, wiring, supplies, rules and timing of the routed design
+layout-route-checks:
+	$(MAKE) --no-print-directory layout-def DEF_STAGES=5_route
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/route_checks.tcl) RUN_LOG_NAME_STEM=5_checks \
+	  CHECKS_STAGE=5_route WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
+
+# Hold the routed design to the flow's checks: constraints, macros, supplies, wiring, rules and slack. By default
+# this is the design as detailed routing left it; CHECK_VARIANT=eco takes the final views of the ECO.
+CHECK_VARIANT ?= base
+CHECK_STAGE   := $(if $(filter eco,$(CHECK_VARIANT)),6_final,5_route)
+CHECK_FLOW_ARGS = --reports $(LAYOUT_DIR)/reports/asap7/bislig_sce/$(CHECK_VARIANT) \
+  --logs $(LAYOUT_DIR)/logs/asap7/bislig_sce/$(CHECK_VARIANT) --setup-logs $(LAYOUT_LOGS) \
+  --def $(LAYOUT_DIR)/results/asap7/bislig_sce/$(CHECK_VARIANT)/$(CHECK_STAGE).def --stage $(CHECK_STAGE) \
+  --config flow/config.mk --outline $(LAYOUT_OUTLINE) --pending signoff/pending
+layout-check-flow:
+	$(PYTHON) flow/check_flow.py $(CHECK_FLOW_ARGS)
+
+# Show the flow check failing on the routed design with faults written into copies of its reports
+layout-check-flow-bad:
+	$(PYTHON) flow/check_flow.py $(CHECK_FLOW_ARGS) --edit tests/cases/flow_faults.txt \
+	  --scratch $(LAYOUT_DIR)/check_flow_bad --expect-fail
+
+# Route the placement globally on trial, for its congestion before the clock tree
+layout-congestion:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/congestion.tcl) RUN_LOG_NAME_STEM=3_congestion
+
+# Hold the placement to the floorplan and scan targets
+layout-check:
+	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_PLACED) --netlist $(LAYOUT_NETLIST) --outline $(LAYOUT_OUTLINE) --config flow/config.mk
+
+# Show the check failing on the placement with one macro turned R180 and the clock pin moved
+layout-check-bad:
+	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_PLACED) --netlist $(LAYOUT_NETLIST) --outline $(LAYOUT_OUTLINE) --config flow/config.mk \
+	  --edit tests/cases/floorplan_misplaced.txt --expect-fail
+
+# Judge the placed design's constraints and taps
+layout-early:
+	signoff run signoff/bislig_sce.toml --early $(LAYOUT_PLACED) --out $(LAYOUT_DIR)/early
+
+# Bump table and sign-off feed points from the die size
+bumps:
+	$(PYTHON) flow/bumps.py --outline $(LAYOUT_OUTLINE) --config flow/config.mk \
+	  --table flow/bumps.csv --sources signoff/bumps.toml
