@@ -1,0 +1,59 @@
+# Bislig-SCE build
+
+BUILD   ?= build
+LANES   ?= 8
+THREADS ?= 8
+PYTHON  ?= python3
+SIGNOFF_CONFIG := signoff/bislig_sce.toml
+SIGNOFF_CORES  ?= 4
+
+.PHONY: all cases model bench ci ci-function ci-eqcheck signoff signoff-checks handoff clean
+
+all: handoff
+
+include tools/synth.mk
+include tools/layout.mk
+include checks/checks.mk
+
+# Generate the testbench cases from the reference model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Check the two protocol models (outside CI)
+model:
+	bash murphi/run.sh $(BUILD)/murphi
+
+# Run the testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Run the function checks of a landing: lock, bench, coverage and mutants
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+# Prove the last netlist of the flow equal to the RTL
+ci-eqcheck:
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(LAYOUT_FINAL).v
+
+# Run every CI step, count the results, and fail if any step failed
+CI_STEPS := ci-function synth layout ci-eqcheck layout-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step: started $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Rebuild everything from a clean checkout and sign it off
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory signoff-checks
+
+# Run the project's own checks beside sign-off
+signoff-checks: checks layout-check
+
+clean:
+	rm -rf $(BUILD)/*
