@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF_CONFIG := signoff/bislig_sce.toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all cases model bench ci ci-function ci-eqcheck signoff signoff-checks handoff clean
+.PHONY: all cases model bench ci ci-function ci-eqcheck macro-views signoff signoff-checks handoff clean
 
 all: handoff
 
@@ -23,12 +23,18 @@ cases:
 model:
 	bash murphi/run.sh $(BUILD)/murphi
 
+# Write the SRAM views that sign-off reads, without their placeholder power tables
+MACRO_VIEWS := $(BUILD)/views
+macro-views:
+	$(PYTHON) flow/macro_power_views.py --out $(MACRO_VIEWS) \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
+
 # Run the testbench on the RTL
-bench:
+bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Run the function checks of a landing: lock, bench, coverage and mutants
-ci-function:
+ci-function: macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 # Prove the last netlist of the flow equal to the RTL
@@ -36,7 +42,7 @@ ci-eqcheck:
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(LAYOUT_FINAL).v
 
 # Run every CI step, count the results, and fail if any step failed
-CI_STEPS := ci-function synth layout ci-eqcheck layout-early
+CI_STEPS := ci-function synth layout ci-eqcheck macro-views layout-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -48,7 +54,7 @@ ci:
 	test $$failed -eq 0
 
 # Rebuild everything from a clean checkout and sign it off
-signoff: layout
+signoff: layout macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory signoff-checks
 

@@ -140,6 +140,9 @@ Verification.
      - serious
      - The outline is sized from the synthesized netlist without hold cells.
        The grid, the IR budget and the accumulator placement are designed for
-       the bumps of the frozen outline (12 a rail at 323 x 215 um), and a
-       seventh column counts only as margin.
+       the bumps of the frozen outline. That outline, 325.62 x 217.08 um,
+       keeps the east column 0.62 um inside the die, so each rail has 14
+       bumps, and sign-off feeds the grid from all of them. A run without
+       the east column, which would show the margin that it gives, has not
+       been made.
      - Static IR drop of the routed design, against the real bump sources.

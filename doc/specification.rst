@@ -424,6 +424,14 @@ about 11,450 um2 of cells. An outline of 323 x 215 um, from about 10,900 um2
 of cells, has six columns. The grid is designed for the bumps that the frozen
 outline gives, whichever that is.
 
+The first synthesis at LANES = 8 gave 9,792 um2 of cells, so
+A = 9,792 + 32,910 = 42,702 um2, and the core at 63% holds
+42,702 / 0.63 = 67,781 um2. With the row grid and a 3.24 um and 2.16 um
+margin from die to core, the frozen outline is a die of 325.62 x 217.08 um
+and a core of 319.14 x 212.76 um, at 62.89% utilization.
+``flow/size_outline.py`` computes it from the netlist and writes
+``flow/outline.mk``.
+
 Placement
 ~~~~~~~~~
 
@@ -463,6 +471,14 @@ root to a corner, about 540 um, so the same cells stay within the LVT figure
 and leave 20 to 60 ps of margin. The trunk is common to every register and
 adds no skew.
 
+As built, the tree builder's own tree is used, bounded to 35 ps of skew,
+with the first three levels from the pin on a double-spaced rule on M6 and M7.
+Its first branch lies at about (84, 122) um, west of the die centre. A trunk
+forced to a root at the centre measured 402 to 416 ps of insertion delay at
+SS, over the limit, while the builder's tree gives 338 ps and 28 ps of skew at
+SS (see the run records). Each SRAM clock pin is driven by its own buffer
+beside the driver of its tree net.
+
 The tree reaches the load registers on the west edge and the result registers
 on the east edge over equal distances from the centre, which keeps the port
 registers near the mean arrival (see `Port budgets`_). reg_clk has a small
@@ -483,12 +499,20 @@ VDD where i + j is even and VSS where it is odd. Only bumps whose centre lies
 inside the die feed the block, and each of them is given to sign-off as
 source points on the M9 straps under its pad.
 
-==============  =======================  ==================  =====  ===  ===
-Outline (um)    Columns (x in um)        Rows (y in um)      All    VDD  VSS
-==============  =======================  ==================  =====  ===  ===
-330 x 220       7 (25 to 325)            4 (25 to 175)       28     14   14
-323 x 215       6 (25 to 275)            4 (25 to 175)       24     12   12
-==============  =======================  ==================  =====  ===  ===
+=================  =======================  ==================  =====  ===  ===
+Outline (um)       Columns (x in um)        Rows (y in um)      All    VDD  VSS
+=================  =======================  ==================  =====  ===  ===
+330 x 220          7 (25 to 325)            4 (25 to 175)       28     14   14
+323 x 215          6 (25 to 275)            4 (25 to 175)       24     12   12
+325.62 x 217.08    7 (25 to 325)            4 (25 to 175)       28     14   14
+=================  =======================  ==================  =====  ===  ===
+
+The frozen outline is the last row. The centre of the east column lies
+0.62 um inside the east edge, so that column feeds the block, although most
+of its pads overhang the edge. Only the feed points on the M9 straps inside
+the die are given to sign-off. ``flow/bumps.py`` writes the bump table
+(``flow/bumps.csv``) and the feed points (``signoff/bumps.toml``) from the
+outline.
 
 The grid, the IR budget and the placement of the accumulator are designed for
 the bumps of the frozen outline, and no margin is taken from a seventh column.
@@ -518,9 +542,35 @@ Sign-off adds these figures to what each macro's Liberty view states. The
 fakeram views carry a placeholder clock energy, so the macro views used for
 power carry no power tables, and each macro counts exactly its estimate. With
 the cells the block draws about 2 W/mm2 (estimate), about 140 mW at
-323 x 215 um. That is 200 mA on each rail, or about 17 mA for each of 12
-bumps, and it makes the grid the hardest physical target. Every IR figure that
+325.62 x 217.08 um. That is 200 mA on each rail, or about 14 mA for each of
+14 bumps, and it makes the grid the hardest physical target. Every IR figure that
 rests on these SRAM estimates is an estimate too.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that added the RTL of every unit (548d82c),
+with LANES = 8 and the outline of 325.62 x 217.08 um that 63% of its
+synthesized cells and the macros give. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+Protocol models
+---------------
+
+Two Murphi models, described in the Bislig-SCE protocol models document,
+check the accumulate loop cycle by cycle and the tile protocol with both
+resets (``make model``). They settled these rules, which the RTL follows:
+
+- The bypass is reached only across an offset change, where the last output
+  voxel of one offset is the first of the next. The change costs no issue
+  slot, so the bypass stays in use and is tested.
+- The registers that carry data across the clock domains are not reset. A
+  cleared return register could still be sent with an acknowledge in the
+  cycles before the reset reaches the register side.
+- A start written in the cycle of a load header is judged on the state of
+  that cycle, and the header's data follow the tile.
+- A request held through a reset is taken again as a new one once both
+  domains are out of reset.
 
 Verification
 ------------

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a run that decided something. The figures are the flow's own
+unless the row says sign-off. WNS and hold are the worst setup and hold slack
+at the stage's corners, overflow is global-route overflow in tracks, DRC the
+router's violation count, and area the standard-cell area without macros.
+
+=======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
+Run                                      Stage reached    WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)    Record
+=======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
+synthesis, LANES 8 and 4                 synthesis        0.2, 1.3    0            n/a         n/a       n/a    9,792, 7,333  ``01_lanes.rst``
+first placement                          placement        -62         -3,929       +20         25        n/a    10,279        ``02_first_placement.rst``
+run A, tree skew bound 30 ps             detailed route   +9 (SO)     0            +4.9 (SO)   0         0      12,700        ``03_clock_tree.rst``
+run C, tree skew bound 40 ps             detailed route   +11         0            +5          0         0      12,700        ``03_clock_tree.rst``
+run E, SRAM clock buffers at the driver  final, ECO       +14.2 (SO)  0            +2.3 (SO)   0         0      12,694        ``04_final.rst``
+=======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
+
+SO marks a figure from the sign-off command's timing group on extracted
+parasitics. ``signoff.csv`` holds the figures of the last whole sign-off run,
+which the command's record check compares against.
