@@ -13,6 +13,7 @@ all: handoff
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/handoff.mk
 include checks/checks.mk
 
 # Generate the testbench cases from the reference model
