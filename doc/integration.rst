@@ -10,26 +10,70 @@ Bislig-SCE specification.
 Views
 -----
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``:
+``make handoff`` writes the views from the final layout into
+``build/handoff/``, after the layout itself if it has not been built. It
+fails if a view is missing or empty, and it then reads the abstract and the
+three timing views back in OpenROAD and prints one arc of each corner. The
+run takes about half a minute.
 
-==================  ==============================================  ==============================================
-View                File                                            Contents
-==================  ==============================================  ==============================================
-GDS                 ``build/handoff/bislig_sce.gds``                layout, merged with the cells and the macros
-LEF                 ``build/handoff/bislig_sce.lef``                abstract with pins, obstructions and supply
-Liberty             ``build/handoff/bislig_sce_ss.lib``,            timing view at each corner
-                    ``bislig_sce_tt.lib``, ``bislig_sce_ff.lib``
-Netlist             ``build/handoff/bislig_sce.v``                  routed netlist, scan inserted
-SPEF                ``build/handoff/bislig_sce.spef``               parasitics of the routed design
-SDC, func           ``build/handoff/bislig_sce_func.sdc``           constraints with ``scan_en`` at 0
-SDC, scan_shift     ``build/handoff/bislig_sce_scan_shift.sdc``     constraints with ``scan_en`` at 1
-==================  ==============================================  ==============================================
+===============  ===============================================  ============================================
+View             File in ``build/handoff/``                       Contents
+===============  ===============================================  ============================================
+GDS              ``bislig_sce.gds``                               layout, merged with the cells and the macros
+LEF              ``bislig_sce.lef``                               abstract, 325.62 x 217.08 um
+Liberty          ``bislig_sce_SS.lib``, ``bislig_sce_TT.lib``,    timing view of each corner
+                 ``bislig_sce_FF.lib``
+Netlist          ``bislig_sce.v``                                 routed netlist with the 17 scan chains
+DEF              ``bislig_sce.def``                               routed design
+SPEF             ``bislig_sce_SS.spef``, ``bislig_sce_TT.spef``,  parasitics of the routed design
+                 ``bislig_sce_FF.spef``
+SDC, func        ``func.sdc``                                     constraints with ``scan_en`` at 0
+SDC, scan_shift  ``scan_shift.sdc``                               constraints with ``scan_en`` at 1
+===============  ===============================================  ============================================
 
-Each Liberty view is written in a session with its corner alone, so that the
-fast view keeps the fast clock to output. The views are written from an SDC
-without ``set_driving_cell``, so no arc contains the driver of the clock port,
-and your own drivers are timed at the SoC.
+=======  ===========  ===========  ===================================
+Corner   Supply       Temperature  Libraries
+=======  ===========  ===========  ===================================
+SS       0.63 V       100 C        slow cells, typical SRAM views
+TT       0.70 V       25 C         typical cells, typical SRAM views
+FF       0.77 V       0 C          fast cells, typical SRAM views
+=======  ===========  ===========  ===================================
+
+The abstract has the 383 signal pins on M4, M5 and M6 at the edges given
+below, and VDD and VSS as pins on the M9 straps. Every layer from M1 to M9 is
+an obstruction over the whole die, so you can route nothing across the
+block.
+
+Each Liberty view is written in a session that holds its own corner alone,
+because with several corners loaded the fast view takes the slow clock to
+output. The views are written from the block's constraints without
+``set_driving_cell`` (``constraints/handoff.sdc``), because the driver of the
+clock port would otherwise be counted into every arc, and your own drivers
+are timed at the SoC. ``scan_en`` is left free there, so the views hold the
+arcs of the scan ports as well as the functional ones. Each arc counts from
+the clock pin and contains the block's insertion delay, which the views also
+give as clock tree paths (about 330 ps at SS). Time the block with
+propagated clocks, because with ideal clocks the timer takes that insertion
+delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
+derates apply to them. ``make handoff`` prints the clock to output of
+``result_valid`` into 5 fF, for example:
+
+======  ==========  ===========
+Corner  Late (ps)   Early (ps)
+======  ==========  ===========
+SS      501.3       473.8
+TT      370.8       353.0
+FF      297.2       284.5
+======  ==========  ===========
+
+The flow extracts the parasitics with the single set of RC rules that the
+ASAP7 platform has, so the three SPEF files are the same file under the name
+of each corner. The two SDC files are the mode files of the block with the
+shared constraints written in place of their ``source`` line. They still
+source the clock-arrival helper of the sign-off installation, which counts
+each port budget from the register nearest the mean clock arrival. Without
+that installation, replace each ``at_mean_arrival`` call with ``-clock`` and
+the clock's name.
 
 Placement and pins
 ------------------
@@ -125,8 +169,8 @@ Supply and IR drop
 The block is fed only from the SoC's bumps over its outline, at
 (25 + 50i, 25 + 50j) um from its SW die corner. A bump is VDD where i + j is
 even and VSS where it is odd, and only bumps whose centre lies inside the die
-count. The outline is fixed at RTL freeze, and at 323 x 215 um it gives
-12 bumps a rail. Each copy is fed from its own bumps. The block's M8 and M9
+count. The outline is fixed at RTL freeze, and at 325.62 x 217.08 um it gives
+14 bumps a rail, listed in ``flow/bumps.csv``. Each copy is fed from its own bumps. The block's M8 and M9
 mesh lies under those bumps and has no other supply connection. You
 must connect every bump over the outline to the M9 straps beneath it, and
 route no signal or other supply across the block on M8 or M9.
