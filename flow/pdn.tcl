@@ -32,18 +32,20 @@ set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 # Standard-cell grid
 # The block draws about 2 W/mm2 at 0.70 V (J = 2.9 uA/um2) and may drop 16.8 mV on each rail. With about 1.3 ohm/sq
 # on the rails and 0.4 ohm/sq from M5 up, each level drops J x feed width x ohm/um x span^2 / 8:
-#   M1 and M2 rails  0.018 um, fed by M5 every 10.8 um              0.54 um x 27.9 ohm/um x 10.8 um    0.6 mV
-#   M5  0.120 um at 10.8 um, fed by M6 every 10.8 um               10.8 um x 3.8 ohm/um x 10.8 um     1.7 mV
-#   M6  0.288 um at 10.8 um, fed by M7 every 21.6 um               10.8 um x 1.3 ohm/um x 21.6 um     2.4 mV
-#   M7  0.544 um at 21.6 um, fed by M8 every 6.25 um               21.6 um x 0.74 ohm/um x 6.25 um    0.2 mV
+#   M1 and M2 rails  0.018 um, fed by M5 every 5.4 um               0.54 um x 27.9 ohm/um x 5.4 um     0.2 mV
+#   M5  0.120 um at 5.4 um, fed by M6 every 5.4 um                  5.4 um x 3.8 ohm/um x 5.4 um       0.2 mV
+#   M6  0.288 um at 5.4 um, fed by M7 every 10.8 um                 5.4 um x 1.3 ohm/um x 10.8 um      0.3 mV
+#   M7  0.544 um at 10.8 um, fed by M8 every 6.25 um                10.8 um x 0.74 ohm/um x 6.25 um    0.1 mV
 #   M8 and M9  1.6 um at 6.25 um a net, 14 mA spread from each bump's pad over 50 x 50 um            2.3 mV
-# About 7 mV before vias, less than half the limit, which leaves room for crowded regions.
+# The average is not what binds. A clock buffer draws about 47 uA, and where a cluster of them ends a row in a macro
+# channel, its rail is fed from one side only. With M5 every 10.8 um such rails dropped 28 mV at sign-off, most of it
+# along 8.6 um of rail (27.9 ohm/um). M5 and M6 at 5.4 um, the density of the platform's own grid, halve that span.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 10.8 -spacing 5.28 -offset 2.64
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -spacing 5.112 -offset 2.556
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -spacing 10.256 -offset 5.128
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.4 -spacing 2.58 -offset 2.64
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -spacing 2.412 -offset 2.556
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 5.128
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset $mesh_y_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset $mesh_x_offset
 add_pdn_connect -grid core -layers {M1 M2}
