@@ -12,6 +12,7 @@ from netlist import Netlist, NetlistError, kit_cells, rvt_name
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_")
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 INVERTER = re.compile(r"^(INVx\w+|INVxp\w+|CKINVDCx\w+)_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_")
 
@@ -65,6 +66,11 @@ class Graph:
             for instance, pin in self.loads.get(current, []):
                 if SCAN_FLOP.match(instance.cell) and pin == "SI":
                     reached.append(("flop", instance, inverted))
+                elif SCAN_OUT_GATE.match(instance.name) and pin == "A":
+                    # The layout gates each scan output with scan_en, which is 1 during the shift
+                    following = self.netlist.net(instance, "Y")
+                    if following is not None:
+                        pending.append((following, inverted))
                 elif (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)) and pin == "A":
                     following = self.netlist.net(instance, "Y")
                     if following is not None:

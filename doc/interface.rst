@@ -35,8 +35,9 @@ Port               Dir    Width  Clock     Meaning
 ``scan_out``       out    17     both      chain outputs
 =================  =====  =====  ========  ==========================================
 
-``scan_en`` must be low in functional mode. While it is high, every SRAM is
-disabled and its contents are kept. ``clk`` and ``reg_clk`` are asynchronous
+``scan_en`` must be low in functional mode, where every ``scan_out`` bit is
+held at 0. While it is high, every SRAM is disabled and its contents are
+kept. ``clk`` and ``reg_clk`` are asynchronous
 to each other.
 
 Streams

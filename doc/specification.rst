@@ -380,7 +380,11 @@ clk and balanced in length, and chain 16 is on reg_clk. No chain mixes clocks,
 so no lockup latch is needed. No chain ends on the first stage of a
 synchroniser. The flow swaps the flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after the first global
-placement. ``scan_en`` is buffered as a tree of its own.
+placement. ``scan_en`` is buffered as a tree of its own. Each chain reaches
+its ``scan_out`` through an AND gate with ``scan_en``, which the flow adds
+when it stitches the chains. Most chains end on data registers without a
+reset, and the gate holds the output at 0 in functional mode, so no scan
+output is unknown after reset.
 
 The clock gates are the kit's ICG cells (ICGx1) behind the ``clock_gate``
 wrapper, with SE on ``scan_en``, so every gate is open while shifting. They

@@ -467,6 +467,10 @@ def check_scan(design, lefs, settings, report):
             master = components[inst]["master"]
             if pin == "SI" and master.startswith("SDF"):
                 found.append((inst, pin))
+            elif re.fullmatch(r"scan_out_gate_\d+", inst) and pin == "A":
+                # The scan output gate passes the chain while scan_en is 1
+                if (inst, "Y") in pin_net:
+                    found.extend(successors(pin_net[(inst, "Y")], seen))
             elif passes(master) and direction(inst, pin) == "INPUT":
                 for out in ("Y",):
                     if (inst, out) in pin_net:

@@ -39,6 +39,7 @@ export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_CORE              = 16
 export SCAN_SYNC_FIRST_STAGE         = *first_stage*
+export SCAN_OUT_GATE                 = AND2x2_ASAP7_75t_L
 export SCAN_CHAIN_FILE               = $(RESULTS_DIR)/scan_chains.txt
 
 # Macros

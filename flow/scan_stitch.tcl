@@ -116,6 +116,19 @@ proc output_net {inst} {
   return $net
 }
 
+# Gate a chain's last QN with scan_en, so that the scan output is 0 in functional mode whatever the last register holds
+proc gated_end {net chain} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+  if {$master eq "NULL"} { utl::error FLW 744 "scan_stitch: no cell $::env(SCAN_OUT_GATE)" }
+  set gate [odb::dbInst_create $block $master scan_out_gate_$chain]
+  set output [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm Y] connect $output
+  return $output
+}
+
 # Drive a scan output from the chain's last QN, through the port buffer where synthesis left one on its tie cell
 proc drive_port {name net} {
   set block [ord::get_db_block]
@@ -148,7 +161,7 @@ for {set chain 0} {$chain <= $chains} {incr chain} {
     $si connect $previous
     set previous [output_net $inst]
   }
-  drive_port "scan_out\[$chain\]" $previous
+  drive_port "scan_out\[$chain\]" [gated_end $previous $chain]
   set clock [expr {$chain < $chains ? "clk" : "reg_clk"}]
   puts $chain_file "chain $chain $clock [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
   foreach inst $order { puts $chain_file [$inst getName] }
