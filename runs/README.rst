@@ -15,10 +15,11 @@ run A, tree skew bound 30 ps             detailed route   +9 (SO)     0         
 run C, tree skew bound 40 ps             detailed route   +11         0            +5          0         0      12,700        ``03_clock_tree.rst``
 run E, SRAM clock buffers at the driver  final, ECO       +14.2 (SO)  0            +2.3 (SO)   0         0      12,694        ``04_final.rst``
 run F, M5 and M6 straps at 5.4 um        sign-off PASS    +13.4 (SO)  0            +7.8 (SO)   0         0      12,728        ``05_power_grid.rst``
+run G, scan outputs gated by scan_en     sign-off PASS    +11.1 (SO)  0            +6.9 (SO)   0         0      12,601        ``06_scan_outputs.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
 parasitics. ``signoff.csv`` holds the figures of the last whole sign-off run,
 which the command's record check compares against, and ``signoff_final.txt``
-and ``checks_final.txt`` the verdict lines of that run and of the project's
-own checks on the same layout.
+and ``checks_final.txt`` the verdict lines of that run (run G) and of the
+project's own checks on the same layout.
