@@ -107,7 +107,9 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 =========  ==========  ==========  =====================================
 
 The insertion delay of clk inside the block, from the clock pin to the
-registers, is at most 380 ps at every corner, with at most 60 ps of skew. You
+registers, is at most 380 ps at every corner, with at most 60 ps of skew. In
+the signed-off layout it is 354.7 ps at SS, 267.3 ps at TT and 220.1 ps at
+FF, with 31.7 ps of skew at SS. You
 must balance the SoC's registers that talk to the block against this
 insertion delay, because the block's port budgets count from the mean clock
 arrival at its own port registers, not from the clock pin. Those registers
