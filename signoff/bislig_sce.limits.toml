@@ -80,3 +80,9 @@ load_ff = 5.0
 figure = "pair_rate_ratio"
 value = "bench_cycles / (bench_pairs * bench_pair_cycles)"
 max = 1.05
+
+# Outline fixed at RTL freeze: 325.62 x 217.08 um, 3:2 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 70680
+max = 70690
