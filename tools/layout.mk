@@ -39,18 +39,21 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-final layout-eco \
+        layout-floorplan-run layout-place-run layout-cts-run layout-route-run layout-eco-run \
         layout-stage layout-def layout-image layout-timing layout-route-checks layout-congestion layout-check \
-        layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures bumps
+        layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures layout-scan-en bumps
 
-# Run the layout from the netlist to the final views of the ECO, with the checks of the floorplan and of the flow
+# Run the layout from the netlist to the final views of the ECO, with the checks of the floorplan and of the flow.
+# Each stage runs only when the content of its inputs changed, and then the later stages run too.
 layout:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout-floorplan
 	$(MAKE) --no-print-directory layout-place
 	$(MAKE) --no-print-directory layout-check
 	$(MAKE) --no-print-directory layout-cts
 	$(MAKE) --no-print-directory layout-route
 	$(MAKE) --no-print-directory layout-final
 	$(MAKE) --no-print-directory layout-eco
-	$(MAKE) --no-print-directory layout-pictures
 	status=0; \
 	$(MAKE) --no-print-directory layout-check-flow || status=1; \
 	$(MAKE) --no-print-directory layout-check-flow CHECK_VARIANT=eco || status=1; \
@@ -62,43 +65,66 @@ layout-outline:
 	  --lib "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" \
 	  --lef $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-# Hand the netlist and the layout constraints, with scan_en free, to the flow in place of its synthesis. The flow is told that
-# both files are old, so that it never runs its own synthesis, and a new netlist therefore removes the database
-# that the flow reads it into.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
-	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+# Stage records, and the settings that reach the flow from this file
+LAYOUT_STAGE = $(PYTHON) flow/stages.py --state $(STAGE_STATE) --layout $(LAYOUT_DIR) --config flow/config.mk
+LAYOUT_STAGE_SETTINGS := --setting "DONT_USE_CELLS=$(LAYOUT_DONT_USE)" --setting "NUM_CORES=8"
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc constraints/common.sdc
-	mkdir -p $(LAYOUT_RESULTS)
-	echo "source $(abspath constraints/flow.sdc)" > $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+# Hand the netlist and the layout constraints, with scan_en free, to the flow in place of its synthesis. The flow is
+# told that both files are old, so that it never runs its own synthesis.
+layout-floorplan:
+	$(LAYOUT_STAGE) floorplan --input $(LAYOUT_NETLIST) constraints/flow.sdc constraints/common.sdc $(LAYOUT_OUTLINE) \
+	  $(LAYOUT_STAGE_SETTINGS) --output $(LAYOUT_RESULTS)/2_floorplan.odb \
+	  -- $(MAKE) --no-print-directory layout-floorplan-run
 
-layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+layout-floorplan-run:
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/flow.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) floorplan
 
-layout-place: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+# Place, and write the placement's DEF, timing and picture
+layout-place:
+	$(LAYOUT_STAGE) place --after floorplan --input flow/write_def.tcl flow/report_timing.tcl flow/save_image.tcl \
+	  --output $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_PLACED) -- $(MAKE) --no-print-directory layout-place-run
+
+layout-place-run:
 	$(LAYOUT_FLOW) place
 	$(MAKE) --no-print-directory layout-def layout-timing layout-image
 
 # Build the clock trees and repair setup and hold behind them
-layout-cts: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+layout-cts:
+	$(LAYOUT_STAGE) cts --after place --input flow/report_timing.tcl --setting "CTS_TREE_ARGS=$(LAYOUT_CTS_ARGS)" \
+	  --output $(LAYOUT_RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory layout-cts-run
+
+layout-cts-run:
 	$(LAYOUT_FLOW) cts
 	$(MAKE) --no-print-directory layout-timing TIMING_STAGE=4_cts
 
 # Route globally and in detail, fill the rows, and check the routed design
-layout-route: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+layout-route:
+	$(LAYOUT_STAGE) route --after cts --input flow/write_def.tcl flow/route_checks.tcl \
+	  --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" --output $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROUTED) \
+	  -- $(MAKE) --no-print-directory layout-route-run
+
+layout-route-run:
 	$(LAYOUT_FLOW) route
 	$(MAKE) --no-print-directory layout-route-checks
 
 # Write the final database, DEF, netlist, SPEF and the merged GDS of the routed design
-layout-final: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
-	$(LAYOUT_FLOW) finish
+layout-final:
+	$(LAYOUT_STAGE) finish --after route \
+	  --output $(addprefix $(LAYOUT_RESULTS)/6_final,.odb .def .gds .v .spef _slow.spef _fast.spef) \
+	  -- $(LAYOUT_FLOW) finish
 
-# Mend the last setup and hold misses on the routed design, route the touched nets again, and write the final views
-# of the ECO variant, which sign-off reads
+# Mend the last setup and hold misses on the routed design, route the touched nets again, write the final views of
+# the ECO variant, which sign-off reads, and draw them
 layout-eco:
+	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/route_checks.tcl flow/save_image.tcl \
+	  --setting "ECO_HOLD_ARGS=$(LAYOUT_ECO_HOLD_ARGS)" --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" \
+	  --output $(addprefix $(LAYOUT_FINAL),.odb .def .gds .v .spef _slow.spef _fast.spef .sdc) \
+	  -- $(MAKE) --no-print-directory layout-eco-run
+
+layout-eco-run:
 	mkdir -p $(ECO_RESULTS)
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_FROM=$(LAYOUT_RESULTS)/6_final ECO_HOLD_ARGS="$(LAYOUT_ECO_HOLD_ARGS)"
@@ -106,6 +132,7 @@ layout-eco:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/route_checks.tcl) RUN_LOG_NAME_STEM=6_checks \
 	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
+	$(MAKE) --no-print-directory layout-pictures
 
 # Rerun one step from the database of the step before it, e.g. make layout-stage STAGE=3_3_place_gp
 layout-stage:
@@ -186,3 +213,10 @@ layout-early:
 bumps:
 	$(PYTHON) flow/bumps.py --outline $(LAYOUT_OUTLINE) --config flow/config.mk \
 	  --table flow/bumps.csv --sources signoff/bumps.toml
+
+# Report the buffer tree of scan_en on a saved stage, by default the final views of the ECO
+TREE_VARIANT ?= eco
+TREE_STAGE   ?= 6_final
+layout-scan-en:
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(TREE_VARIANT) run RUN_SCRIPT=$(abspath flow/scan_en_tree.tcl) \
+	  RUN_LOG_NAME_STEM=$(TREE_STAGE)_scan_en TREE_STAGE=$(TREE_STAGE)

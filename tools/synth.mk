@@ -18,22 +18,31 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_WALL    ?= 3600
 
-.PHONY: synth eqcheck synth-lanes
+# Record of each stage's inputs, so that a stage runs again only when their content changes
+STAGE_STATE := $(BUILD)/stamps
+STAGE_RUN    = $(PYTHON) flow/stages.py --state $(STAGE_STATE)
 
-synth: $(SYNTH_NETLIST)
+.PHONY: synth synth-run eqcheck equivalence equivalence-final
 
-# Record LANES, so that a new value synthesizes again
-$(SYNTH_DIR)/lanes.txt: synth-lanes
-	@mkdir -p $(SYNTH_DIR)
-	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+# Synthesize at the functional clock when the RTL, the constraints, the script or the settings changed
+synth:
+	$(STAGE_RUN) synth --input tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc constraints/common.sdc \
+	  --setting "LANES=$(LANES)" --setting "LIBS=$(SYNTH_LIBS)" --setting "THREADS=$(TOOL_THREADS)" \
+	  --output $(SYNTH_NETLIST) -- $(MAKE) --no-print-directory synth-run
 
-# Synthesize at the functional clock
-$(SYNTH_NETLIST): SHELL := /bin/bash
-$(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc constraints/common.sdc $(SYNTH_DIR)/lanes.txt
+synth-run: SHELL := /bin/bash
+synth-run: .SHELLFLAGS := -o pipefail -c
+synth-run:
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(RTL_LIST) $(LANES) $@ $(TOOL_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(RTL_LIST) $(LANES) $(SYNTH_NETLIST) $(TOOL_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
+
+# Prove the synthesized netlist, or the last netlist of the layout, equal to the RTL
+equivalence: eqcheck
+
+equivalence-final:
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(LAYOUT_FINAL).v
 
 # Prove a netlist equal to the RTL, scan outputs aside
 eqcheck: SHELL := /bin/bash
