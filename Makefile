@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF_CONFIG := signoff/bislig_sce.toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all cases model bench ci ci-function ci-eqcheck macro-views signoff signoff-checks handoff clean
+.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks handoff clean
 
 all: handoff
 
@@ -38,12 +38,9 @@ bench: macro-views
 ci-function: macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-# Prove the last netlist of the flow equal to the RTL
-ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(LAYOUT_FINAL).v
-
 # Run every CI step, count the results, and fail if any step failed
-CI_STEPS := ci-function synth layout ci-eqcheck macro-views layout-early
+# equivalence-final proves the last netlist of the flow equal to the RTL
+CI_STEPS := ci-function synth layout equivalence-final macro-views layout-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -3,7 +3,7 @@ Sizing parameter at the first synthesis
 
 LANES sets the size of the engine. The first synthesis of the whole RTL ran
 at LANES = 8 and LANES = 4 with the slow-corner Liberty and the functional
-constraints (``make synth``, then ``gatesyn tools/synth.tcl rtl/files.f 4 ...``).
+constraints (``make synth`` and ``make synth LANES=4`` in a second build folder).
 
 =====================  ===========  ===========
 Figure                 LANES = 8    LANES = 4
