@@ -248,16 +248,34 @@ module accumulator #(
 
   assign acc_wdata = new_sums;
 
+`ifndef SYNTHESIS
+  // Count the cycles since the end of a reset. The check below looks back
+  // P + 8 cycles, so it waits for that many after a reset has ended. Before
+  // the first reset the flip-flops hold their power-up values, and a clear
+  // that starts from them holds the banks while a pair is in flight.
+  bit          reset_seen = 1'b0;
+  int unsigned settle_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+      settle_cycles <= 0;
+    end else if (reset_seen && settle_cycles < P + 8) begin
+      settle_cycles <= settle_cycles + 1;
+    end
+  end
+
   // Check that every write-back request leaves P + 8 cycles after its issue,
   // so that the macro writes in cycle P + 9
   /* verilator lint_off TICKCOUNT */
   property write_back_delay;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || settle_cycles < P + 8)
       $past(pair_pop, P + 8) |-> acc_we && (acc_ce == (4'b0001 << $past(pair_output[1:0], P + 8)))
                                  && (acc_addr == $past(pair_output[9:2], P + 8));
   endproperty
 
   assert property (write_back_delay);
   /* verilator lint_on TICKCOUNT */
+`endif
 
 endmodule
