@@ -45,7 +45,10 @@ set_input_delay {*}$register_outside -min 0 [get_ports {reg_req reg_we reg_addr[
 set_output_delay {*}$register_outside -max 1600 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan ports, a fifth of the period of their clock, with scan_en on clk
+# Scan ports, a fifth of the period of their clock
+# scan_en changes only while the clocks run at the shift period, so its budget is a fifth of that period in every mode,
+# against both clocks.
+set shift_period 5000
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -54,14 +57,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_delay [expr {0.2 * $core_period}]
 set register_scan_delay [expr {0.2 * $register_period}]
-set_input_delay {*}$core_outside -max $core_scan_delay [get_ports [concat scan_en $core_scan_in]]
-set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core_outside -max [expr {0.2 * $shift_period}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$register_outside -max [expr {0.2 * $shift_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -max $core_scan_delay [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $core_scan_delay [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register_outside -max $register_scan_delay [get_ports {scan_in[16]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$register_outside -max $register_scan_delay [get_ports {scan_out[16]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[16]}]
+# Bound every path from scan_en by the shift period, in place of the crossing bounds below, because scan_en reaches
+# chain 16 on reg_clk as well as the chains on clk and changes only while both clocks run at the shift period.
+set_max_delay $shift_period -from [get_ports scan_en]
 
 # Clock crossings
 # Bound every path from clk to reg_clk to one core period, because the clocks are asynchronous and the synchronisers

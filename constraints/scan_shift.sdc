@@ -6,7 +6,7 @@ set register_period 5000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 
-# Hold scan_en high, because this mode times the chains while they shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times the shift paths, the capture paths at the shift clock, and scan_en's
+# own rise and fall at the SE pins of every scan flip-flop and clock gate.
 
 source [file join [file dirname [info script]] common.sdc]

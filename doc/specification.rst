@@ -329,8 +329,11 @@ clk       clk       0.680 ns    5.000 ns
 reg_clk   reg_clk   4.000 ns    5.000 ns
 ========  ========  ==========  ============
 
-The constraints are written by mode, func (``scan_en`` at 0) and scan_shift
-(``scan_en`` at 1). Setup is met at SS, 0.63 V, 100 C, and hold at SS and FF,
+The constraints are written by mode, func and scan_shift. In func ``scan_en``
+is held at 0. In scan_shift both clocks run at the shift period and
+``scan_en`` is free, so the mode times the shift paths, the capture paths at
+the shift clock, and the rise and fall of ``scan_en`` at every SE pin.
+``scan_en`` may change only while both clocks run at the shift period. Setup is met at SS, 0.63 V, 100 C, and hold at SS and FF,
 in both modes. Uncertainty is 20 ps for setup and 8 ps for hold, and 5% OCV
 derates apply to cells and nets, early and late. The SRAM views carry the
 further 10% derate given under `Wrappers and models`_. LVT is named first in
@@ -350,7 +353,10 @@ Ports                                       Input delay   Output delay   Clock
 
 The budgets hold in both modes, with a minimum delay of 0 for hold. The scan
 budgets are 20% of the period of the clock that times them, 1.0 ns when
-shifting. Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every
+shifting. ``scan_en`` reaches the flip-flops of both clocks, so its budget of
+1.0 ns stands against both, and every path from it is bounded by the shift
+period of 5.000 ns in place of the crossing bound below. The layout flow
+gives ``scan_en`` the same budget and bound. Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every
 output as driving 5 fF.
 
 A port budget counts from the mean clock arrival at the block's registers,

@@ -2,10 +2,13 @@ include = ["signoff/bislig_sce.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout/results/asap7/bislig_sce/eco"
+
 [files]
 synth = "build/synth/bislig_sce.v"
-def = "build/layout/results/asap7/bislig_sce/eco/6_final.def"
-gds = "build/layout/results/asap7/bislig_sce/eco/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,6 +53,13 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins; u_core_reset, u_core_reg_reset, u_reg_reset and u_reg_core_reset sample them"
+
+# Reset pins in the scan_shift mode, where scan_en is free and capture cycles sample them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["scan_shift"]
+reason = "with scan_en at 0 between shifts, the same four synchronisers sample both reset pins as in func"
 
 # Register write data above bit 10
 [[allow]]
