@@ -136,15 +136,13 @@ def layout_files(layout, stages):
     return found
 
 
-def prepare_layout(args, state):
+def prepare_layout(args):
     """Remove what this stage and the later ones wrote, and date the earlier stages' files after every input"""
     layout = Path(args.layout)
     position = LAYOUT_ORDER.index(args.stage)
     later = LAYOUT_ORDER[position:]
     for path in layout_files(layout, later):
         path.unlink()
-    for stage in later:
-        (Path(state) / f"{stage}.json").unlink(missing_ok=True)
     start = time.time_ns()
     for offset, path in enumerate(layout_files(layout, LAYOUT_ORDER[:position])):
         stamp = start + offset * 1_000_000
@@ -177,7 +175,7 @@ def run(args):
     Path(args.state).mkdir(parents=True, exist_ok=True)
     (Path(args.state) / f"{args.stage}.json").unlink(missing_ok=True)
     if args.layout:
-        prepare_layout(args, args.state)
+        prepare_layout(args)
     for name in args.output:
         Path(name).unlink(missing_ok=True)
     status = subprocess.call(args.command)
