@@ -85,6 +85,26 @@ namespace eval macro_place {
     }
   }
 
+  # Cell that drives a net, or NULL
+  proc driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return NULL
+  }
+
+  # Signal input of a cell with one input
+  proc input {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+    utl::error FLW 704 "macro_place: [$inst getName] has no signal input"
+  }
+
   # Outline of a macro in microns
   proc outline {inst} {
     variable dbu
@@ -134,6 +154,50 @@ foreach {south north} {0 2 1 3} {
     macro_place::north u_acc_${north}_${macro} $x R0
     incr column
   }
+}
+
+# Keep each accumulator bank's write registers in the channel on its pin side
+# Timing-driven placement otherwise pulls them east toward the accumulate adder, behind their own SRAM or past it,
+# and each of their outputs then crosses an SRAM on M6, the only horizontal layer that the SRAMs leave free. Detailed
+# placement keeps every other cell out of a region, so the inverters and buffers between the registers and the pins
+# are put in it too.
+foreach inst [$macro_place::block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^(u_acc_\d_\d)\.} [$inst getName] -> wrapper]} continue
+  lassign [macro_place::outline $inst] left bottom right top
+  set region [odb::dbRegion_create $macro_place::block ${wrapper}_write]
+  $region setRegionType INCLUSIVE
+  set region_x0 [expr {$left - $channel + $macro_place::halo}]
+  set region_x1 [expr {$left - $macro_place::halo}]
+  odb::dbBox_create $region [expr {round($region_x0 * $macro_place::dbu)}] [expr {round($bottom * $macro_place::dbu)}] \
+    [expr {round($region_x1 * $macro_place::dbu)}] [expr {round($top * $macro_place::dbu)}]
+  set write_region($wrapper) $region
+  set write_span($wrapper) [format "x %.2f to %.2f" $region_x0 $region_x1]
+  set write_count($wrapper) 0
+  set write_drivers($wrapper) 0
+
+  # Follow each input pin back through inverters and buffers
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(wd_in|addr_in|we_in|ce_in)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver [macro_place::driver [$iterm getNet]]
+    while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      $region addInst $driver
+      incr write_drivers($wrapper)
+      set driver [macro_place::driver [[macro_place::input $driver] getNet]]
+    }
+  }
+}
+foreach inst [$macro_place::block getInsts] {
+  if {[regexp {^(u_acc_\d_\d)\.(wdata_q|addr_q|we_q|ce_q)} [$inst getName] -> wrapper]} {
+    $write_region($wrapper) addInst $inst
+    incr write_count($wrapper)
+  }
+}
+foreach wrapper [lsort [array names write_region]] {
+  if {$write_count($wrapper) == 0} {
+    utl::error FLW 703 "macro_place: no write registers found for $wrapper"
+  }
+  puts [format "macro_place: %-16s %d write registers and %d inverters and buffers in %s" ${wrapper}_write \
+    $write_count($wrapper) $write_drivers($wrapper) $write_span($wrapper)]
 }
 
 # Keep the first microns of the weight channel free of cells in global placement, where each weight SRAM brings out
