@@ -186,6 +186,10 @@ def check_slack(args, pending, report):
     covered = pending_covers(pending, "bislig_sce:slack")
     for name, found in (("setup", setup), ("hold", hold)):
         worst, end = min(found) if found else (0.0, "")
+        if found and args.slack_after_eco:
+            print(f"check_flow: note  {name}: {len(set(end for _, end in found))} endpoints, worst {worst:.2f} ps "
+                  f"at {end}, left to the ECO and judged on its final views")
+            continue
         report.expect(not found or covered, name,
                       f"no negative {name} slack" + (" outside signoff/pending" if covered else ""),
                       f"{len(set(end for _, end in found))} endpoints, worst {worst:.2f} ps at {end}")
@@ -231,6 +235,8 @@ def main():
     parser.add_argument("--outline", required=True, help="the outline settings")
     parser.add_argument("--pending", default="signoff/pending", help="sign-off's list of open items")
     parser.add_argument("--signoff-config", default="signoff/bislig_sce.toml", help="the sign-off configuration, for its allowed unread inputs")
+    parser.add_argument("--slack-after-eco", action="store_true",
+                        help="report negative slack without failing, for the routed design that the ECO mends")
     parser.add_argument("--edit", help="test edits applied to copies of the reports and logs")
     parser.add_argument("--scratch", help="the folder for those copies")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
