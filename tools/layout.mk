@@ -44,7 +44,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures layout-scan-en bumps
 
 # Run the layout from the netlist to the final views of the ECO, with the checks of the floorplan and of the flow.
-# Each stage runs only when the content of its inputs changed, and then the later stages run too.
+# Each stage runs only when the content of its inputs changed, and then the later stages run too. The routed design
+# may keep the last slack misses, which the ECO mends, so slack is judged on the ECO's final views.
 layout:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout-floorplan
@@ -55,7 +56,7 @@ layout:
 	$(MAKE) --no-print-directory layout-final
 	$(MAKE) --no-print-directory layout-eco
 	status=0; \
-	$(MAKE) --no-print-directory layout-check-flow || status=1; \
+	$(MAKE) --no-print-directory layout-check-flow CHECK_FLOW_EXTRA=--slack-after-eco || status=1; \
 	$(MAKE) --no-print-directory layout-check-flow CHECK_VARIANT=eco || status=1; \
 	exit $$status
 
@@ -185,7 +186,7 @@ CHECK_FLOW_ARGS = --reports $(LAYOUT_DIR)/reports/asap7/bislig_sce/$(CHECK_VARIA
   --def $(LAYOUT_DIR)/results/asap7/bislig_sce/$(CHECK_VARIANT)/$(CHECK_STAGE).def --stage $(CHECK_STAGE) \
   --config flow/config.mk --outline $(LAYOUT_OUTLINE) --pending signoff/pending
 layout-check-flow:
-	$(PYTHON) flow/check_flow.py $(CHECK_FLOW_ARGS)
+	$(PYTHON) flow/check_flow.py $(CHECK_FLOW_ARGS) $(CHECK_FLOW_EXTRA)
 
 # Show the flow check failing on the routed design with faults written into copies of its reports
 layout-check-flow-bad:
