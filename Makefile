@@ -7,9 +7,12 @@ PYTHON  ?= python3
 SIGNOFF_CONFIG := signoff/bislig_sce.toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks handoff clean
+.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks grid-doc clean
 
-all: handoff
+# Sign off the layout, then write the hand-off views from it
+all:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory handoff
 
 include tools/synth.mk
 include tools/layout.mk
@@ -58,6 +61,19 @@ signoff: layout macro-views
 
 # Run the project's own checks beside sign-off
 signoff-checks: checks layout-check
+
+# Print the tables of the grid description and draw the IR map from the final layout and its sign-off run
+DOC_RUN    ?= J
+DOC_DIR    := $(BUILD)/docs
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+grid-doc:
+	mkdir -p $(DOC_DIR)
+	$(PYTHON) flow/grid_tracks.py --run $(DOC_RUN) --layout $(ECO_RESULTS) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
+	  --bumps flow/bumps.csv --sources signoff/bumps.toml > $(DOC_DIR)/power_grid_tables.rst
+	$(PYTHON) flow/ir_map.py --run $(DOC_RUN) --signoff $(BUILD)/signoff/bislig_sce --layout $(ECO_RESULTS) \
+	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(DOC_DIR)/bislig_sce_ir.png \
+	  > $(DOC_DIR)/power_grid_ir.rst
 
 clean:
 	rm -rf $(BUILD)/*
