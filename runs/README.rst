@@ -16,10 +16,19 @@ run C, tree skew bound 40 ps             detailed route   +11         0         
 run E, SRAM clock buffers at the driver  final, ECO       +14.2 (SO)  0            +2.3 (SO)   0         0      12,694        ``04_final.rst``
 run F, M5 and M6 straps at 5.4 um        sign-off PASS    +13.4 (SO)  0            +7.8 (SO)   0         0      12,728        ``05_power_grid.rst``
 run G, scan outputs gated by scan_en     sign-off PASS    +11.1 (SO)  0            +6.9 (SO)   0         0      12,601        ``06_scan_outputs.rst``
+run H, scan_en at the shift period       final, ECO       +6.8        0            +8.9        0         0      n/a           ``08_scan_en.rst``
+run I, scan_en budget on both clocks     sign-off FAIL    +7.4 (SO)   0            +0.1 (SO)   1         0      12,734        ``10_accumulator_regions.rst``
+trial 1, regions of write registers      final, ECO       -56.3       n/a          +5.5        31        0      n/a           ``10_accumulator_regions.rst``
+trial 2, regions with their inverters    final, ECO       +15.9       0            +6.7        0         0      n/a           ``10_accumulator_regions.rst``
+run J, clean run with trial 2            sign-off FAIL    +15.9       0            +6.7        0         0      n/a           ``10_accumulator_regions.rst``
+run K, regions released before the tree  sign-off PASS    +11.0 (SO)  0            +6.4 (SO)   0         0      12,652        ``11_closing.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
-parasitics. ``signoff.csv`` holds the figures of the last whole sign-off run,
-which the command's record check compares against, and ``signoff_final.txt``
-and ``checks_final.txt`` the verdict lines of that run (run G) and of the
-project's own checks on the same layout.
+parasitics. Run I failed on the crossings and record checks, and run J on
+clock slew and IR drop, as their records say. ``signoff.csv`` holds the
+figures of the last whole sign-off run, which the command's record check
+compares against, and ``signoff_final.txt`` and ``checks_final.txt`` the
+verdict lines of that run (run K) and of the project's own checks on the
+same layout. ``release_final.txt`` holds the verdict lines of the release run
+on that layout.
