@@ -127,6 +127,11 @@ def compare(args):
         parasitics = handoff - on_signoff
         moved = shift[0] if check == "hold" else shift[1]
         pin = moved * (1 if (direction == "in") == (check == "hold") else -1)
+        # A path from an input to an output counts from the same reference pin at both ends, so the pin cancels in a
+        # hold check. Such paths start at scan_en, whose set_max_delay fixes the required time, so under setup only
+        # the launch moves.
+        if direction == "out" and "/" not in start:
+            pin = -moved if check == "setup" else 0.0
         rest = on_signoff - signoff - pin
         parts = [f"{name} {value:+.1f}" for name, value in (("flow's SPEF against sign-off's", parasitics),
                                                            ("reference pin", pin)) if abs(value) >= 0.5]
