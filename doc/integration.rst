@@ -10,11 +10,12 @@ Bislig-SCE specification.
 Views
 -----
 
-``make handoff`` writes the views from the final layout into
-``build/handoff/``, after the layout itself if it has not been built. It
-fails if a view is missing or empty, and it then reads the abstract and the
-three timing views back in OpenROAD and prints one arc of each corner. The
-run takes about half a minute.
+``make handoff`` writes the views from the final layout and its sign-off run
+into ``build/handoff/``, so you run it after ``make signoff``. It fails if a
+view is missing or empty. It then reads the abstract and the three timing
+views back in OpenROAD, printing one arc of each corner, and times the two
+SDC files as described under `Constraints`_. The run takes about seven
+minutes.
 
 ===============  ===============================================  ============================================
 View             File in ``build/handoff/``                       Contents
@@ -27,8 +28,15 @@ Netlist          ``bislig_sce.v``                                 routed netlist
 DEF              ``bislig_sce.def``                               routed design
 SPEF             ``bislig_sce_SS.spef``, ``bislig_sce_TT.spef``,  parasitics of the routed design
                  ``bislig_sce_FF.spef``
-SDC, func        ``func.sdc``                                     constraints with ``scan_en`` at 0
-SDC, scan_shift  ``scan_shift.sdc``                               constraints with ``scan_en`` at 1
+SDC, func        ``func.sdc``                                     functional constraints, ``scan_en`` at 0
+SDC, scan_shift  ``scan_shift.sdc``                               shift and capture at 200 MHz, ``scan_en``
+                                                                  free
+Scan chains      ``bislig_sce_scan_chains.txt``                   each chain's clock, length, ports and cells
+                                                                  in order
+Bumps            ``bislig_sce_bumps.csv``                         the 28 bumps with their net and the M9
+                                                                  straps under each pad
+IR drop          ``bislig_sce_ir_VDD.csv``,                       static drop of every supply pin at the peak
+                 ``bislig_sce_ir_VSS.csv``                        workload, from the sign-off run
 ===============  ===============================================  ============================================
 
 =======  ===========  ===========  ===================================
@@ -52,28 +60,46 @@ clock port would otherwise be counted into every arc, and your own drivers
 are timed at the SoC. ``scan_en`` is left free there, so the views hold the
 arcs of the scan ports as well as the functional ones. Each arc counts from
 the clock pin and contains the block's insertion delay, which the views also
-give as clock tree paths (about 330 ps at SS). Time the block with
+give as clock tree paths (about 340 ps at SS). Time the block with
 propagated clocks, because with ideal clocks the timer takes that insertion
 delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
 derates apply to them. ``make handoff`` prints the clock to output of
-``result_valid`` into 5 fF, for example:
+``result_valid`` into 5 fF, on run K for example:
 
 ======  ==========  ===========
 Corner  Late (ps)   Early (ps)
 ======  ==========  ===========
-SS      501.3       473.8
-TT      370.8       353.0
-FF      297.2       284.5
+SS      555.7       530.6
+TT      410.3       392.9
+FF      327.5       314.1
 ======  ==========  ===========
 
 The flow extracts the parasitics with the single set of RC rules that the
 ASAP7 platform has, so the three SPEF files are the same file under the name
-of each corner. The two SDC files are the mode files of the block with the
-shared constraints written in place of their ``source`` line. They still
-source the clock-arrival helper of the sign-off installation, which counts
-each port budget from the register nearest the mean clock arrival. Without
-that installation, replace each ``at_mean_arrival`` call with ``-clock`` and
-the clock's name.
+of each corner. Sign-off extracts its own parasitics, with via resistance on
+every cut, and on port paths the two differ by up to 9 ps.
+
+Constraints
+-----------
+
+The two SDC files are the block's mode files with the shared constraints
+written in, and they need nothing outside themselves. Each port budget counts
+from the mean clock arrival at the block's registers. On the final layout
+that is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
+register nearest the mean arrival at SS and at FF together, and a comment in
+each file names that pin and its arrivals. The files keep every reason of the
+block's own constraints. The hand-off check reads both files in a session
+where the sign-off installation is hidden, times the routed netlist with its
+SPEF at SS, TT and FF, and holds one input and one output budget of each
+interface to the sign-off run's slack on the same path. It fails on a
+difference over 2 ps that the parasitics and the reference pin do not
+explain.
+
+The scan chain file lists, for each of the 17 chains, its clock, its
+``scan_in`` and ``scan_out`` ports, its length and its cells from
+``scan_in`` to ``scan_out``. Every scan flip-flop passes its bit through its
+inverting output, so a bit comes out inverted once for each cell of the
+chain, and the AND gate with ``scan_en`` at the end passes it unchanged.
 
 Placement and pins
 ------------------
@@ -107,14 +133,26 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 =========  ==========  ==========  =====================================
 
 The insertion delay of clk inside the block, from the clock pin to the
-registers, is at most 380 ps at every corner, with at most 60 ps of skew. In
-the signed-off layout it is 354.7 ps at SS, 267.3 ps at TT and 220.1 ps at
-FF, with 31.7 ps of skew at SS. You
-must balance the SoC's registers that talk to the block against this
+registers, is at most 380 ps at every corner, with at most 60 ps of skew. The
+release layout (run K) measures as follows, from the project's clock check on
+sign-off's parasitics, with the spread of the port registers around their
+mean arrival from sign-off's clocks check:
+
+======  ================  ==========  ===========================
+Corner  Insertion delay   Skew        Port registers from mean
+======  ================  ==========  ===========================
+SS      342.9 ps          27.8 ps     16.2 ps (279 registers)
+TT      257.3 ps          25.8 ps     11.5 ps
+FF      214.2 ps          30.5 ps     8.6 ps
+======  ================  ==========  ===========================
+
+You must balance the SoC's registers that talk to the block against this
 insertion delay, because the block's port budgets count from the mean clock
-arrival at its own port registers, not from the clock pin. Those registers
-lie within 30 ps of the mean. The Liberty views time every port from the
-clock pin, so the measured insertion delay of each corner is in their arcs.
+arrival at its own port registers (317.0 ps at SS, 237.9 ps at TT and
+194.0 ps at FF), not from the clock pin. The Liberty views time every port
+from the clock pin, so the measured insertion delay of each corner is in
+their arcs, and the hand-off SDC files name the register pin that stands for
+the mean.
 
 ==========================================  ============  =============  =====================================
 Ports                                       Input delay   Output delay   Clock
@@ -158,12 +196,16 @@ Chains 0 to 15 are on clk and balanced in length, and chain 16 is on reg_clk.
 ``scan_en`` at 1 shifts every chain, at 200 MHz on both clocks, and it must be
 0 in functional mode. While ``scan_en`` is high every SRAM is disabled and
 keeps its contents, and every clock gate is open. There is no separate
-capture mode, so a capture with ``scan_en`` at 0 is timed as func.
+capture mode. The scan_shift constraints time the shift, a capture with
+``scan_en`` at 0 and the rise and fall of ``scan_en`` itself, all at the
+shift clock, so your test controller may change ``scan_en`` only while both
+clocks run at the shift period, and it has 1.0 ns of the period for its own
+path to the pin.
 
 The scan flip-flops have only an inverting output, so each chain inverts. A
 bit comes out at ``scan_out`` inverted once for every flip-flop of its chain,
-and the pattern tool must be given the chain lengths and order from the
-routed netlist. No chain mixes clocks, so the block has no lockup latch.
+and the pattern tool must be given the chain lengths and order of the
+hand-off scan chain file, which is traced from the routed netlist. No chain mixes clocks, so the block has no lockup latch.
 
 Supply and IR drop
 ------------------
@@ -172,7 +214,8 @@ The block is fed only from the SoC's bumps over its outline, at
 (25 + 50i, 25 + 50j) um from its SW die corner. A bump is VDD where i + j is
 even and VSS where it is odd, and only bumps whose centre lies inside the die
 count. The outline is fixed at RTL freeze, and at 325.62 x 217.08 um it gives
-14 bumps a rail, listed in ``flow/bumps.csv``. Each copy is fed from its own bumps. The block's M8 and M9
+14 bumps a rail, listed in ``flow/bumps.csv`` and in the hand-off bump
+table with the M9 straps under each pad. Each copy is fed from its own bumps. The block's M8 and M9
 mesh lies under those bumps and has no other supply connection. You
 must connect every bump over the outline to the M9 straps beneath it, and
 route no signal or other supply across the block on M8 or M9.
@@ -181,6 +224,12 @@ The block's static drop is its share of the SoC's IR budget, because the
 drops of the levels add. Its share is 3% per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload's own power (16.8 mV at
 0.70 V), counted from the bump to the cells. The drop in the package and the
-bumps comes on top of it and belongs to the SoC's share. The block's power at
-its peak workload is estimated at about 140 mW, with 58.5 mW of it in the
-SRAMs.
+bumps comes on top of it and belongs to the SoC's share. At its peak workload the
+release layout draws 130.4 mW at TT (sign-off's power check on run K), with
+60.5 mW of it in the SRAMs at the specification's estimate and 10.7 mW in the
+clock tree. Its static drop is then 10.4 mV (1.48%) on VDD and 12.5 mV
+(1.79%) on VSS, and 1.25 times that power would give 2.2% at most, against
+the 3% share. The SRAM power is an estimate and the SRAM views are typical
+only, so these figures are estimates too. The Bislig-SCE power grid
+description gives the straps, the bumps and the map of the drop, and
+``build/handoff/`` holds the drop of every supply pin.
