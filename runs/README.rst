@@ -22,6 +22,7 @@ trial 1, regions of write registers      final, ECO       -56.3       n/a       
 trial 2, regions with their inverters    final, ECO       +15.9       0            +6.7        0         0      n/a           ``10_accumulator_regions.rst``
 run J, clean run with trial 2            sign-off FAIL    +15.9       0            +6.7        0         0      n/a           ``10_accumulator_regions.rst``
 run K, regions released before the tree  sign-off PASS    +11.0 (SO)  0            +6.4 (SO)   0         0      12,652        ``11_closing.rst``
+release run on run K's layout            release PASS     +11.0 (SO)  0            +6.4 (SO)   0         0      12,652        ``13_release.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
