@@ -35,6 +35,16 @@ proc summary {sinks} {
     [expr {[lindex $highest 0] - [lindex $lowest 0]}] [lindex $highest 2] [lindex $lowest 2] [lindex $early 1]
 }
 
+# Return {late early pin} for the rising edge of a clock at a pin, or nothing where that clock does not arrive
+proc arrivals {pin clock_name} {
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {$clock_name ni $clocks} { return {} }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} { return {} }
+  list $late $early [get_full_name $pin]
+}
+
 set corner "?"
 set result_file ""
 
@@ -127,60 +137,167 @@ proc main {} {
     stop "[llength $clock_unannotated] clock nets have no parasitics, such as [lindex $clock_unannotated 0]"
   }
 
-  # Sort the clock sinks
+  # Walk clk from its source through buffers, inverters and clock gates to the leaves
+  set pending {}
+  foreach source [get_property [get_clocks $clock_name] sources] {
+    set source_name [get_full_name $source]
+    if {[llength [get_ports -quiet $source_name]]} {
+      set net [get_nets -quiet $source_name]
+    } else {
+      set net [get_nets -quiet -of_objects [get_pins $source_name]]
+    }
+    if {[llength $net] == 0} { stop "no net leaves $source_name, the source of $clock_name" }
+    lappend pending $net
+  }
+  set visited [dict create]
+  set leaves {}
+  set gate_pins {}
+  set repeaters 0
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited [get_full_name $net]]} continue
+    dict set visited [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set library_cell [get_lib_cells -of_objects $cell]
+      if {[string match {ICG*} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "CLK"} {
+        lappend gate_pins $pin
+      } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+        incr repeaters
+      } else {
+        lappend leaves $pin
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set output_net [get_nets -quiet -of_objects $output]
+        if {[llength $output_net]} { lappend pending $output_net }
+      }
+    }
+  }
+
+  # Sort the leaves into flip-flop and SRAM clock pins, and time each one
   set flops {}
   set macros {}
+  set unclassified {}
+  set untimed {}
+  set sink_names [dict create]
+  foreach pin $leaves {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    set port_name [get_property $pin lib_pin_name]
+    if {([string match {DFF*} $reference] || [string match {SDF*} $reference]) && $port_name eq "CLK"} {
+      set kind flops
+    } elseif {[string match {fakeram*} $reference] && $port_name eq "clk"} {
+      set kind macros
+    } else {
+      lappend unclassified "[get_full_name $pin] ($reference)"
+      continue
+    }
+    dict set sink_names [get_full_name $pin] 1
+    set arrival [arrivals $pin $clock_name]
+    if {[llength $arrival] == 0} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    lappend $kind $arrival
+  }
   set gates {}
+  foreach pin $gate_pins {
+    set arrival [arrivals $pin $clock_name]
+    if {[llength $arrival] == 0} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    lappend gates $arrival
+  }
+
+  # Cross-check the walk against the register clock pins that the timer puts on clk
+  set missed {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {![dict exists $sink_names [get_full_name $pin]]} { lappend missed [get_full_name $pin] }
+  }
+
+  # Count the flip-flops and SRAMs off clk
   set other_clock 0
   set unclocked {}
   foreach cell [get_cells *] {
     set reference [get_property $cell ref_name]
     if {[string match {DFF*} $reference] || [string match {SDF*} $reference]} {
-      set kind flop
-      set pin_name CLK
+      set port_name CLK
     } elseif {[string match {fakeram*} $reference]} {
-      set kind macro
-      set pin_name clk
-    } elseif {[string match {ICG*} $reference]} {
-      set kind gate
-      set pin_name CLK
+      set port_name clk
     } else {
       continue
     }
-    set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
-    if {[llength $pin] == 0} { stop "$reference [get_full_name $cell] has no pin $pin_name" }
-    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-    if {$clock_name ni $clocks} {
-      if {[llength $clocks] == 0 && $kind eq "flop"} { lappend unclocked [get_full_name $cell] }
-      if {[llength $clocks] > 0 && $kind eq "flop"} { incr other_clock }
-      continue
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $port_name"]
+    if {[llength $pin] != 1} { stop "$reference [get_full_name $cell] has no pin $port_name" }
+    if {[dict exists $sink_names [get_full_name $pin]]} continue
+    if {[llength [get_property $pin clocks]]} {
+      incr other_clock
+    } else {
+      lappend unclocked [get_full_name $pin]
     }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-      stop "no arrival at [get_full_name $pin]"
-    }
-    lappend ${kind}s [list $late $early [get_full_name $pin]]
   }
-  puts "clock tree $corner: [llength $flops] flip-flops on $clock_name, $other_clock on other clocks,\
-    [llength $unclocked] on none, [llength $gates] clock gates, [llength $macros] SRAM clock pins"
-  if {[llength $unclocked] > 0} { stop "[llength $unclocked] flip-flops have no clock, such as [lindex $unclocked 0]" }
+
+  # Stop on any sink that cannot be judged
+  puts "clock tree $corner: sinks of $clock_name: [llength $flops] flip-flops, [llength $macros] SRAM clock pins,\
+    [llength $unclassified] unclassified, [llength $untimed] without an arrival"
+  puts "clock tree $corner: inside the tree [llength $gate_pins] clock gates and $repeaters buffers and inverters"
+  puts "clock tree $corner: off $clock_name $other_clock flip-flops and SRAMs on other clocks, [llength $unclocked] on none"
+  if {[llength $unclassified] > 0} {
+    stop "[llength $unclassified] leaves of $clock_name are neither flip-flop nor SRAM clock pins,\
+      such as [lindex $unclassified 0]"
+  }
+  if {[llength $untimed] > 0} {
+    stop "[llength $untimed] pins of the $clock_name tree have no arrival of $clock_name, such as [lindex $untimed 0]"
+  }
+  if {[llength $missed] > 0} {
+    stop "the timer puts [llength $missed] register clock pins on $clock_name that the walk does not reach,\
+      such as [lindex $missed 0]"
+  }
+  if {[llength $unclocked] > 0} {
+    stop "[llength $unclocked] flip-flops or SRAMs have no clock, such as [lindex $unclocked 0]"
+  }
   if {[llength $flops] == 0} { stop "no flip-flop is clocked by $clock_name" }
 
-  # Report the flip-flops, then the clock gates and SRAM clock pins apart from them
-  lassign [summary $flops] highest lowest mean skew latest_pin earliest_pin early_lowest
+  # Report the flip-flops, the clock gates and the SRAM clock pins apart
+  lassign [summary $flops] flop_high flop_low flop_mean flop_skew latest_pin earliest_pin early_lowest
   puts [format "clock tree %s: flip-flops   max %6.1f ps  min %6.1f ps  mean %6.1f ps  skew %5.1f ps" \
-    $corner $highest $lowest $mean $skew]
+    $corner $flop_high $flop_low $flop_mean $flop_skew]
   puts "clock tree $corner: latest $latest_pin, earliest $earliest_pin"
   puts [format "clock tree %s: earliest early arrival at a flip-flop %.1f ps" $corner $early_lowest]
-  foreach {label sinks} [list "clock gates " $gates "SRAM clocks " $macros] {
-    if {[llength $sinks] == 0} continue
-    lassign [summary $sinks] sink_high sink_low sink_mean sink_skew
-    puts [format "clock tree %s: %s max %6.1f ps  min %6.1f ps  mean %6.1f ps  spread %5.1f ps" \
-      $corner $label $sink_high $sink_low $sink_mean $sink_skew]
+  if {[llength $gates]} {
+    lassign [summary $gates] gate_high gate_low gate_mean gate_spread
+    puts [format "clock tree %s: clock gates  max %6.1f ps  min %6.1f ps  mean %6.1f ps  spread %5.1f ps" \
+      $corner $gate_high $gate_low $gate_mean $gate_spread]
+  }
+  set macro_fields ""
+  if {[llength $macros]} {
+    lassign [summary $macros] macro_high macro_low macro_mean macro_spread
+    puts [format "clock tree %s: SRAM clocks  max %6.1f ps  min %6.1f ps  mean %6.1f ps  spread %5.1f ps" \
+      $corner $macro_high $macro_low $macro_mean $macro_spread]
+
+    # List each SRAM clock pin against the mean flip-flop arrival
+    foreach sink [lsort -real -index 0 $macros] {
+      puts [format "clock tree %s: SRAM clock %6.1f ps, %+6.1f ps from the register mean, %s" \
+        $corner [lindex $sink 0] [expr {[lindex $sink 0] - $flop_mean}] [lindex $sink 2]]
+    }
+    set offset_low [expr {$macro_low - $flop_mean}]
+    set offset_high [expr {$macro_high - $flop_mean}]
+    set offset_mean [expr {$macro_mean - $flop_mean}]
+    puts [format "clock tree %s: SRAM offset from the register mean %.1f ps: min %+.1f ps, max %+.1f ps, mean %+.1f ps" \
+      $corner $flop_mean $offset_low $offset_high $offset_mean]
+    set macro_fields [format " sram_max_ps=%.1f sram_min_ps=%.1f sram_mean_ps=%.1f\
+      sram_offset_min_ps=%.1f sram_offset_max_ps=%.1f sram_offset_mean_ps=%.1f" \
+      $macro_high $macro_low $macro_mean $offset_low $offset_high $offset_mean]
   }
 
-  # Judge
+  # Judge every sink together
+  set sinks [concat $flops $macros]
+  lassign [summary $sinks] highest lowest mean skew latest_pin earliest_pin
+  puts [format "clock tree %s: all sinks    max %6.1f ps  min %6.1f ps  mean %6.1f ps  skew %5.1f ps" \
+    $corner $highest $lowest $mean $skew]
+  puts "clock tree $corner: latest sink $latest_pin, earliest sink $earliest_pin"
   set faults {}
   if {$highest > $latency_limit} {
     lappend faults [format "insertion delay %.1f ps over %s ps" $highest $latency_limit]
@@ -189,15 +306,17 @@ proc main {} {
   set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
   file mkdir [file dirname $result_file]
   set handle [open $result_file w]
-  puts $handle [format "corner=%s verdict=%s flops=%d max_ps=%.1f min_ps=%.1f mean_ps=%.1f skew_ps=%.1f" \
-    $corner $verdict [llength $flops] $highest $lowest $mean $skew]
+  puts $handle [format "corner=%s verdict=%s sinks=%d flops=%d srams=%d max_ps=%.1f min_ps=%.1f mean_ps=%.1f\
+    skew_ps=%.1f flop_max_ps=%.1f flop_min_ps=%.1f flop_mean_ps=%.1f flop_skew_ps=%.1f%s" \
+    $corner $verdict [llength $sinks] [llength $flops] [llength $macros] $highest $lowest $mean $skew \
+    $flop_high $flop_low $flop_mean $flop_skew $macro_fields]
   close $handle
-  set figure [format "insertion delay %.1f ps, skew %.1f ps over %d flip-flops" $highest $skew [llength $flops]]
+  set population [format "%d sinks (%d flip-flops, %d SRAM clock pins)" [llength $sinks] [llength $flops] [llength $macros]]
   if {[llength $faults]} {
-    puts "FAIL clock tree $corner: [join $faults {, }]"
+    puts "FAIL clock tree $corner: [join $faults {, }] across $population"
     exit 1
   }
-  puts "PASS clock tree $corner: $figure"
+  puts [format "PASS clock tree %s: insertion delay %.1f ps, skew %.1f ps across %s" $corner $highest $skew $population]
   exit 0
 }
 
