@@ -88,16 +88,15 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export SRAM_CLOCK_LEVELS      = 2
-export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
+export SCAN_ORDER_TCL         = $(FLOW_DIR)/scan_order.tcl
 export CLOCK_TRUNK_LEVELS     = 3
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                                 BUFx16f_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_TREE_ARGS)
 
 # Timing repair
-# Hold is repaired behind the tree with a margin of 10 ps, in the SDC's unit, for the wires still to come. Sign-off
-# read 2.3 ps of hold slack at FF on the final layout, 3 ps under the flow's own extraction.
+# Hold is repaired behind the tree with a margin of 10 ps, in the SDC's unit, for the wires still to come, and behind
+# the global routes with 5 ps. Neither pads an end beyond its margin: the ECO on the extracted wires finishes.
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
@@ -113,6 +112,8 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_views.tcl
 
 # ECO on the routed design
-# The ECO times extracted wires, as sign-off does, so a few ps of hold margin suffice.
+# The ECO times extracted wires, as sign-off does, but its extraction has no via resistance. Sign-off read the worst
+# hold ends, on SRAM write data and on register paths, 4 ps worse than the ECO had left them, so the ECO keeps 10 ps
+# of hold in hand.
 export ECO_SETUP_SLACK_MARGIN = 0
-export ECO_HOLD_SLACK_MARGIN  = 3
+export ECO_HOLD_SLACK_MARGIN  = 10

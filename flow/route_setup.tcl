@@ -16,3 +16,9 @@ set_global_routing_layer_adjustment M6 $::env(ROUTE_ADJUSTMENT_M6)
 # Repair hold behind the global routes with a smaller margin than behind the tree, since the routes leave less to
 # guess than the placement
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
+
+# Pass the route stage's own hold options to the repair that follows
+rename ::repair_timing_helper ::repair_timing_helper_plain
+proc ::repair_timing_helper {args} {
+  ::repair_timing_helper_plain {*}$args {*}$::env(ROUTE_HOLD_ARGS)
+}

@@ -22,8 +22,8 @@ STAGE_VARIABLES = {
     "place": """POST_GLOBAL_PLACE_SKIP_IO_TCL SCAN_CHAINS_CORE SCAN_SYNC_FIRST_STAGE SCAN_OUT_GATE SCAN_CHAIN_FILE
         PRE_IO_PLACEMENT_TCL IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
         PLACE_DENSITY""",
-    "cts": """MIN_CLK_ROUTING_LAYER PRE_CTS_TCL POST_CTS_TCL LAYOUT_SDC SKIP_CTS_REPAIR_TIMING SRAM_CLOCK_LEVELS
-        SRAM_CLOCK_BUFFER CLOCK_TRUNK_LEVELS CTS_BUF_LIST CTS_ARGS""",
+    "cts": """MIN_CLK_ROUTING_LAYER PRE_CTS_TCL POST_CTS_TCL LAYOUT_SDC SKIP_CTS_REPAIR_TIMING SCAN_ORDER_TCL
+        CLOCK_TRUNK_LEVELS CTS_BUF_LIST CTS_ARGS""",
     "route": "PRE_GLOBAL_ROUTE_TCL ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M4 ROUTE_ADJUSTMENT_M6 ROUTE_HOLD_SLACK_MARGIN",
     "finish": "PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL",
     "eco": "ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN",
@@ -76,12 +76,15 @@ def check_claims(definitions, config):
         sys.exit(f"stages: no stage reads {', '.join(unclaimed)} from {config}; add each to STAGE_VARIABLES")
 
 
-def setting_parts(stage, config, root):
+def setting_parts(stage, config, root, extra=()):
     """The stage's settings, and the content of every project file that a setting names"""
     definitions = read_definitions(config)
     check_claims(definitions, config)
+    unknown = sorted(set(extra) - set(definitions))
+    if unknown:
+        sys.exit(f"stages: {config} defines no {', '.join(unknown)}")
     parts = {}
-    for name in STAGE_VARIABLES.get(stage, "").split():
+    for name in STAGE_VARIABLES.get(stage, "").split() + list(extra):
         texts = definitions.get(name, [])
         if texts:
             parts[f"setting {name}"] = digest_bytes("\n".join(texts).encode())
@@ -107,7 +110,7 @@ def stage_parts(args, root):
     for text in args.setting:
         parts[f"setting {text.split('=', 1)[0]}"] = digest_bytes(text.encode())
     if args.config:
-        parts.update(setting_parts(args.stage, Path(args.config).resolve(), root))
+        parts.update(setting_parts(args.stage, Path(args.config).resolve(), root, args.config_setting))
     return parts
 
 
@@ -200,6 +203,8 @@ def main():
     parser.add_argument("--input", nargs="*", default=[], help="files that the stage reads")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE given on the command line")
     parser.add_argument("--config", help="the flow's settings, read by stage")
+    parser.add_argument("--config-setting", action="append", default=[],
+                        help="a setting of --config that this stage reads beside its own, e.g. for a hand-off view")
     parser.add_argument("--output", nargs="*", default=[], help="files that the stage must write")
     parser.add_argument("--layout", help="the layout's work folder, for a layout stage")
     argv = sys.argv[1:]
