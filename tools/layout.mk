@@ -31,11 +31,17 @@ LAYOUT_WIRING_CHECK := check_wiring -verbose
 # do: each padded end is a net to route again.
 LAYOUT_ECO_HOLD_ARGS := -hold_missed_only
 
+# Behind the tree and the global routes too, hold repair aims at its margin and pads no end beyond it. Padded, the
+# global routes' repair put 1,593 cells on ends of which 15 missed the margin.
+LAYOUT_CTS_HOLD_ARGS   := -hold_missed_only
+LAYOUT_ROUTE_HOLD_ARGS := -hold_missed_only
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_DIR) FLOW_HOME=$(FLOW_HOME) \
   OUTLINE_MK=$(abspath $(LAYOUT_OUTLINE)) OPENROAD_EXE=$(PNR) NUM_CORES=8 \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-  CTS_TREE_ARGS="$(LAYOUT_CTS_ARGS)" \
+  CTS_TREE_ARGS="$(LAYOUT_CTS_ARGS)" CTS_HOLD_ARGS="$(LAYOUT_CTS_HOLD_ARGS)" \
+  ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-final layout-eco \
@@ -95,6 +101,7 @@ layout-place-run:
 # Build the clock trees and repair setup and hold behind them
 layout-cts:
 	$(LAYOUT_STAGE) cts --after place --input flow/report_timing.tcl --setting "CTS_TREE_ARGS=$(LAYOUT_CTS_ARGS)" \
+	  --setting "CTS_HOLD_ARGS=$(LAYOUT_CTS_HOLD_ARGS)" \
 	  --output $(LAYOUT_RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory layout-cts-run
 
 layout-cts-run:
@@ -104,7 +111,8 @@ layout-cts-run:
 # Route globally and in detail, fill the rows, and check the routed design
 layout-route:
 	$(LAYOUT_STAGE) route --after cts --input flow/write_def.tcl flow/route_checks.tcl \
-	  --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" --output $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROUTED) \
+	  --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" --setting "ROUTE_HOLD_ARGS=$(LAYOUT_ROUTE_HOLD_ARGS)" \
+	  --output $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROUTED) \
 	  -- $(MAKE) --no-print-directory layout-route-run
 
 layout-route-run:
