@@ -63,17 +63,20 @@ signoff: layout macro-views
 signoff-checks: checks layout-check
 
 # Print the tables of the grid description and draw the IR map from the final layout and its sign-off run
-DOC_RUN    ?= J
+# The run's name comes from runs/: the sign-off run must hold the recorded figures, and the title of the recorded
+# run's verdict lines names its layout's run.
 DOC_DIR    := $(BUILD)/docs
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 grid-doc:
 	mkdir -p $(DOC_DIR)
-	$(PYTHON) flow/grid_tracks.py --run $(DOC_RUN) --layout $(ECO_RESULTS) \
+	$(PYTHON) flow/grid_tracks.py --records runs --signoff $(BUILD)/signoff/bislig_sce --layout $(ECO_RESULTS) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
-	  --bumps flow/bumps.csv --sources signoff/bumps.toml > $(DOC_DIR)/power_grid_tables.rst
-	$(PYTHON) flow/ir_map.py --run $(DOC_RUN) --signoff $(BUILD)/signoff/bislig_sce --layout $(ECO_RESULTS) \
+	  --bumps flow/bumps.csv --sources signoff/bumps.toml > $(DOC_DIR)/power_grid_tables.rst.partial
+	mv $(DOC_DIR)/power_grid_tables.rst.partial $(DOC_DIR)/power_grid_tables.rst
+	$(PYTHON) flow/ir_map.py --records runs --signoff $(BUILD)/signoff/bislig_sce --layout $(ECO_RESULTS) \
 	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(DOC_DIR)/bislig_sce_ir.png \
-	  > $(DOC_DIR)/power_grid_ir.rst
+	  > $(DOC_DIR)/power_grid_ir.rst.partial
+	mv $(DOC_DIR)/power_grid_ir.rst.partial $(DOC_DIR)/power_grid_ir.rst
 
 clean:
 	rm -rf $(BUILD)/*

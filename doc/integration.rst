@@ -74,10 +74,15 @@ TT      410.3       392.9
 FF      327.5       314.1
 ======  ==========  ===========
 
-The flow extracts the parasitics with the single set of RC rules that the
-ASAP7 platform has, so the three SPEF files are the same file under the name
-of each corner. Sign-off extracts its own parasitics, with via resistance on
-every cut, and on port paths the two differ by up to 9 ps.
+The three SPEF files are the parasitics on which the block was signed off,
+taken from the sign-off run of the final layout. Sign-off extracts them
+itself, with via resistance on every cut. On run K its timing differs from
+the router's extraction by up to 6 ps on the stream ports and by 66 ps at SS
+on the path from ``scan_en`` to an accumulator SRAM. ASAP7 has a single set
+of RC rules, so the three files are the same file under the name of each
+corner. ``make handoff`` stops if a file is missing or if the sign-off run
+read a DEF other than the hand-off one. The Liberty views, the SDC files and
+the hand-off check are written and timed on these same files.
 
 Constraints
 -----------

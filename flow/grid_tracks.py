@@ -8,8 +8,11 @@ import re
 import sys
 import tomllib
 from collections import Counter, defaultdict
+from pathlib import Path
 
 import numpy
+
+from handoff_parasitics import signoff_run
 
 # Floorplan bands from west to east. Each band ends at the west or east edge of a macro group, and the last one at
 # the core's east edge.
@@ -28,6 +31,44 @@ SAMPLE = 0.05
 
 def fail(message):
     sys.exit(f"grid_tracks: {message}")
+
+
+def recorded_run(records, signoff, layout):
+    """Name of the run whose figures the records hold, once the sign-off run of this layout is shown to be that run"""
+    try:
+        report, _, _ = signoff_run(signoff, layout)
+    except (OSError, ValueError) as error:
+        fail(f"cannot name the run: {error}")
+
+    # Hold the sign-off run's figures to the recorded ones, at the six digits that the record keeps
+    figures = report.get("figures", {})
+    path = Path(records) / "signoff.csv"
+    try:
+        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(open(path))
+                    if row["name"] == "bislig_sce"}
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not recorded:
+        fail(f"{path} records no figure of bislig_sce")
+    differing = [f"{name} {figures[name]:.6g} against {value:.6g}" if name in figures else f"{name} not measured"
+                 for name, value in sorted(recorded.items())
+                 if name not in figures or float(f"{figures[name]:.6g}") != value]
+    if differing:
+        fail(f"the sign-off run in {signoff} is not the recorded run ({', '.join(differing[:4])}); record it, and "
+             f"name its layout's run in the title of {Path(records) / 'signoff_final.txt'}")
+
+    # Read the run's name from the title of the recorded run's verdict lines
+    path = Path(records) / "signoff_final.txt"
+    try:
+        title = path.read_text().splitlines()[0]
+    except (OSError, IndexError) as error:
+        fail(f"cannot read the title of {path}: {error}")
+    found = re.match(r"# Verdict lines of the whole sign-off run .* on the layout of run (\w+)\b", title)
+    if not found:
+        fail(f"the title of {path} names no run ('on the layout of run NAME'): {title}")
+    print(f"grid_tracks: the sign-off run matches the {len(recorded)} recorded figures of run {found.group(1)}",
+          file=sys.stderr)
+    return found.group(1)
 
 
 def read_lef(paths):
@@ -470,16 +511,18 @@ def main():
     parser.add_argument("--sources", required=True, help="the feed points given to sign-off (signoff/bumps.toml)")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um")
     parser.add_argument("--channel-max", type=float, default=15.0, help="widest gap between macros that counts as a channel, in um")
-    parser.add_argument("--run", required=True, help="name of the run, for the tables' comments")
+    parser.add_argument("--records", required=True, help="the run records (runs/), which name the run")
+    parser.add_argument("--signoff", required=True, help="sign-off's folder of the block, from a run of this layout")
     args = parser.parse_args()
 
     def_path = f"{args.layout}/6_final.def"
+    run = recorded_run(args.records, args.signoff, def_path)
     print(f"grid_tracks: reading {def_path}", file=sys.stderr)
     layout, lef_layers, lef_macros = read_layout(def_path, args.lef)
     core = layout["core"]
     print(f"grid_tracks: core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um, {len(layout['outlines'])} macros, "
           f"{len(layout['wires'])} supply wires, {len(layout['via_uses'])} supply vias", file=sys.stderr)
-    comment = f".. Printed by flow/grid_tracks.py from the final layout of run {args.run}"
+    comment = f".. Printed by flow/grid_tracks.py from the final layout of run {run}"
 
     # Straps
     rows = [(layer, direction, f"{width:.3f}", f"{pitch:.3f}", f"{vdd:.3f}", f"{vss:.3f}")

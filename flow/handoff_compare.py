@@ -2,6 +2,7 @@
 # Port budgets of the hand-off constraints against sign-off
 
 import argparse
+import filecmp
 import os
 import re
 import sys
@@ -13,7 +14,8 @@ INTERFACES = [
     ("scan", ["scan_in", "scan_en"], ["scan_out"], ["scan_shift"]),
 ]
 CHECKS = {"max": "setup", "min": "hold"}
-TOLERANCE_PS = 2.0
+PIN_TOLERANCE_PS = 0.5
+REST_TOLERANCE_PS = 0.1
 
 
 def port_name(name):
@@ -26,6 +28,19 @@ def pick(args):
     if not os.path.isfile(path):
         print(f"handoff_compare: FAIL no sign-off list {path}")
         return 1
+
+    # Refuse a hand-off SPEF other than the one that sign-off timed with
+    parasitics = os.path.join(args.signoff, "parasitics", f"{args.corner}.spef")
+    try:
+        same = filecmp.cmp(args.spef, parasitics, shallow=False)
+    except OSError as error:
+        print(f"handoff_compare: FAIL {error}")
+        return 1
+    if not same:
+        print(f"handoff_compare: FAIL {args.spef} is not sign-off's {parasitics}")
+        return 1
+
+    # Take the worst path of each interface, direction and check
     worst = {}
     references = []
     with open(path) as handle:
@@ -101,11 +116,11 @@ def compare(args):
                     print(f"handoff_compare: {mode} {corner} {clock}: reference {pin}, {same}, "
                           f"{shift:+.2f} ps from it midway, {early - signoff_early:+.2f} early, "
                           f"{late - signoff_late:+.2f} late")
-                    if abs(shift) > TOLERANCE_PS:
+                    if abs(shift) > PIN_TOLERANCE_PS:
                         failures.append(f"{mode} {corner}: the reference pin of {clock} is {shift:+.1f} ps from "
                                         f"sign-off's, which lies at the mean arrival")
                 else:
-                    results[tuple(fields[:5])] = (fields[5], float(fields[6]), float(fields[7]))
+                    results[tuple(fields[:5])] = (fields[5], float(fields[6]))
         except (OSError, ValueError, IndexError) as error:
             failures.append(f"{mode} {corner}: {error}")
             continue
@@ -114,17 +129,16 @@ def compare(args):
             if key not in results or results[key][0] not in references:
                 failures.append(f"{mode} {corner}: no result for {' '.join(key)}")
                 continue
-            clock, handoff, on_signoff = results[key]
-            rows.append((mode, corner, *key, handoff, float(fields[6]), on_signoff, references[clock]))
+            clock, handoff = results[key]
+            rows.append((mode, corner, *key, handoff, float(fields[6]), references[clock]))
 
-    # Split each gap into the parasitics, the reference pin and the rest
+    # Split each gap into the reference pin and the rest
     # A budget counts from the late arrival of its reference pin under -max and from the early one under -min. A later
     # reference makes an input later and an output's required time later.
     print(f"{'mode':<11}{'corner':<7}{'interface':<10}{'dir':<4}{'check':<6}{'hand-off':>9}{'sign-off':>9}{'diff':>7}"
-          f"{'SPEF':>7}{'pin':>7}{'rest':>7}  reason; path (slack and parts in ps)")
-    for mode, corner, interface, direction, check, start, end, handoff, signoff, on_signoff, shift in rows:
+          f"{'pin':>7}{'rest':>7}  reason; path (slack and parts in ps)")
+    for mode, corner, interface, direction, check, start, end, handoff, signoff, shift in rows:
         difference = handoff - signoff
-        parasitics = handoff - on_signoff
         moved = shift[0] if check == "hold" else shift[1]
         pin = moved * (1 if (direction == "in") == (check == "hold") else -1)
         # A path from an input to an output counts from the same reference pin at both ends, so the pin cancels in a
@@ -132,26 +146,24 @@ def compare(args):
         # the launch moves.
         if direction == "out" and "/" not in start:
             pin = -moved if check == "setup" else 0.0
-        rest = on_signoff - signoff - pin
-        parts = [f"{name} {value:+.1f}" for name, value in (("flow's SPEF against sign-off's", parasitics),
-                                                           ("reference pin", pin)) if abs(value) >= 0.5]
-        if abs(rest) > TOLERANCE_PS:
-            reason = f"NO REASON for {rest:+.1f}"
-            failures.append(f"{mode} {corner} {interface} {direction} {check}: no reason for {rest:+.1f} ps")
-        elif abs(difference) > TOLERANCE_PS:
-            reason = ", ".join(parts)
+        rest = difference - pin
+        if abs(rest) > REST_TOLERANCE_PS:
+            reason = f"NO REASON for {rest:+.2f}"
+            failures.append(f"{mode} {corner} {interface} {direction} {check}: no reason for {rest:+.2f} ps")
+        elif abs(difference) > REST_TOLERANCE_PS:
+            reason = f"reference pin {pin:+.2f}"
         else:
-            reason = "within 2 ps"
-        print(f"{mode:<11}{corner:<7}{interface:<10}{direction:<4}{check:<6}{handoff:9.1f}{signoff:9.1f}"
-              f"{difference:+7.1f}{parasitics:+7.1f}{pin:+7.1f}{rest:+7.1f}  {reason}; {start} -> {end}")
+            reason = f"within {REST_TOLERANCE_PS:g} ps"
+        print(f"{mode:<11}{corner:<7}{interface:<10}{direction:<4}{check:<6}{handoff:9.2f}{signoff:9.2f}"
+              f"{difference:+7.2f}{pin:+7.2f}{rest:+7.2f}  {reason}; {start} -> {end}")
 
     for failure in failures:
         print(f"handoff_compare: FAIL {failure}")
     if failures or not rows:
         print(f"handoff_compare: FAIL {len(failures)} problems in {len(rows)} paths")
         return 1
-    print(f"handoff_compare: {len(rows)} paths agree with sign-off within 2 ps once the parasitics and the reference "
-          "pin are counted")
+    print(f"handoff_compare: {len(rows)} paths agree with sign-off within {REST_TOLERANCE_PS:g} ps once the reference "
+          "pin is counted")
     return 0
 
 
@@ -169,6 +181,7 @@ def main():
     picking.add_argument("--signoff", required=True, help="the sign-off run's results of the block")
     picking.add_argument("--mode", required=True)
     picking.add_argument("--corner", required=True)
+    picking.add_argument("--spef", required=True, help="the hand-off SPEF of the corner")
     picking.add_argument("--out", required=True)
     comparing = commands.add_parser("compare")
     comparing.add_argument("--work", required=True, help="folder of the .paths, .result and .status files")

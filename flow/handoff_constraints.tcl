@@ -79,57 +79,44 @@ proc arrivals {pins} {
   return $found
 }
 
-proc unannotated {} {
-  with_output_to_variable text report_parasitic_annotation
-  if {[regexp -all {Found (\d+)} $text] != 2} {
-    refuse "cannot read report_parasitic_annotation"
-  }
-  set counts [lmap {-> count} [regexp -all -inline {Found (\d+)} $text] { set count }]
-  return [tcl::mathop::+ {*}$counts]
+# Count the drivers that the hand-off SPEF leaves without full parasitics
+with_output_to_variable text report_parasitic_annotation
+if {![regexp {Found (\d+) unannotated.*Found (\d+) partially} $text -> none partial]} {
+  refuse "cannot read report_parasitic_annotation"
 }
+puts "handoff_constraints: [expr {$none + $partial}] drivers without full parasitics"
 
-# Time each path with the netlist's own parasitics, then with sign-off's
+# Time each path on the hand-off SPEF, which is sign-off's own extraction
 set slacks {}
 set clocks {}
-foreach parasitics [list handoff signoff] {
-  if {$parasitics eq "signoff"} {
-    read_spef $::env(HANDOFF_SIGNOFF_SPEF)
+foreach path $paths {
+  lassign $path interface direction check start end
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set range {}
+  if {[llength [get_ports -quiet $start]]} {
+    lappend range -from [get_ports $start]
+  } else {
+    lappend range -through [get_pins $start]
   }
-  dict set missing $parasitics [unannotated]
-  puts "handoff_constraints: [dict get $missing $parasitics] drivers without full parasitics, $parasitics SPEF"
-  foreach path $paths {
-    lassign $path interface direction check start end
-    set side [expr {$check eq "setup" ? "max" : "min"}]
-    set range {}
-    if {[llength [get_ports -quiet $start]]} {
-      lappend range -from [get_ports $start]
-    } else {
-      lappend range -through [get_pins $start]
-    }
-    if {[llength [get_ports -quiet $end]]} {
-      lappend range -to [get_ports $end]
-    } else {
-      lappend range -to [get_pins $end]
-    }
-    set ends [find_timing_paths {*}$range -path_delay $side -group_path_count 1]
-    if {![llength $ends]} {
-      refuse "no $check path from $start to $end"
-    }
-    set found [lindex $ends 0]
-    set clock [get_property $found [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
-    dict lappend clocks $parasitics [get_name $clock]
-    dict lappend slacks $parasitics [format %.2f [get_property $found slack]]
+  if {[llength [get_ports -quiet $end]]} {
+    lappend range -to [get_ports $end]
+  } else {
+    lappend range -to [get_pins $end]
   }
-}
-if {[dict get $missing handoff] > [dict get $missing signoff]} {
-  refuse "the hand-off SPEF leaves more drivers unannotated than sign-off's"
+  set ends [find_timing_paths {*}$range -path_delay $side -group_path_count 1]
+  if {![llength $ends]} {
+    refuse "no $check path from $start to $end"
+  }
+  set found [lindex $ends 0]
+  set clock [get_property $found [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
+  lappend clocks [get_name $clock]
+  lappend slacks [format %.2f [get_property $found slack]]
 }
 
-# Write one line a path: its fields, the clock of its budget, then its slack with each set of parasitics, in ps
-# The reference pins' arrivals are read on sign-off's parasitics.
+# Write one line a path: its fields, the clock of its budget, then its slack in ps
 set handle [open $result w]
-foreach path $paths clock [dict get $clocks handoff] own [dict get $slacks handoff] other [dict get $slacks signoff] {
-  puts $handle [join [concat $path $clock $own $other] \t]
+foreach path $paths clock $clocks slack $slacks {
+  puts $handle [join [concat $path $clock $slack] \t]
 }
 set here [arrivals $handoff_pins]
 set there [arrivals $signoff_pins]
