@@ -162,10 +162,13 @@ def check_routing(args, counts, items, pending, report):
     report.expect(not markers or covered, "drc", "no router DRC violation" + (" open" if markers else ""),
                   ", ".join(markers) + " and signoff/pending lists none")
 
-    # Global route overflow before detailed routing
+    # Global route overflow before detailed routing, judged on the stage's last global route
     path = os.path.join(args.setup_logs, "5_1_grt.log")
     if os.path.exists(path):
-        overflow = re.findall(r"GRT-9010\] (\d+) gcell edges exceed", open(path).read())
+        text = open(path).read()
+        starts = [match.start() for match in re.finditer(r"^global_route\b", text, re.M)]
+        last = text[starts[-1]:] if starts else text
+        overflow = re.findall(r"GRT-9010\] (\d+) gcell edges exceed", last)
         report.expect(not overflow, "overflow", "the global route ends without overflow",
                       f"{overflow[-1] if overflow else 0} gcell edges over capacity")
 

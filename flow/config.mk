@@ -106,6 +106,7 @@ export ROUTE_ADJUSTMENT           = 0.25
 export ROUTE_ADJUSTMENT_M4        = 0.15
 export ROUTE_ADJUSTMENT_M6        = 0.10
 export ROUTE_HOLD_SLACK_MARGIN    = 5
+export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/route_again.tcl
 
 # Final views
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl

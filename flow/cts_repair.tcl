@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 # Order the scan chains by leaf
 source $::env(SCAN_ORDER_TCL)
 
+# Connect the supply pins of the scan output gates, which were added after the grid
+global_connect
+
 # Give the trunk, the first CLOCK_TRUNK_LEVELS levels of the tree from the clock pin toward the middle of the die,
 # a double-spaced rule
 # MIN_CLK_ROUTING_LAYER keeps these nets and the other upper levels of the tree on M6 and M7.
