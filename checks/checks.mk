@@ -27,7 +27,7 @@ CHECKS_MAKE            := $(MAKE) --no-print-directory -f $(abspath $(firstword 
 include tools/sim.mk
 
 .PHONY: checks check-scan check-xcheck check-xcheck-rtl check-xcheck-netlist check-clock \
-        check-clock-corner check-slvt checks-netlist checks-faults
+        check-clock-corner check-slvt checks-netlist checks-faults hold-report
 
 checks: check-scan check-xcheck check-clock check-slvt
 
@@ -87,6 +87,11 @@ check-clock-corner:
 	      echo "FAIL clock tree $(CORNER): the timer stopped with status $$status before a verdict"; \
 	    exit 1; \
 	  fi
+
+# Count the hold cells of the netlist that sign-off read, by the pin where each string ends, and the scan hops
+HOLD_NETLIST ?= $(BUILD)/signoff/bislig_sce/layout/final.v
+hold-report:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/hold_report.py $(HOLD_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Count the SLVT cells of the final netlist
 check-slvt:
