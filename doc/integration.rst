@@ -96,9 +96,10 @@ each file names that pin and its arrivals. The files keep every reason of the
 block's own constraints. The hand-off check reads both files in a session
 where the sign-off installation is hidden, times the routed netlist with its
 SPEF at SS, TT and FF, and holds one input and one output budget of each
-interface to the sign-off run's slack on the same path. It fails on a
-difference over 2 ps that the parasitics and the reference pin do not
-explain.
+interface to the sign-off run's slack on the same path. Since the SPEF is
+sign-off's own, only the reference pin can set the two apart, by its distance
+from sign-off's mean arrival at each corner. The check fails on a difference
+over 0.1 ps that the reference pin does not explain.
 
 The scan chain file lists, for each of the 17 chains, its clock, its
 ``scan_in`` and ``scan_out`` ports, its length and its cells from
@@ -138,23 +139,26 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 =========  ==========  ==========  =====================================
 
 The insertion delay of clk inside the block, from the clock pin to the
-registers, is at most 380 ps at every corner, with at most 60 ps of skew. The
-release layout (run K) measures as follows, from the project's clock check on
+registers, is at most 380 ps at every corner, with at most 60 ps of skew over
+every leaf sink of clk, the 25 SRAM clock pins included. The layout of
+release 1.1 (run L) measures as follows, from the project's clock check on
 sign-off's parasitics, with the spread of the port registers around their
-mean arrival from sign-off's clocks check:
+mean arrival from sign-off's clocks check. The SRAM clock pins arrive 13.5 ps
+before to 6.9 ps after the register mean at SS, and 5.3 ps before to 13.3 ps
+after it at FF:
 
 ======  ================  ==========  ===========================
 Corner  Insertion delay   Skew        Port registers from mean
 ======  ================  ==========  ===========================
-SS      342.9 ps          27.8 ps     16.2 ps (279 registers)
-TT      257.3 ps          25.8 ps     11.5 ps
-FF      214.2 ps          30.5 ps     8.6 ps
+SS      333.9 ps          28.8 ps     9.8 ps (283 registers)
+TT      256.3 ps          26.9 ps     12.6 ps
+FF      214.2 ps          28.8 ps     13.7 ps
 ======  ================  ==========  ===========================
 
 You must balance the SoC's registers that talk to the block against this
 insertion delay, because the block's port budgets count from the mean clock
-arrival at its own port registers (317.0 ps at SS, 237.9 ps at TT and
-194.0 ps at FF), not from the clock pin. The Liberty views time every port
+arrival at its own port registers (310.4 ps at SS, 236.7 ps at TT and
+195.4 ps at FF), not from the clock pin. The Liberty views time every port
 from the clock pin, so the measured insertion delay of each corner is in
 their arcs, and the hand-off SDC files name the register pin that stands for
 the mean.
@@ -211,6 +215,10 @@ The scan flip-flops have only an inverting output, so each chain inverts. A
 bit comes out at ``scan_out`` inverted once for every flip-flop of its chain,
 and the pattern tool must be given the chain lengths and order of the
 hand-off scan chain file, which is traced from the routed netlist. No chain mixes clocks, so the block has no lockup latch.
+The chains are ordered behind the clock tree, with the flip-flops of each
+leaf buffer in a row, so the order of release 1.1 differs from that of
+release 1.0 in every chain. Take it from the hand-off file of the release
+that you integrate.
 
 Supply and IR drop
 ------------------

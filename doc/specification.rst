@@ -107,10 +107,14 @@ Hold repair at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the fast corner every SRAM input needs 55 ps of hold plus 8 ps of
-uncertainty, 63 ps in all, while the flip-flop that drives it gives about
-35 ps of clock to output. Each input is thus about 28 ps short before clock
-skew, which takes two to five of the kit's HB delay cells, and hold repair is
-allowed to use them. The inputs are counted from the macros' pins:
+uncertainty, 63 ps in all. The flip-flop that drives it gives about 33 ps of
+clock to output, and the inverter behind its QN about 12 ps, both after the
+early derate, so an input whose flip-flop and macro are clocked together is
+about 18 ps short. OCV takes 10% of the clock path that the two do not share,
+about 4 ps where they part two levels above the leaves. One HB1xp67 gives 25 to
+30 ps at FF, so each input takes one HB delay cell, and two where its
+flip-flop is clocked early within the tree's skew. Hold repair is allowed to
+use them. The inputs are counted from the macros' pins:
 
 ==================  ====  ==  ==  ===  ==========  ======  ======
 Macro               addr  ce  we  wd   Per macro   Count   Inputs
@@ -121,10 +125,19 @@ fakeram7_64x256     6     1   1   256  264         4       1,056
 All                                                25      3,698
 ==================  ====  ==  ==  ===  ==========  ======  ======
 
-At two to five cells an input, the 3,698 inputs take 7,400 to 18,500 hold
-cells, or 430 to 1,080 um2 at 0.058 um2 for HB1xp67. They are part of the
+At one to two cells an input, the 3,698 inputs take 3,700 to 7,400 hold
+cells, or 210 to 430 um2 at 0.058 um2 for HB1xp67. They are part of the
 78,000 cells as placed, but not of the outline, because the synthesized
 netlist has none.
+
+An SRAM clock earlier than its flip-flops pays for itself only where it
+spares the whole cell. That takes about 18 + 4 + 10 = 32 ps at FF, with the
+flow's hold margin of 10 ps, and cell delays grow by about 1.6 times from FF
+to SS, so the offset would be about 50 ps at SS. The flip-flops spread over
+about 28 ps at SS, so the earliest SRAM pin would lie 14 + 50 = 64 ps before
+the latest flip-flop, over the skew limit of 60 ps over every sink. A smaller
+offset leaves every input one cell. The SRAM clock pins are therefore
+clocked at the register mean (offset 0), as sinks of the register tree.
 
 The hold cells and the wrapper flip-flops sit in a channel on the macro's pin
 side. A weight macro has 521 signal pins (265 inputs and 256 outputs) along its
@@ -132,7 +145,8 @@ side. A weight macro has 521 signal pins (265 inputs and 256 outputs) along its
 HB1xp67 cells for each input, the channel holds 190 + 31 = 221 to
 190 + 77 = 267 um2 of cells. At 63% density that is 351 to 424 um2, a strip
 7.5 to 9.1 um wide along the edge, so the channel beside each weight macro is
-at least 10 um wide. The same count gives about 2.6 um for a 256x128 macro,
+at least 10 um wide. The channels were sized for release 1.0's count and
+are kept. The same count gives about 2.6 um for a 256x128 macro,
 whose channel is set instead by the logic beside it.
 
 Units
@@ -386,7 +400,12 @@ clk and balanced in length, and chain 16 is on reg_clk. No chain mixes clocks,
 so no lockup latch is needed. No chain ends on the first stage of a
 synchroniser. The flow swaps the flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after the first global
-placement. ``scan_en`` is buffered as a tree of its own. Each chain reaches
+placement. Behind the clock tree it orders them again, before hold repair:
+the flip-flops of each leaf buffer follow one another, and whole leaves are
+dealt to the chains in bands from south to north, with the chains' lengths
+kept. A hop between leaves that arrive apart needs hold cells, and a hop on
+one leaf needs none, so this takes the hops between leaves from about 9,300
+to under 900. ``scan_en`` is buffered as a tree of its own. Each chain reaches
 its ``scan_out`` through an AND gate with ``scan_en``, which the flow adds
 when it stitches the chains. Most chains end on data registers without a
 reset, and the gate holds the output at 0 in functional mode, so no scan
@@ -468,8 +487,8 @@ The insertion delay of clk is at most 380 ps and its skew at most 60 ps, at
 every corner. The clock pin is on the south edge at the SW corner, beside the
 SoC's clock spine. A buffered trunk on M6 and M7, with a wide non-default
 rule, runs from the pin to the root of a balanced tree at the die centre, and
-the tree has one level of clock gates. The SRAM clock pins hang on the
-register tree, not on a tree of their own.
+the tree has one level of clock gates. The SRAM clock pins are sinks of the
+register tree, balanced with the flip-flops, and the limits cover them.
 
 The budget follows the Bislig-SCE design review (R9). A path of 595 um from
 the pin to a root near the register mass and back to the west band takes
@@ -486,8 +505,10 @@ with the first three levels from the pin on a double-spaced rule on M6 and M7.
 Its first branch lies at about (84, 122) um, west of the die centre. A trunk
 forced to a root at the centre measured 402 to 416 ps of insertion delay at
 SS, over the limit, while the builder's tree gives 338 ps and 28 ps of skew at
-SS (see the run records). Each SRAM clock pin is driven by its own buffer
-beside the driver of its tree net.
+SS (see the run records). The tree builder balances the 25 SRAM clock pins
+with the flip-flops, and they arrive within 15 ps of the register mean at
+every corner (see `Hold repair at the SRAM inputs`_ for why no offset is
+built).
 
 The tree reaches the load registers on the west edge and the result registers
 on the east edge over equal distances from the centre, which keeps the port

@@ -23,6 +23,11 @@ trial 2, regions with their inverters    final, ECO       +15.9       0         
 run J, clean run with trial 2            sign-off FAIL    +15.9       0            +6.7        0         0      n/a           ``10_accumulator_regions.rst``
 run K, regions released before the tree  sign-off PASS    +11.0 (SO)  0            +6.4 (SO)   0         0      12,652        ``11_closing.rst``
 release run on run K's layout            release PASS     +11.0 (SO)  0            +6.4 (SO)   0         0      12,652        ``13_release.rst``
+trials e0 to e9, SRAM clock offsets      clock tree       n/a         n/a          n/a         n/a       n/a    n/a           ``14_scan_order_and_sram_clocks.rst``
+L1, scan order behind the tree           final, ECO       n/a         n/a          n/a         n/a       0      n/a           ``14_scan_order_and_sram_clocks.rst``
+L2, hold repair without padding          final, ECO       +16.3 (SO)  0            -0.9 (SO)   n/a       0      n/a           ``14_scan_order_and_sram_clocks.rst``
+L5, ECO hold margin 10 ps                final, ECO       +16.3 (SO)  0            +5.4 (SO)   1         0      n/a           ``14_scan_order_and_sram_clocks.rst``
+run L, last global route of all nets     sign-off PASS    +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``14_scan_order_and_sram_clocks.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -30,6 +35,8 @@ parasitics. Run I failed on the crossings and record checks, and run J on
 clock slew and IR drop, as their records say. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the command's record check
 compares against, and ``signoff_final.txt`` and ``checks_final.txt`` the
-verdict lines of that run (run K) and of the project's own checks on the
-same layout. ``release_final.txt`` holds the verdict lines of the release run
-on that layout.
+verdict lines of that run (run L) and of the project's own checks on the
+same layout, and ``make_signoff_1_1.txt`` those of ``make signoff`` on it.
+``release_final.txt`` holds the verdict lines of the release run on run K's
+layout (release 1.0). ``hold_cells_1_0.txt`` and ``hold_cells_1_1.txt`` count
+the hold cells of run K and run L.

@@ -4,48 +4,93 @@ Bislig-SCE is the sparse 3D convolution engine of a lidar perception SoC. It
 runs one 3x3x3 submanifold convolution over a tile of up to 1,024 occupied
 voxels, with 16 INT8 channels in and 16 out, and returns the 16 partial sums
 of 24 bits of every voxel. It is one flat block, `bislig_sce`, in ASAP7 at
-1.47 GHz: eight MAC lanes, 25 SRAM macros and 79,341 standard cells as
+1.47 GHz: eight MAC lanes, 25 SRAM macros and 71,751 standard cells as
 placed, with full scan, clock gating and its own power grid under the SoC's
 bumps.
 
 ![Routed layout: SRAM macros in light green, the clock tree in red](doc/images/bislig_sce_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run K, which `make layout` builds from commit
-0369f65 and every later commit up to the release (the RTL frozen at 548d82c,
-with LANES = 8, and the write-back assertion, which synthesis does not read,
-changed after it). On that layout, built by `make signoff` from a clean
-checkout, the whole sign-off run with `--record` ends `SIGNOFF PASS
-bislig_sce: 28 passed`, the release run `signoff run signoff/bislig_sce.toml
---release` ends `SIGNOFF PASS bislig_sce: 29 passed`, and every one of the
-project's own checks passes. The verdict lines are in
-[runs/signoff_final.txt](runs/signoff_final.txt),
-[runs/release_final.txt](runs/release_final.txt) and
-[runs/checks_final.txt](runs/checks_final.txt). No item is open in
-[signoff/pending](signoff/pending).
+Release 1.1 is the layout of run L, built by `make layout` from commit
+a5e68fa and every later commit up to the release. It orders the scan chains
+behind the clock tree, leaf by leaf, clocks the 25 SRAMs as sinks of the
+register tree, and repairs hold only where it misses, which takes the hold
+cells from 12,591 to 5,160. The RTL is unchanged (frozen at 548d82c). On run
+L's layout, built from a clean checkout with an empty build folder, the whole
+sign-off run with `--record` ended `SIGNOFF PASS bislig_sce: 28 passed`
+([runs/signoff_final.txt](runs/signoff_final.txt)). `make signoff` at commit
+3c3c9d7 in the same clone, whose layout stages were then up to date, ended
+`SIGNOFF PASS bislig_sce: 29 passed` with `record 22 of 22 items passed`
+([runs/make_signoff_1_1.txt](runs/make_signoff_1_1.txt)), and every one of
+the project's own checks passed ([runs/checks_final.txt](runs/checks_final.txt)).
+`make handoff` and the release run (`--release`) have not yet been run on
+run L, so release 1.1 is not released: [runs/release_final.txt](runs/release_final.txt)
+still holds release 1.0's release run, and the layout picture, the IR map and
+the tables of [doc/power_grid.rst](doc/power_grid.rst) are still run K's. The run record
+[runs/14_scan_order_and_sram_clocks.rst](runs/14_scan_order_and_sram_clocks.rst)
+gives the causes and the trials.
+
+Release 1.0 is the layout of run K (commit 0369f65, documents and records at
+0ea36e9), and `make layout` still builds it from that commit. Judged over
+every leaf sink of clk, as the project's clock check now does, release 1.0
+misses the skew limit of 60 ps: 90.0 ps at SS and 65.9 ps at TT, because its
+SRAM clock pins arrived 24.5 to 72.9 ps before the register mean at SS.
+Release 1.1 closes that.
+
+| Figure (sign-off runs) | Release 1.0 (run K) | Release 1.1 (run L) |
+| --- | --- | --- |
+| Hold cells | 12,591 (893.2 um2) | 5,160 (423.2 um2) |
+| ending on scan-in pins | 6,237 | 327 |
+| ending on SRAM write data | 4,687 | 4,134 |
+| ending on SRAM address | 265 | 202 |
+| ending on SRAM write and chip enables | 48 | 36 |
+| ending on flip-flop data pins | 1,021 | 420 |
+| ending on other logic, or on several kinds | 333 | 41 |
+| Scan hops across leaf buffers | 9,341 (7,014 cells on them) | 879 (318 cells on them) |
+| Cells as placed | 79,341 | 71,751 |
+| Standard-cell area | 12,652 um2 | 12,211 um2 |
+| Wire length | 883,362 um | 911,676 um |
+| Power at the peak workload (TT) | 130.4 mW | 131.8 mW |
+| Static IR drop, VDD | 1.48% (10.4 mV) | 1.60% (11.2 mV) |
+| Static IR drop, VSS | 1.79% (12.5 mV) | 1.32% (9.2 mV) |
+| Setup slack at SS | +11.0 ps | +15.3 ps |
+| Hold slack at FF | +6.4 ps | +5.1 ps |
+| clk insertion delay over every sink, SS / TT / FF | 342.9 / 257.3 / 214.2 ps | 333.9 / 256.3 / 214.2 ps |
+| clk skew over every sink, SS / TT / FF | 90.0 / 65.9 / 56.8 ps (limit missed) | 28.8 / 26.9 / 28.8 ps |
+| SRAM clock pins from the register mean at SS | -72.9 to -24.5 ps | -13.5 to +6.9 ps |
+| SLVT share | 13.2% | 17.8% |
+
+The hold cells are counted by `make hold-report` on the netlist that each
+sign-off run read ([runs/hold_cells_1_0.txt](runs/hold_cells_1_0.txt),
+[runs/hold_cells_1_1.txt](runs/hold_cells_1_1.txt)). The aim of at most
+6,300 hold cells is met. Hold margin at FF fell by 1.3 ps, since hold repair
+no longer pads ends beyond its margin, and the ECO keeps 10 ps on its own
+extraction, which reads the worst ends 4 to 5 ps better than sign-off. Wire
+length grew by 3.2%, because the chains now follow the leaves, and power
+by 1.0% with it and with the SLVT cells that repair chose.
 
 ## Targets and results
 
-The figures come from the whole sign-off run on run K and from the project's
+The figures come from the whole sign-off run on run L and from the project's
 own checks on the same layout (`make signoff-checks`), unless the row names
 another check.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
 | Clock | 1.47 GHz (0.680 ns) core, 250 MHz register port, 200 MHz shift | met in func and scan_shift at SS, TT and FF | closed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +11.0 ps | closed |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.4 ps at FF, +20.7 ps at SS | closed |
-| Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met; port registers within 16.2 ps of the mean arrival | closed |
-| scan_en at the shift clock | 1.0 ns budget, 5.0 ns period | setup +1,975 ps, hold +20.4 ps (scan_shift, worst corner) | closed |
-| Core clock insertion delay | at most 380 ps | 342.9 ps at SS, 257.3 ps at TT, 214.2 ps at FF | closed |
-| Core clock skew | at most 60 ps | 27.8 ps at SS, 30.5 ps at FF | closed |
-| SLVT share | at most 28% of cells | 13.2% (10,445 of 79,341) | closed |
-| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.79% on VSS (12.5 mV), 1.48% on VDD (10.4 mV) at 130.4 mW, estimate | closed |
-| Outline | 325.62 x 217.08 um (70,680 to 70,690 um2) | 70,685.6 um2, 67.7% utilization as routed | closed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +15.3 ps | closed |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.1 ps at FF, +13.2 ps at SS | closed |
+| Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met; port registers within 13.7 ps of the mean arrival | closed |
+| scan_en at the shift clock | 1.0 ns budget, 5.0 ns period | met in scan_shift at every corner | closed |
+| Core clock insertion delay, every sink | at most 380 ps | 333.9 ps at SS, 256.3 ps at TT, 214.2 ps at FF | closed |
+| Core clock skew, every sink | at most 60 ps | 28.8 ps at SS, 26.9 ps at TT, 28.8 ps at FF | closed |
+| SLVT share | at most 28% of cells | 17.8% (12,773 of 71,751) | closed |
+| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.60% on VDD (11.2 mV), 1.32% on VSS (9.2 mV) at 131.8 mW, estimate | closed |
+| Outline | 325.62 x 217.08 um (70,680 to 70,690 um2) | 70,685.6 um2, 67.0% utilization as routed | closed |
 | Pair rate | cycles / (pairs x P) at most 1.05 | 1.006 (44,798 cycles, 22,264 pairs, P = 2) | closed |
 | Routing | M1 to M7 signals, M8 and M9 power | no overflow, no router violation, DRC and LVS pass | closed |
-| Scan | full scan, 17 chains | 18,184 scan flip-flops, 16 chains of 1,131 to 1,132 on clk and 73 on reg_clk; shift simulation passes | closed |
+| Scan | full scan, 17 chains | 18,184 scan flip-flops, 16 chains of 1,131 to 1,132 on clk and 73 on reg_clk, ordered by leaf; shift simulation passes | closed |
 | Testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.6% branches; 29 of 30 and 17 of 20 | closed |
 | Equivalence and gate simulation | final netlist equal to the RTL | proved with scan_en at 0; the bench passes on both netlists | closed |
 | Known state after reset | no control output unknown | passes on the RTL and on the final netlist | closed |
@@ -60,32 +105,42 @@ drawn from the release run, and the grid is described in
 layout into `build/handoff/`: the GDS, the LEF abstract, Liberty at SS, TT
 and FF, the routed scan-inserted netlist, the DEF, SPEF of each corner, the
 standalone SDC of func and of scan_shift, the scan chain file, the bump table
-and the IR drop of every supply pin. It reads every timing and abstract view
-back, and times both SDC files, with the sign-off installation hidden,
-against the sign-off run's slack on one input and one output path of each
-interface. The integration notes in [doc/integration.rst](doc/integration.rst)
+and the IR drop of every supply pin. The SPEF files are sign-off's own
+extraction from the sign-off run of the same layout, and every view is keyed
+on the content of its inputs. It reads every timing and abstract view back,
+and times both SDC files, with the sign-off installation hidden, against the
+sign-off run's slack on one input and one output path of each interface. The integration notes in [doc/integration.rst](doc/integration.rst)
 say what the SoC must do with them.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. These limits of the evidence remain:
+Nothing stands in `signoff/pending`. Still to do for release 1.1: `make
+handoff` on run L, the release run, and the layout picture, IR map, grid
+tables and the hand-off figures of the integration notes (clock to output,
+reference pin) from them. These limits of the evidence remain:
 
 - Power and IR drop rest on the specification's SRAM power estimates and on
   the typical-only SRAM views, so they are estimates, and paths through the
   SRAMs are timed on those views with a 10% derate.
-- Hold has 6.4 ps of margin at FF, on a load-stream input path (load_data[65]).
+- Hold has 5.1 ps of margin at FF. The flow's extraction has no via
+  resistance and reads the worst hold ends about 5 ps better than sign-off,
+  so the ECO keeps 10 ps in hand.
+- Most remaining hold cells sit on the SRAM write data, one or two an input,
+  because the SRAM's 55 ps of hold outlasts its flip-flop's clock to output
+  at FF. An earlier SRAM clock would spare them only at about 50 ps at SS,
+  over the skew limit, and the tree builder's ways of building an offset
+  raised insertion delay toward or past 380 ps (see the run record).
 - The rtl check rests 2,192 of 58,439 compare points (the lane sums) on
   20,000 random cycles, and the DRC deck ran on 146 of the die's 726 windows.
-- The hand-off SPEF is the flow's extraction. Sign-off extracts its own,
-  with via resistance: the stream ports differ by up to 6 ps between them,
-  and the path from scan_en to one SRAM enable by 66 ps at SS (the flow's
-  SPEF is the slower, with 1.6 ns of slack left).
 - `make handoff` needs a sign-off run of the same layout, and its constraint
-  check needs user namespaces (`unshare`). The hand-off views follow file
-  dates, while synthesis and the layout stages follow content.
+  check needs user namespaces (`unshare`). The reference pin of the hand-off
+  SDC files is one pin for all corners, up to 1.8 ps from sign-off's mean at
+  a corner.
 - The clock tree is the tree builder's own, with its first branch west of the
   die centre where the plan had a root at the centre.
 - Four mutant survivors change nothing at the pins (see the run records).
+- The clock skew fault of the project's checks makes a tree of 228.5 ps skew
+  on run L; on release 1.0's layout the unchanged check fails without it.
 
 The run records in [runs/](runs/README.rst) give the deciding runs, and the
 specification in [doc/](doc/specification.rst) derives the main sizes and
@@ -112,7 +167,8 @@ with a line that counts the passed and failed steps. Other targets:
 | `make checks` | the project's own checks: scan shift, four-state reset, clock tree, SLVT share |
 | `make handoff` | after `make signoff`: writes and checks the hand-off views in `build/handoff/` |
 | `make all` | `make signoff`, then `make handoff` |
-| `make grid-doc` | prints the tables of the grid description and draws the IR map into `build/docs/` |
+| `make grid-doc` | prints the tables of the grid description and draws the IR map into `build/docs/`, naming the run from `runs/` |
+| `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
 | `make model` | checks the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make cases` | writes the testbench's cases from the reference model |
 
