@@ -24,8 +24,10 @@ sign-off run with `--record` ended `SIGNOFF PASS bislig_sce: 28 passed`
 `SIGNOFF PASS bislig_sce: 29 passed` with `record 22 of 22 items passed`
 ([runs/make_signoff_1_1.txt](runs/make_signoff_1_1.txt)), and every one of
 the project's own checks passed ([runs/checks_final.txt](runs/checks_final.txt)).
-`make handoff` and the release run (`--release`) have not yet been run on
-run L, so release 1.1 is not released: [runs/release_final.txt](runs/release_final.txt)
+`make handoff` on run L then wrote and read back every view, and its
+constraint check ended `68 paths agree with sign-off within 0.1 ps once the
+reference pin is counted`. The release run (`--release`) has not yet been
+run on run L, so release 1.1 is not released: [runs/release_final.txt](runs/release_final.txt)
 still holds release 1.0's release run, and the layout picture, the IR map and
 the tables of [doc/power_grid.rst](doc/power_grid.rst) are still run K's. The run record
 [runs/14_scan_order_and_sram_clocks.rst](runs/14_scan_order_and_sram_clocks.rst)
@@ -114,10 +116,10 @@ say what the SoC must do with them.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. Still to do for release 1.1: `make
-handoff` on run L, the release run, and the layout picture, IR map, grid
-tables and the hand-off figures of the integration notes (clock to output,
-reference pin) from them. These limits of the evidence remain:
+Nothing stands in `signoff/pending`. Still to do for release 1.1: the
+release run on run L, and the layout picture, IR map, grid tables and the
+hand-off figures of the integration notes (clock to output, reference pin)
+from it and from run L's hand-off views. These limits of the evidence remain:
 
 - Power and IR drop rest on the specification's SRAM power estimates and on
   the typical-only SRAM views, so they are estimates, and paths through the
