@@ -60,23 +60,23 @@ clock port would otherwise be counted into every arc, and your own drivers
 are timed at the SoC. ``scan_en`` is left free there, so the views hold the
 arcs of the scan ports as well as the functional ones. Each arc counts from
 the clock pin and contains the block's insertion delay, which the views also
-give as clock tree paths (about 340 ps at SS). Time the block with
+give as clock tree paths (about 334 ps at SS). Time the block with
 propagated clocks, because with ideal clocks the timer takes that insertion
 delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
 derates apply to them. ``make handoff`` prints the clock to output of
-``result_valid`` into 5 fF, on run K for example:
+``result_valid`` into 5 fF, on run L (release 1.1) for example:
 
 ======  ==========  ===========
 Corner  Late (ps)   Early (ps)
 ======  ==========  ===========
-SS      555.7       530.6
-TT      410.3       392.9
-FF      327.5       314.1
+SS      560.2       530.2
+TT      419.2       399.1
+FF      339.6       324.7
 ======  ==========  ===========
 
 The three SPEF files are the parasitics on which the block was signed off,
 taken from the sign-off run of the final layout. Sign-off extracts them
-itself, with via resistance on every cut. On run K its timing differs from
+itself, with via resistance on every cut. On run K (release 1.0) its timing differed from
 the router's extraction by up to 6 ps on the stream ports and by 66 ps at SS
 on the path from ``scan_en`` to an accumulator SRAM. ASAP7 has a single set
 of RC rules, so the three files are the same file under the name of each
@@ -92,7 +92,11 @@ written in, and they need nothing outside themselves. Each port budget counts
 from the mean clock arrival at the block's registers. On the final layout
 that is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
 register nearest the mean arrival at SS and at FF together, and a comment in
-each file names that pin and its arrivals. The files keep every reason of the
+each file names that pin and its arrivals. On run L the pin of clk is
+``g_lane[6].u_lane.quad_sum[9]$_DFF_P_/CLK`` (310.4 ps at SS, 195.5 ps at
+FF) and that of reg_clk ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK`` (56.5 ps
+and 33.5 ps). Each lies within 1.3 ps of sign-off's mean arrival at SS, TT
+and FF, by the hand-off check on run L. The files keep every reason of the
 block's own constraints. The hand-off check reads both files in a session
 where the sign-off installation is hidden, times the routed netlist with its
 SPEF at SS, TT and FF, and holds one input and one output budget of each
@@ -238,10 +242,10 @@ drops of the levels add. Its share is 3% per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload's own power (16.8 mV at
 0.70 V), counted from the bump to the cells. The drop in the package and the
 bumps comes on top of it and belongs to the SoC's share. At its peak workload the
-release layout draws 130.4 mW at TT (sign-off's power check on run K), with
-60.5 mW of it in the SRAMs at the specification's estimate and 10.7 mW in the
-clock tree. Its static drop is then 10.4 mV (1.48%) on VDD and 12.5 mV
-(1.79%) on VSS, and 1.25 times that power would give 2.2% at most, against
+release layout draws 131.8 mW at TT (sign-off's power check on run L), with
+60.5 mW of it in the SRAMs at the specification's estimate and 11.5 mW in the
+clock tree. Its static drop is then 11.2 mV (1.60%) on VDD and 9.2 mV
+(1.32%) on VSS, and 1.25 times that power would give 2.0% at most, against
 the 3% share. The SRAM power is an estimate and the SRAM views are typical
 only, so these figures are estimates too. The Bislig-SCE power grid
 description gives the straps, the bumps and the map of the drop, and

@@ -28,15 +28,19 @@ L1, scan order behind the tree           final, ECO       n/a         n/a       
 L2, hold repair without padding          final, ECO       +16.3 (SO)  0            -0.9 (SO)   n/a       0      n/a           ``14_scan_order_and_sram_clocks.rst``
 L5, ECO hold margin 10 ps                final, ECO       +16.3 (SO)  0            +5.4 (SO)   1         0      n/a           ``14_scan_order_and_sram_clocks.rst``
 run L, last global route of all nets     sign-off PASS    +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``14_scan_order_and_sram_clocks.rst``
+run L rebuilt from a clean clone         sign-off PASS    +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``15_release_1_1.rst``
+release run on run L's layout            release PASS     +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``15_release_1_1.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
 parasitics. Run I failed on the crossings and record checks, and run J on
 clock slew and IR drop, as their records say. ``signoff.csv`` holds the
-figures of the last whole sign-off run, which the command's record check
-compares against, and ``signoff_final.txt`` and ``checks_final.txt`` the
-verdict lines of that run (run L) and of the project's own checks on the
-same layout, and ``make_signoff_1_1.txt`` those of ``make signoff`` on it.
-``release_final.txt`` holds the verdict lines of the release run on run K's
-layout (release 1.0). ``hold_cells_1_0.txt`` and ``hold_cells_1_1.txt`` count
-the hold cells of run K and run L.
+figures of the last whole sign-off run with ``--record``, which the command's
+record check compares against, and ``signoff_final.txt`` its verdict lines
+(run L). ``make_signoff_1_1.txt`` and ``checks_final.txt`` hold the verdict
+lines of ``make signoff`` and of the project's own checks on a fresh clone
+with an empty build folder, which rebuilt run L's layout, and
+``release_final.txt`` those of the release run on run L's layout (release
+1.1). ``closing_make_signoff.txt`` is release 1.0's ``make signoff``.
+``hold_cells_1_0.txt`` and ``hold_cells_1_1.txt`` count the hold cells of
+run K and run L.

@@ -8,30 +8,41 @@ of 24 bits of every voxel. It is one flat block, `bislig_sce`, in ASAP7 at
 placed, with full scan, clock gating and its own power grid under the SoC's
 bumps.
 
-![Routed layout: SRAM macros in light green, the clock tree in red](doc/images/bislig_sce_layout.png)
+![Routed layout of run L: SRAM macros in light green, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
 
 ## Release 1.1
 
 Release 1.1 is the layout of run L, built by `make layout` from commit
-a5e68fa and every later commit up to the release. It orders the scan chains
-behind the clock tree, leaf by leaf, clocks the 25 SRAMs as sinks of the
-register tree, and repairs hold only where it misses, which takes the hold
-cells from 12,591 to 5,160. The RTL is unchanged (frozen at 548d82c). On run
-L's layout, built from a clean checkout with an empty build folder, the whole
-sign-off run with `--record` ended `SIGNOFF PASS bislig_sce: 28 passed`
-([runs/signoff_final.txt](runs/signoff_final.txt)). `make signoff` at commit
-3c3c9d7 in the same clone, whose layout stages were then up to date, ended
-`SIGNOFF PASS bislig_sce: 29 passed` with `record 22 of 22 items passed`
-([runs/make_signoff_1_1.txt](runs/make_signoff_1_1.txt)), and every one of
-the project's own checks passed ([runs/checks_final.txt](runs/checks_final.txt)).
-`make handoff` on run L then wrote and read back every view, and its
-constraint check ended `68 paths agree with sign-off within 0.1 ps once the
-reference pin is counted`. The release run (`--release`) has not yet been
-run on run L, so release 1.1 is not released: [runs/release_final.txt](runs/release_final.txt)
-still holds release 1.0's release run, and the layout picture, the IR map and
-the tables of [doc/power_grid.rst](doc/power_grid.rst) are still run K's. The run record
-[runs/14_scan_order_and_sram_clocks.rst](runs/14_scan_order_and_sram_clocks.rst)
-gives the causes and the trials.
+a5e68fa and every later commit up to the release, with its documents and
+records from the release commit (the one that adds
+[runs/15_release_1_1.rst](runs/15_release_1_1.rst)). It orders the scan
+chains behind the clock tree, leaf by leaf, clocks the 25 SRAMs as sinks of
+the register tree, and repairs hold only where it misses, which takes the
+hold cells from 12,591 to 5,160. The RTL is unchanged (frozen at 548d82c).
+
+- `make signoff THREADS=8` on a fresh clone of commit 16b256e with an empty
+  build folder rebuilt run L's final DEF byte for byte (sha256
+  f87cfc95814c8086) and ended `SIGNOFF PASS bislig_sce: 29 passed` with
+  `record 22 of 22 items passed`, and every one of the project's own checks
+  passed ([runs/make_signoff_1_1.txt](runs/make_signoff_1_1.txt),
+  [runs/checks_final.txt](runs/checks_final.txt)); it took 62 minutes.
+- The figures of `runs/signoff.csv` come from the whole sign-off run with
+  `--record` on run L's first clean build
+  ([runs/signoff_final.txt](runs/signoff_final.txt)), which ended
+  `SIGNOFF PASS bislig_sce: 28 passed`.
+- The release run, `signoff run signoff/bislig_sce.toml -j 8 --release`, on
+  run L's layout with `signoff/pending` empty, ended `SIGNOFF PASS
+  bislig_sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults` ([runs/release_final.txt](runs/release_final.txt)).
+- `make handoff` on the release run wrote and read back every view, and its
+  constraint check ended `68 paths agree with sign-off within 0.1 ps once
+  the reference pin is counted`.
+
+The layout picture above, the IR map and the tables of
+[doc/power_grid.rst](doc/power_grid.rst) are run L's, from the release run.
+The run records [runs/14_scan_order_and_sram_clocks.rst](runs/14_scan_order_and_sram_clocks.rst)
+and [runs/15_release_1_1.rst](runs/15_release_1_1.rst) give the causes, the
+trials and the release runs.
 
 Release 1.0 is the layout of run K (commit 0369f65, documents and records at
 0ea36e9), and `make layout` still builds it from that commit. Judged over
@@ -98,7 +109,8 @@ another check.
 | Known state after reset | no control output unknown | passes on the RTL and on the final netlist | closed |
 
 The IR map of the peak workload is [doc/images/bislig_sce_ir.png](doc/images/bislig_sce_ir.png),
-drawn from the release run, and the grid is described in
+drawn from the release run on run L (1.99% on VDD and 1.65% on VSS at 1.25
+times the power, against 3%), and the grid is described in
 [doc/power_grid.rst](doc/power_grid.rst).
 
 ## Hand-off
@@ -116,10 +128,8 @@ say what the SoC must do with them.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. Still to do for release 1.1: the
-release run on run L, and the layout picture, IR map, grid tables and the
-hand-off figures of the integration notes (clock to output, reference pin)
-from it and from run L's hand-off views. These limits of the evidence remain:
+Nothing stands in `signoff/pending`, and release 1.1 is released. These
+limits of the evidence remain:
 
 - Power and IR drop rest on the specification's SRAM power estimates and on
   the typical-only SRAM views, so they are estimates, and paths through the
@@ -136,8 +146,10 @@ from it and from run L's hand-off views. These limits of the evidence remain:
   20,000 random cycles, and the DRC deck ran on 146 of the die's 726 windows.
 - `make handoff` needs a sign-off run of the same layout, and its constraint
   check needs user namespaces (`unshare`). The reference pin of the hand-off
-  SDC files is one pin for all corners, up to 1.8 ps from sign-off's mean at
-  a corner.
+  SDC files is one pin for all corners, up to 1.2 ps from sign-off's mean at
+  a corner on run L. A new sign-off run of the same layout writes the same
+  parasitics with a new date line, so `make handoff` then writes the SPEF
+  files and the views timed on them again.
 - The clock tree is the tree builder's own, with its first branch west of the
   die centre where the plan had a root at the centre.
 - Four mutant survivors change nothing at the pins (see the run records).
