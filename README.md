@@ -14,8 +14,7 @@ bumps.
 
 Release 1.1 is the layout of run L, built by `make layout` from commit
 a5e68fa and every later commit up to the release, with its documents and
-records from the release commit (the one that adds
-[runs/15_release_1_1.rst](runs/15_release_1_1.rst)). It orders the scan
+records at the release commit afab712. It orders the scan
 chains behind the clock tree, leaf by leaf, clocks the 25 SRAMs as sinks of
 the register tree, and repairs hold only where it misses, which takes the
 hold cells from 12,591 to 5,160. The RTL is unchanged (frozen at 548d82c).
