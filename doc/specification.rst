@@ -5,7 +5,7 @@ Bislig-SCE runs one 3x3x3 submanifold convolution over a tile of up to 1,024
 occupied voxels, with 16 INT8 input channels and 16 output channels, and
 returns 16 partial sums of 24 bits for every voxel of the tile. It is one flat
 level, ``bislig_sce``, in ASAP7, with 25 single-port SRAM macros and about
-78,000 standard cells as placed. The core clock runs at 1.47 GHz (0.680 ns).
+72,000 standard cells as placed. The core clock runs at 1.47 GHz (0.680 ns).
 What you see at the ports and registers is specified in the Bislig-SCE
 interface.
 
@@ -56,10 +56,33 @@ LANES    P
 =======  ===
 
 You set LANES at the first synthesis to the legal value that comes nearest to
-78,000 cells as placed. The count as placed is the synthesized count plus the
-hold cells on the SRAM inputs (see `Hold repair at the SRAM inputs`_) and the
+the planned size as placed. The count as placed is the synthesized count plus
+the hold cells (see `Hold repair at the SRAM inputs`_), the clock tree and the
 buffers that placement and repair add. Four lanes in place of eight remove
 about a third of the cells (estimate). The ID register reports LANES.
+
+The block was first planned at about 78,000 cells as placed. That estimate
+took the 60,790 cells of the synthesized netlist at LANES = 8, one to two hold
+cells on each of the 3,698 SRAM inputs, and about 10,000 cells of tree and
+repair. Release 1.0 came close to it, because hold repair padded ends beyond
+its margin and the scan chains crossed between clock-tree leaves, so that
+half of its hold cells sat on scan inputs. Release 1.1 orders the chains
+leaf by leaf behind the tree and repairs only the ends that miss, which took
+7,431 hold cells out. The planned size is therefore about 72,000 cells as
+placed, at LANES = 8, the largest legal value. The function is the same in
+every release, and no cell is added or removed to reach a size.
+
+=======  ===  ===============  ==============  ==========  ===========  ===========  ===========
+Release  Run  Cells as placed  From synthesis  Hold cells  Clock tree   Repair       Spare cells
+=======  ===  ===============  ==============  ==========  ===========  ===========  ===========
+1.0      K    79,341           not counted     12,591      not counted  not counted  0
+1.1      L    71,751           59,331          5,160       1,205        6,055        0
+=======  ===  ===============  ==============  ==========  ===========  ===========  ===========
+
+Cells as placed count every standard cell but the taps and fill. Repair
+counts the buffers and remapped gates that placement and timing repair add,
+with the port buffers and the scan-out gates. Of the 60,790 synthesized
+cells, 1,459 were removed or merged by placement and repair.
 
 Memories
 --------
