@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+"""Flow slack against sign-off slack"""
+
+import argparse
+import math
+import statistics
+import sys
+from pathlib import Path
+
+# Sign-off's mode and corner, its check, and the flow's corner and check
+SETS = [
+    ("setup", "func", "SS", "max", "slow", "setup"),
+    ("hold", "func", "FF", "min", "fast", "hold"),
+    ("hold", "func", "SS", "min", "slow", "hold"),
+]
+
+
+def read_signoff(timing, mode, corner, side):
+    """Each end's slack in ps from sign-off's table of one mode and corner"""
+    path = Path(timing) / mode / corner / "sta.tsv"
+    if not path.is_file():
+        sys.exit(f"correlation: {path} is missing")
+    slacks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != side:
+            continue
+        if len(fields) < 7:
+            sys.exit(f"correlation: can't read line {number} of {path}")
+        pin = fields[5]
+        slack = float(fields[4]) * 1000
+        slacks[pin] = min(slack, slacks.get(pin, math.inf))
+    if not slacks:
+        sys.exit(f"correlation: {path} holds no {side} slack")
+    return slacks
+
+
+def worst(slacks, count):
+    return sorted(slacks, key=lambda pin: (slacks[pin], pin))[:count]
+
+
+def write_ends(args):
+    chosen = []
+    for _, mode, corner, side, _, _ in SETS:
+        slacks = read_signoff(args.signoff, mode, corner, side)
+        chosen.extend(pin for pin in worst(slacks, args.count) if pin not in chosen)
+        print(f"correlation: {mode} {corner} {side}: {len(slacks)} ends, {args.count} worst taken", flush=True)
+    Path(args.ends).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.ends).write_text("".join(f"{pin}\n" for pin in chosen))
+    print(f"correlation: {len(chosen)} ends written to {args.ends}", flush=True)
+    return 0
+
+
+def read_flow(path):
+    """Setup and hold slack in ps of each end that the flow timed"""
+    path = Path(path)
+    if not path.is_file():
+        sys.exit(f"correlation: {path} is missing")
+    slacks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            slacks[fields[0]] = {"setup": float(fields[1]), "hold": float(fields[2])}
+        except (IndexError, ValueError):
+            sys.exit(f"correlation: can't read line {number} of {path}: {line}")
+    return slacks
+
+
+def compare(args):
+    flow = {corner: read_flow(Path(args.flow) / f"{corner}.tsv") for corner in ("slow", "fast")}
+    lines = [f"# Written by flow/correlation.py from {args.signoff} and {args.flow}",
+             "# slack in ps; difference is flow minus sign-off, so a positive one reads the end better than sign-off"]
+    summary = []
+    hold_worst = -math.inf
+    for check, mode, corner, side, flow_corner, flow_check in SETS:
+        signoff = read_signoff(args.signoff, mode, corner, side)
+        ends = worst(signoff, args.count)
+        lines.append("")
+        lines.append(f"{check} {mode} {corner}: {'end':<60} {'sign-off':>9} {'flow':>9} {'diff':>7}")
+        differences = []
+        for pin in ends:
+            if pin not in flow[flow_corner]:
+                sys.exit(f"correlation: the flow's {flow_corner} table has no {pin}")
+            flow_slack = flow[flow_corner][pin][flow_check]
+            if not math.isfinite(flow_slack):
+                sys.exit(f"correlation: the flow times no {check} path to {pin} at its {flow_corner} corner")
+            difference = flow_slack - signoff[pin]
+            differences.append(difference)
+            lines.append(f"{check} {mode} {corner}: {pin:<60} {signoff[pin]:9.2f} {flow_slack:9.2f} {difference:+7.2f}")
+        mean = statistics.mean(differences)
+        spread = statistics.pstdev(differences)
+        optimistic = max(differences)
+        at = ends[differences.index(optimistic)]
+        summary.append(f"{check} {mode} {corner}: {len(ends)} ends, difference mean {mean:+.2f} ps, deviation "
+                       f"{spread:.2f} ps, from {min(differences):+.2f} to {optimistic:+.2f} ps; worst sign-off "
+                       f"{signoff[ends[0]]:.2f} ps, flow {flow[flow_corner][ends[0]][flow_check]:.2f} ps; flow most "
+                       f"optimistic by {optimistic:+.2f} ps at {at}")
+        if check == "hold":
+            hold_worst = max(hold_worst, optimistic)
+    lines.append("")
+    lines.extend(f"summary: {line}" for line in summary)
+    text = "\n".join(lines) + "\n"
+    if args.output:
+        Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.output).write_text(text)
+        print(f"correlation: table written to {args.output}", flush=True)
+    print("\n".join(summary if args.quiet else lines[2:]))
+
+    # Hold the ECO's hold margin to the correlation
+    if args.hold_margin is not None:
+        verdict = "covers" if args.hold_margin >= hold_worst else "falls short of"
+        print(f"correlation: the ECO's hold margin of {args.hold_margin:.2f} ps {verdict} the {hold_worst:+.2f} ps by "
+              f"which the flow reads a worst hold end better than sign-off")
+        if args.hold_margin < hold_worst:
+            return 1
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    ends = commands.add_parser("ends", help="list sign-off's worst ends for the flow to time")
+    ends.add_argument("--signoff", required=True, help="timing folder of a sign-off run")
+    ends.add_argument("--count", type=int, default=100)
+    ends.add_argument("--ends", required=True, help="file of end pins to write")
+    table = commands.add_parser("compare", help="compare the flow's slack with sign-off's, end by end")
+    table.add_argument("--signoff", required=True, help="timing folder of a sign-off run")
+    table.add_argument("--flow", required=True, help="folder of the flow's slow.tsv and fast.tsv")
+    table.add_argument("--count", type=int, default=100)
+    table.add_argument("--output", help="file for the whole table")
+    table.add_argument("--quiet", action="store_true", help="print the summary only")
+    table.add_argument("--hold-margin", type=float, help="ECO hold margin in ps to hold to the correlation")
+    args = parser.parse_args()
+    return write_ends(args) if args.command == "ends" else compare(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
