@@ -36,9 +36,15 @@ LAYOUT_ECO_HOLD_ARGS := -hold_missed_only
 LAYOUT_CTS_HOLD_ARGS   := -hold_missed_only
 LAYOUT_ROUTE_HOLD_ARGS := -hold_missed_only
 
+# Threads of laypnr. The stages up to the final views run on eight, at which run L was built and rebuilds byte for
+# byte. The ECO and the correlation take THREADS, at most eight, and the ECO's record holds the count.
+LAYOUT_CORES     ?= 8
+LAYOUT_ECO_CORES := $(shell threads=$(THREADS); [ $$threads -gt 8 ] && threads=8; echo $$threads)
+layout-eco-run layout-correlation layout-correlation-run: LAYOUT_CORES = $(LAYOUT_ECO_CORES)
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_DIR) FLOW_HOME=$(FLOW_HOME) \
-  OUTLINE_MK=$(abspath $(LAYOUT_OUTLINE)) OPENROAD_EXE=$(PNR) NUM_CORES=8 \
+  OUTLINE_MK=$(abspath $(LAYOUT_OUTLINE)) OPENROAD_EXE=$(PNR) NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   CTS_TREE_ARGS="$(LAYOUT_CTS_ARGS)" CTS_HOLD_ARGS="$(LAYOUT_CTS_HOLD_ARGS)" \
   ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)" \
@@ -47,7 +53,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-final layout-eco \
         layout-floorplan-run layout-place-run layout-cts-run layout-route-run layout-eco-run \
         layout-stage layout-def layout-image layout-timing layout-route-checks layout-congestion layout-check \
-        layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures layout-scan-en bumps
+        layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures layout-scan-en bumps \
+        layout-correlation layout-correlation-run layout-correlation-bad
 
 # Run the layout from the netlist to the final views of the ECO, with the checks of the floorplan and of the flow.
 # Each stage runs only when the content of its inputs changed, and then the later stages run too. The routed design
@@ -130,6 +137,7 @@ layout-final:
 layout-eco:
 	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/route_checks.tcl flow/save_image.tcl \
 	  --setting "ECO_HOLD_ARGS=$(LAYOUT_ECO_HOLD_ARGS)" --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" \
+	  --setting "NUM_CORES=$(LAYOUT_ECO_CORES)" \
 	  --output $(addprefix $(LAYOUT_FINAL),.odb .def .gds .v .spef _slow.spef _fast.spef .sdc) \
 	  -- $(MAKE) --no-print-directory layout-eco-run
 
@@ -141,7 +149,39 @@ layout-eco-run:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/route_checks.tcl) RUN_LOG_NAME_STEM=6_checks \
 	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
-	$(MAKE) --no-print-directory layout-pictures
+	$(MAKE) --no-print-directory layout-pictures LAYOUT_CORES=$(LAYOUT_CORES)
+
+# Time sign-off's worst ends on a layout as the ECO times them, one corner a session, and compare the slack end by
+# end with a sign-off run of the same layout. It fails where the flow reads one of the worst hold ends better than
+# sign-off by more than the ECO's hold margin.
+CORRELATION_LAYOUT  ?= $(LAYOUT_FINAL)
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff/bislig_sce/timing
+CORRELATION_DIR     ?= $(LAYOUT_DIR)/correlation
+CORRELATION_MARGIN  := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+CORRELATION_COMPARE  = $(PYTHON) flow/correlation.py compare --signoff $(CORRELATION_SIGNOFF) \
+  --hold-margin $(CORRELATION_MARGIN)
+layout-correlation:
+	$(PYTHON) flow/correlation.py ends --signoff $(CORRELATION_SIGNOFF) --ends $(CORRELATION_DIR)/ends.txt
+	$(MAKE) --no-print-directory layout-correlation-run CORRELATION_CORNER=slow
+	$(MAKE) --no-print-directory layout-correlation-run CORRELATION_CORNER=fast
+	$(CORRELATION_COMPARE) --flow $(CORRELATION_DIR) --output $(CORRELATION_DIR)/correlation.txt
+
+layout-correlation-run:
+	$(LAYOUT_FLOW) FLOW_VARIANT=correlation run RUN_SCRIPT=$(abspath flow/correlation_timing.tcl) \
+	  RUN_LOG_NAME_STEM=correlation_$(CORRELATION_CORNER) CORRELATION_CORNER=$(CORRELATION_CORNER) \
+	  CORRELATION_LAYOUT=$(abspath $(CORRELATION_LAYOUT)) CORRELATION_ENDS=$(abspath $(CORRELATION_DIR))/ends.txt \
+	  CORRELATION_OUTPUT=$(abspath $(CORRELATION_DIR))/$(CORRELATION_CORNER).tsv
+
+# Show the correlation failing on the tables of layout-correlation with every hold slack of the flow raised by 50 ps
+layout-correlation-bad:
+	mkdir -p $(CORRELATION_DIR)/bad
+	cp $(CORRELATION_DIR)/slow.tsv $(CORRELATION_DIR)/bad/slow.tsv
+	awk 'BEGIN { FS = OFS = "\t" } { $$3 += 50; print }' $(CORRELATION_DIR)/fast.tsv > $(CORRELATION_DIR)/bad/fast.tsv
+	if $(CORRELATION_COMPARE) --flow $(CORRELATION_DIR)/bad --quiet; then \
+	  echo "layout-correlation-bad: the raised hold slack passed"; exit 1; \
+	else \
+	  echo "layout-correlation-bad: failed as it must"; \
+	fi
 
 # Rerun one step from the database of the step before it, e.g. make layout-stage STAGE=3_3_place_gp
 layout-stage:
