@@ -109,8 +109,13 @@ export ROUTE_HOLD_SLACK_MARGIN    = 5
 export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/route_again.tcl
 
 # Final views
+# The final views and the ECO take their parasitics from OpenROAD's extraction of the design's DEF, as sign-off does:
+# the kit's rules, its first model, and the cut resistances of the kit's setRC.tcl in ohms, with V9 taking V8's.
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_views.tcl
+export EXTRACTION_EXE       ?= openroad
+export EXTRACTION_LEFS       = $(SC_LEF) $(ADDITIONAL_LEFS)
+export EXTRACTION_CUT_OHMS   = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 
 # ECO on the routed design
 # The ECO times extracted wires, as sign-off does, but its extraction has no via resistance. Sign-off read the worst

@@ -1,6 +1,7 @@
 # Timing ECO on the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] extract.tcl]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_FROM).odb
@@ -17,9 +18,7 @@ foreach inst [$block getInsts] {
 }
 
 # Time the extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco_input.spef
+extract_wires $::env(OBJECTS_DIR)/6_eco_input.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_input.spef
 }
@@ -87,8 +86,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Time the result on fresh extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco_output.spef
+extract_wires $::env(OBJECTS_DIR)/6_eco_output.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_output.spef
 }
