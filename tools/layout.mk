@@ -128,14 +128,15 @@ layout-route-run:
 
 # Write the final database, DEF, netlist, SPEF and the merged GDS of the routed design
 layout-final:
-	$(LAYOUT_STAGE) finish --after route \
+	$(LAYOUT_STAGE) finish --after route --input flow/extract.tcl flow/extract_rc.tcl \
 	  --output $(addprefix $(LAYOUT_RESULTS)/6_final,.odb .def .gds .v .spef _slow.spef _fast.spef) \
 	  -- $(LAYOUT_FLOW) finish
 
 # Mend the last setup and hold misses on the routed design, route the touched nets again, write the final views of
 # the ECO variant, which sign-off reads, and draw them
 layout-eco:
-	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/route_checks.tcl flow/save_image.tcl \
+	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl flow/route_checks.tcl \
+	  flow/save_image.tcl \
 	  --setting "ECO_HOLD_ARGS=$(LAYOUT_ECO_HOLD_ARGS)" --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" \
 	  --setting "NUM_CORES=$(LAYOUT_ECO_CORES)" \
 	  --output $(addprefix $(LAYOUT_FINAL),.odb .def .gds .v .spef _slow.spef _fast.spef .sdc) \
