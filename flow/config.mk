@@ -118,8 +118,9 @@ export EXTRACTION_LEFS       = $(SC_LEF) $(ADDITIONAL_LEFS)
 export EXTRACTION_CUT_OHMS   = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 
 # ECO on the routed design
-# The ECO times extracted wires, as sign-off does, but its extraction has no via resistance. Sign-off read the worst
-# hold ends, on SRAM write data and on register paths, 4 ps worse than the ECO had left them, so the ECO keeps 10 ps
-# of hold in hand.
+# The hold margin comes from make layout-correlation on run L's final views. Timed on sign-off's extraction, the flow
+# read none of sign-off's 100 worst hold ends at FF and at SS more than 0.16 ps better than sign-off. Routing the
+# nets that run L's ECO had touched took another 0.12 ps off the hold slack that its repair had reached. Both are
+# covered, and 2 ps of hold slack is kept at sign-off, so 0.16 + 0.12 + 2 = 2.28 ps, rounded up to 2.5 ps.
 export ECO_SETUP_SLACK_MARGIN = 0
-export ECO_HOLD_SLACK_MARGIN  = 10
+export ECO_HOLD_SLACK_MARGIN  = 2.5
