@@ -78,7 +78,9 @@ The three SPEF files are the parasitics on which the block was signed off,
 taken from the sign-off run of the final layout. Sign-off extracts them
 itself, with via resistance on every cut. On run K (release 1.0) its timing differed from
 the router's extraction by up to 6 ps on the stream ports and by 66 ps at SS
-on the path from ``scan_en`` to an accumulator SRAM. ASAP7 has a single set
+on the path from ``scan_en`` to an accumulator SRAM. The layout flow now
+extracts its final views the same way, and its SPEF then equals sign-off's
+apart from the date line. ASAP7 has a single set
 of RC rules, so the three files are the same file under the name of each
 corner. ``make handoff`` stops if a file is missing or if the sign-off run
 read a DEF other than the hand-off one. The Liberty views, the SDC files and

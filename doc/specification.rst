@@ -131,13 +131,26 @@ cells, or 210 to 430 um2 at 0.058 um2 for HB1xp67. They are part of the
 netlist has none.
 
 An SRAM clock earlier than its flip-flops pays for itself only where it
-spares the whole cell. That takes about 18 + 4 + 10 = 32 ps at FF, with the
-flow's hold margin of 10 ps, and cell delays grow by about 1.6 times from FF
-to SS, so the offset would be about 50 ps at SS. The flip-flops spread over
-about 28 ps at SS, so the earliest SRAM pin would lie 14 + 50 = 64 ps before
-the latest flip-flop, over the skew limit of 60 ps over every sink. A smaller
-offset leaves every input one cell. The SRAM clock pins are therefore
-clocked at the register mean (offset 0), as sinks of the register tree.
+spares the whole cell. That takes about 18 + 4 + 2.5 = 24.5 ps at FF, with
+the ECO's hold margin of 2.5 ps, and cell delays grow by about 1.6 times from
+FF to SS, so the offset would be about 39 ps at SS. The flip-flops spread
+over about 28 ps at SS, so the earliest SRAM pin would lie 14 + 39 = 53 ps
+before the latest flip-flop, 7 ps inside the skew limit of 60 ps over every
+sink. A smaller offset leaves every input one cell. Release 1.1 weighed the
+offset against the earlier margin of 10 ps, which gave 64 ps, over the limit,
+and the tree builder's ways of building an offset raised insertion delay
+toward 380 ps (see the run record Scan order behind the tree and SRAM clocks
+as tree sinks). The SRAM clock pins are therefore clocked at the register
+mean (offset 0), as sinks of the register tree.
+
+The ECO's hold margin is set from the slack of the flow against sign-off's
+on the 100 worst hold ends of run L at FF and at SS, once the flow extracts
+the wires as sign-off does. The flow then read no end more than 0.16 ps
+better than sign-off, rerouting the nets that the ECO touches took up to
+0.12 ps more, and 2 ps of hold slack is kept at sign-off, so the margin is
+0.16 + 0.12 + 2 = 2.28 ps, rounded up to 2.5 ps. You can measure the
+correlation again on any layout that has a sign-off run with ``make
+layout-correlation`` (see the run record Flow extraction against sign-off).
 
 The hold cells and the wrapper flip-flops sit in a channel on the macro's pin
 side. A weight macro has 521 signal pins (265 inputs and 256 outputs) along its

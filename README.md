@@ -77,8 +77,9 @@ The hold cells are counted by `make hold-report` on the netlist that each
 sign-off run read ([runs/hold_cells_1_0.txt](runs/hold_cells_1_0.txt),
 [runs/hold_cells_1_1.txt](runs/hold_cells_1_1.txt)). The aim of at most
 6,300 hold cells is met. Hold margin at FF fell by 1.3 ps, since hold repair
-no longer pads ends beyond its margin, and the ECO keeps 10 ps on its own
-extraction, which reads the worst ends 4 to 5 ps better than sign-off. Wire
+no longer pads ends beyond its margin, and release 1.1's ECO kept 10 ps on
+the layout tool's own extraction, which read the worst hold ends up to 6.1 ps
+better than sign-off. Wire
 length grew by 3.2%, because the chains now follow the leaves, and power
 by 1.0% with it and with the SLVT cells that repair chose.
 
@@ -133,9 +134,13 @@ limits of the evidence remain:
 - Power and IR drop rest on the specification's SRAM power estimates and on
   the typical-only SRAM views, so they are estimates, and paths through the
   SRAMs are timed on those views with a 10% derate.
-- Hold has 5.1 ps of margin at FF. The flow's extraction has no via
-  resistance and reads the worst hold ends about 5 ps better than sign-off,
-  so the ECO keeps 10 ps in hand.
+- Hold has 5.1 ps of margin at FF on release 1.1. The flow now extracts the
+  wires of its final views and ECO as sign-off does, and reads sign-off's 200
+  worst hold ends within 0.16 ps, so the ECO keeps 2.5 ps in place of 10 ps
+  (`make layout-correlation`). Run again on run L's routed design, that ECO
+  added 26 hold cells in place of 167, and sign-off read +2.5 ps of hold at
+  FF and +15.3 ps of setup at SS (run L6, timing groups only, not released;
+  see [runs/17_flow_extraction.rst](runs/17_flow_extraction.rst)).
 - Most remaining hold cells sit on the SRAM write data, one or two an input,
   because the SRAM's 55 ps of hold outlasts its flip-flop's clock to output
   at FF. An earlier SRAM clock would spare them only at about 50 ps at SS,
@@ -181,6 +186,7 @@ with a line that counts the passed and failed steps. Other targets:
 | `make handoff` | after `make signoff`: writes and checks the hand-off views in `build/handoff/` |
 | `make all` | `make signoff`, then `make handoff` |
 | `make grid-doc` | prints the tables of the grid description and draws the IR map into `build/docs/`, naming the run from `runs/` |
+| `make layout-correlation` | times sign-off's worst setup and hold ends as the ECO does and compares the slack end by end with a sign-off run of the same layout |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
 | `make model` | checks the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make cases` | writes the testbench's cases from the reference model |
