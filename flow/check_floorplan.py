@@ -192,20 +192,6 @@ def count_masters(netlist, top):
     return counts
 
 
-def apply_edits(design, path):
-    """Test edits: 'orient INSTANCE ORIENT', 'pin PORT X Y' (microns)."""
-    for line in open(path):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if words[0] == "orient":
-            design["components"][words[1]]["orient"] = words[2]
-        elif words[0] == "pin":
-            design["pins"][words[1]]["x"] = float(words[2]) * design["dbu"]
-            design["pins"][words[1]]["y"] = float(words[3]) * design["dbu"]
-        print(f"check_floorplan: edit  {' '.join(words)}")
-
-
 def wrapper_of(name):
     return re.split(r"[./]", name.replace("\\", ""))[0]
 
@@ -593,8 +579,6 @@ def main():
     parser.add_argument("--config", required=True, help="the flow settings")
     parser.add_argument("--sources", default="signoff/bumps.toml", help="the sign-off feed points")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's cells and the SRAMs")
-    parser.add_argument("--edit", help="test edits applied to the DEF as read")
-    parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -605,8 +589,6 @@ def main():
     lefs = read_lefs(lef_files)
     settings = read_settings([args.config, args.outline])
     design = read_def(args.placed)
-    if args.edit:
-        apply_edits(design, args.edit)
 
     report = Report()
     die, core = check_outline(design, settings, report)
@@ -625,12 +607,6 @@ def main():
         print(f"check_floorplan: {len(report.failures)} checks failed")
     else:
         print("check_floorplan: all checks passed")
-    if args.expect_fail:
-        if report.failures:
-            print("check_floorplan: failed as the test case expects")
-            sys.exit(0)
-        print("check_floorplan: the test case should have failed")
-        sys.exit(1)
     sys.exit(1 if report.failures else 0)
 
 

@@ -5,7 +5,6 @@ import argparse
 import glob
 import os
 import re
-import shutil
 import sys
 import tomllib
 
@@ -106,8 +105,6 @@ def check_macros(args, report):
          ("fakeram_256x128", "fakeram_256x64", "fakeram7_64x256")]
     lefs = check_floorplan.read_lefs(lef_files)
     design = check_floorplan.read_def(args.def_file)
-    for name, orient in args.orient_edits:
-        design["components"][name]["orient"] = orient
     dbu = design["dbu"]
     die = tuple(value / dbu for value in design["die"])
     settings = check_floorplan.read_settings([args.config, args.outline])
@@ -198,35 +195,6 @@ def check_slack(args, pending, report):
                       f"{len(set(end for _, end in found))} endpoints, worst {worst:.2f} ps at {end}")
 
 
-def apply_edits(args):
-    """Test edits: 'append FILE TEXT' and 'replace FILE OLD => NEW' change copies of the reports and logs,
-    'orient INSTANCE ORIENT' turns a macro of the DEF as read."""
-    reports = os.path.join(args.scratch, "reports")
-    logs = os.path.join(args.scratch, "logs")
-    shutil.rmtree(args.scratch, ignore_errors=True)
-    shutil.copytree(args.reports, reports)
-    shutil.copytree(args.logs, logs)
-    for line in open(args.edit):
-        words = line.rstrip("\n").split(" ", 2)
-        if not words[0] or words[0].startswith("#"):
-            continue
-        if words[0] == "append":
-            folder = logs if words[1].endswith(".log") else reports
-            with open(os.path.join(folder, words[1]), "a") as target:
-                target.write(words[2].replace("\\n", "\n") + "\n")
-        elif words[0] == "replace":
-            old, new = words[2].split(" => ")
-            path = os.path.join(reports, words[1])
-            text = open(path).read().replace(old, new.replace("\\n", "\n"))
-            open(path, "w").write(text)
-        elif words[0] == "orient":
-            args.orient_edits.append((words[1], words[2]))
-        print(f"check_flow: edit  {line.strip()}")
-    args.reports = reports
-    args.logs = logs
-    args.setup_logs = logs
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="the reports of the routed design")
@@ -240,18 +208,10 @@ def main():
     parser.add_argument("--signoff-config", default="signoff/bislig_sce.toml", help="the sign-off configuration, for its allowed unread inputs")
     parser.add_argument("--slack-after-eco", action="store_true",
                         help="report negative slack without failing, for the routed design that the ECO mends")
-    parser.add_argument("--edit", help="test edits applied to copies of the reports and logs")
-    parser.add_argument("--scratch", help="the folder for those copies")
-    parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
     args = parser.parse_args()
     args.flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    args.orient_edits = []
 
     print(f"check_flow: reading {args.reports} and {args.def_file}")
-    if args.edit:
-        if not args.scratch:
-            sys.exit("check_flow: --edit needs --scratch")
-        apply_edits(args)
     report = Report()
     pending = read_pending(args.pending)
     summary = os.path.join(args.reports, f"{args.stage}_checks.rpt")
@@ -268,12 +228,6 @@ def main():
         print(f"check_flow: {len(report.failures)} checks failed: {', '.join(report.failures)}")
     else:
         print("check_flow: all checks passed")
-    if args.expect_fail:
-        if report.failures:
-            print("check_flow: failed as the test case expects")
-            sys.exit(0)
-        print("check_flow: the test case should have failed")
-        sys.exit(1)
     sys.exit(1 if report.failures else 0)
 
 

@@ -110,15 +110,83 @@ def rtl_reset(file_list, target_dir):
     print(f"rtl reset: {len(copies)} files copied to {target_dir}, the reset of result_valid in drain.sv dropped")
 
 
+def def_section(text, name):
+    start = text.find(f"\n{name} ")
+    end = text.find(f"\nEND {name}", start)
+    if start < 0 or end < 0:
+        raise NetlistError(f"the DEF has no {name} section")
+    return start, end
+
+
+def def_units(text):
+    found = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if found is None:
+        raise NetlistError("the DEF has no UNITS line")
+    return int(found.group(1))
+
+
+def turn_instance(text, instance, orient):
+    start, end = def_section(text, "COMPONENTS")
+    pattern = re.compile(r"(^\s*- " + re.escape(instance) + r" [^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) \( -?\d+ -?\d+ \) )(\w+)",
+                         re.M)
+    match = pattern.search(text, start, end)
+    if match is None:
+        raise NetlistError(f"the DEF places no instance {instance}")
+    return text[:match.start(2)] + orient + text[match.end(2):]
+
+
+def move_pin(text, port, x, y):
+    start, end = def_section(text, "PINS")
+    pattern = re.compile(r"(^\s*- " + re.escape(port) + r" \+ NET [^;]*?\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+) (-?\d+)", re.M)
+    match = pattern.search(text, start, end)
+    if match is None:
+        raise NetlistError(f"the DEF places no pin {port}")
+    units = def_units(text)
+    return text[:match.start(2)] + f"{round(float(x) * units)} {round(float(y) * units)}" + text[match.end(3):]
+
+
+def plant_edits(edit_file, root):
+    # Apply each line of an edit file, in place, to the files that it names under root
+    for line in open(edit_file):
+        line = line.rstrip("\n")
+        words = line.split(" ", 2)
+        if not words[0] or words[0].startswith("#"):
+            continue
+        if len(words) < 3:
+            raise NetlistError(f"{edit_file}: cannot read the line {line!r}")
+        action, path, rest = words[0], os.path.join(root, words[1]), words[2]
+        with open(path) as handle:
+            text = handle.read()
+        if action == "append":
+            text += ("\n" if text and not text.endswith("\n") else "") + rest.replace("\\n", "\n") + "\n"
+        elif action == "replace":
+            old, new = rest.split(" => ")
+            if old not in text:
+                raise NetlistError(f"{words[1]} holds no {old!r} to replace")
+            text = text.replace(old, new.replace("\\n", "\n"))
+        elif action == "orient":
+            text = turn_instance(text, *rest.split())
+        elif action == "pin":
+            text = move_pin(text, *rest.split())
+        else:
+            raise NetlistError(f"{edit_file}: unknown edit {action}")
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"edits: {action} {words[1]} {rest}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a bad input for one of the project's checks")
-    parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "rtl-reset"])
-    parser.add_argument("source", help="netlist, or the RTL file list for rtl-reset")
-    parser.add_argument("target", help="netlist to write, or a folder for rtl-reset")
+    parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "rtl-reset", "edits"])
+    parser.add_argument("source", help="netlist, the RTL file list for rtl-reset, or an edit file")
+    parser.add_argument("target", help="netlist to write, a folder for rtl-reset, or the folder that the edits name files in")
     options = parser.parse_args()
     try:
         if options.fault == "rtl-reset":
             rtl_reset(options.source, options.target)
+            return 0
+        if options.fault == "edits":
+            plant_edits(options.source, options.target)
             return 0
         making = {"broken-chain": broken_chain, "scan-enable": scan_enable, "slvt": slvt}[options.fault]
         text = making(options.source, options.target)
