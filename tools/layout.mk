@@ -196,10 +196,18 @@ CHECK_FLOW_ARGS = --reports $(LAYOUT_DIR)/reports/asap7/bislig_sce/$(CHECK_VARIA
 layout-check-flow:
 	$(PYTHON) flow/check_flow.py $(CHECK_FLOW_ARGS) $(CHECK_FLOW_EXTRA)
 
-# Show the flow check failing on the routed design with faults written into copies of its reports
+# Show the flow check failing on a copy of the ECO's final views, with faults planted in its reports, logs and DEF.
+# The routed design before the ECO would fail on hold without them, so the faults go into the ECO's views.
+FLOW_BAD_DIR := $(LAYOUT_DIR)/check_flow_bad
 layout-check-flow-bad:
-	$(PYTHON) flow/check_flow.py $(CHECK_FLOW_ARGS) --edit tests/cases/flow_faults.txt \
-	  --scratch $(LAYOUT_DIR)/check_flow_bad --expect-fail
+	rm -rf $(FLOW_BAD_DIR)
+	mkdir -p $(FLOW_BAD_DIR)/results/asap7/bislig_sce/eco
+	cp -r $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs $(FLOW_BAD_DIR)/
+	cp $(LAYOUT_FINAL).def $(FLOW_BAD_DIR)/results/asap7/bislig_sce/eco/
+	$(PYTHON) tests/faults/make_fault.py edits tests/cases/flow_faults.txt $(FLOW_BAD_DIR)
+	$(PYTHON) tests/faults/expect_failure.py --name "flow check" \
+	  --expect "^check_flow: 8 checks failed: unconstrained, sdc, macros, supply, unrouted, drc, overflow, setup$$" \
+	  -- $(MAKE) --no-print-directory layout-check-flow CHECK_VARIANT=eco LAYOUT_DIR=$(FLOW_BAD_DIR)
 
 # Route the placement globally on trial, for its congestion before the clock tree
 layout-congestion:
@@ -209,10 +217,15 @@ layout-congestion:
 layout-check:
 	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_PLACED) --netlist $(LAYOUT_NETLIST) --outline $(LAYOUT_OUTLINE) --config flow/config.mk
 
-# Show the check failing on the placement with one macro turned R180 and the clock pin moved
+# Show the check failing on a copy of the placement with one macro turned R180 and the clock pin moved
+PLACED_BAD_DIR := $(LAYOUT_DIR)/check_bad
 layout-check-bad:
-	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_PLACED) --netlist $(LAYOUT_NETLIST) --outline $(LAYOUT_OUTLINE) --config flow/config.mk \
-	  --edit tests/cases/floorplan_misplaced.txt --expect-fail
+	rm -rf $(PLACED_BAD_DIR)
+	mkdir -p $(PLACED_BAD_DIR)/results/asap7/bislig_sce/base
+	cp $(LAYOUT_PLACED) $(PLACED_BAD_DIR)/results/asap7/bislig_sce/base/
+	$(PYTHON) tests/faults/make_fault.py edits tests/cases/floorplan_misplaced.txt $(PLACED_BAD_DIR)
+	$(PYTHON) tests/faults/expect_failure.py --name "floorplan check" --expect "^check_floorplan: 2 checks failed$$" \
+	  -- $(MAKE) --no-print-directory layout-check LAYOUT_PLACED=$(PLACED_BAD_DIR)/results/asap7/bislig_sce/base/3_place.def
 
 # Judge the placed design's constraints and taps
 layout-early:
