@@ -121,6 +121,11 @@ checks-faults:
 	  $(PYTHON) tests/faults/make_fault.py rtl-reset $(RTL_FILES) $(FAULTS_DIR)/rtl && \
 	  $(CHECKS_MAKE) check-xcheck-rtl RTL_FILES=$(FAULTS_DIR)/rtl/files.f XCHECK_DIR=$(FAULTS_DIR)/xcheck" \
 	  || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unreset netlist flop" \
+	  --expect "^FAIL known state, netlist: .*unknown=[1-9]" -- sh -c "\
+	  $(PYTHON) tests/faults/make_fault.py netlist-reset $(FINAL_NETLIST) $(FAULTS_DIR)/netlist_reset.v && \
+	  $(CHECKS_MAKE) check-xcheck-netlist FINAL_NETLIST=$(FAULTS_DIR)/netlist_reset.v XCHECK_DIR=$(FAULTS_DIR)/xcheck_netlist" \
+	  || missed=$$((missed + 1)); \
 	$(PYTHON) tests/faults/expect_failure.py --name "clock skew" --expect "^FAIL clock tree .*skew [0-9.]+ ps over" -- \
 	  $(CHECKS_MAKE) check-clock-corner CORNER=$(FAULT_CORNER) CLOCK_SDC=tests/faults/clock_skew.sdc \
 	  CLOCK_DIR=$(FAULTS_DIR)/clock || missed=$$((missed + 1)); \
@@ -128,5 +133,5 @@ checks-faults:
 	  $(PYTHON) tests/faults/make_fault.py slvt $(FINAL_NETLIST) $(FAULTS_DIR)/slvt.v && \
 	  $(CHECKS_MAKE) check-slvt FINAL_NETLIST=$(FAULTS_DIR)/slvt.v" \
 	  || missed=$$((missed + 1)); \
-	if [ $$missed -ne 0 ]; then echo "FAIL check faults: $$missed of 5 checks did not fail as they must"; exit 1; fi; \
-	echo "PASS check faults: all 5 checks failed on their bad inputs"
+	if [ $$missed -ne 0 ]; then echo "FAIL check faults: $$missed of 6 checks did not fail as they must"; exit 1; fi; \
+	echo "PASS check faults: all 6 checks failed on their bad inputs"

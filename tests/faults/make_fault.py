@@ -87,6 +87,23 @@ def slvt(source, target, share=0.30):
     return text
 
 
+def netlist_reset(source, target):
+    # Feed the result_valid flip-flop from its own output, so that it keeps its unknown power-up value
+    netlist = Netlist(source, "bislig_sce")
+    flops = [instance for instance in netlist.instances if instance.name.lstrip("\\").startswith("u_drain.result_valid$")]
+    if len(flops) != 1:
+        raise NetlistError(f"{source} has {len(flops)} flip-flops of result_valid, and one is needed")
+    with open(source) as handle:
+        text = handle.read()
+    start, end = statement_span(text, flops[0])
+    output = re.search(r"\.QN\s*\(([^()]*)\)", text[start:end])
+    if output is None:
+        raise NetlistError(f"{flops[0].name} has no QN pin")
+    text = edit_pin(text, flops[0], "D", output.group(1).strip())
+    print(f"netlist reset: D of {flops[0].name} fed from its own QN")
+    return text
+
+
 def rtl_reset(file_list, target_dir):
     # Copy the RTL and drop the reset of result_valid, so that it keeps its unknown power-up value
     with open(file_list) as handle:
@@ -177,7 +194,7 @@ def plant_edits(edit_file, root):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a bad input for one of the project's checks")
-    parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "rtl-reset", "edits"])
+    parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "netlist-reset", "rtl-reset", "edits"])
     parser.add_argument("source", help="netlist, the RTL file list for rtl-reset, or an edit file")
     parser.add_argument("target", help="netlist to write, a folder for rtl-reset, or the folder that the edits name files in")
     options = parser.parse_args()
@@ -188,7 +205,8 @@ def main():
         if options.fault == "edits":
             plant_edits(options.source, options.target)
             return 0
-        making = {"broken-chain": broken_chain, "scan-enable": scan_enable, "slvt": slvt}[options.fault]
+        making = {"broken-chain": broken_chain, "scan-enable": scan_enable, "slvt": slvt,
+                  "netlist-reset": netlist_reset}[options.fault]
         text = making(options.source, options.target)
     except (NetlistError, OSError) as error:
         print(f"{options.fault}: {error}")
