@@ -88,3 +88,60 @@ reason = "the acknowledge toggle flips once per access; core_ready is a level th
 scheme = "qualified"
 from = ["u_reg_port.hold_rdata*"]
 reason = "held from the acknowledge toggle until the next access; reg_rdata loads on the synchronised toggle"
+
+# Faults of the project's own checks
+# Each build damages the copy's own files in place, by paths relative to the root, so the real build stays clean.
+[[fault]]
+name = "broken_chain"
+build = "python3 tests/faults/make_fault.py broken-chain $layout/6_final.v $layout/6_final.v"
+command = "make --no-print-directory check-scan THREADS=2"
+says = "chain 5 broken after"
+needs = ["$layout/6_final.v"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/make_fault.py scan-enable $layout/6_final.v $layout/6_final.v"
+command = "make --no-print-directory check-scan THREADS=2"
+says = "chain 5 shows no shift of the pattern"
+needs = ["$layout/6_final.v"]
+
+[[fault]]
+name = "unreset_control_flop"
+build = "python3 tests/faults/make_fault.py rtl-reset rtl/files.f build/checks/faults/rtl && cp build/checks/faults/rtl/drain.sv rtl/drain.sv"
+command = "make --no-print-directory check-xcheck-rtl THREADS=2"
+says = "result_valid is x at"
+
+[[fault]]
+name = "unreset_netlist_flop"
+build = "python3 tests/faults/make_fault.py netlist-reset $layout/6_final.v $layout/6_final.v"
+command = "make --no-print-directory check-xcheck-netlist THREADS=2"
+says = "result_valid is x at"
+needs = ["$layout/6_final.v"]
+
+# The copy holds no sign-off run's parasitics, so the clock check reads the flow's own extraction of the same views.
+[[fault]]
+name = "clock_skew"
+build = "cat tests/faults/clock_load.sdc >> constraints/func.sdc"
+command = "make --no-print-directory check-clock-corner CORNER=SS THREADS=2 FINAL_SPEF_SS=$layout/6_final_slow.spef"
+says = "ps over 60 ps across"
+needs = ["$layout/6_final.v", "$layout/6_final_slow.spef"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/make_fault.py slvt $layout/6_final.v $layout/6_final.v"
+command = "make --no-print-directory check-slvt"
+says = "FAIL slvt share:"
+needs = ["$layout/6_final.v"]
+
+[[fault]]
+name = "misplaced_floorplan"
+build = "python3 tests/faults/make_fault.py edits tests/cases/floorplan_misplaced.txt build/layout"
+command = "make --no-print-directory layout-check"
+says = "check_floorplan: 2 checks failed"
+needs = ["build/layout/results/asap7/bislig_sce/base/3_place.def"]
+
+[[fault]]
+name = "flow_faults"
+build = "python3 tests/faults/make_fault.py edits tests/cases/flow_faults.txt build/layout"
+command = "make --no-print-directory layout-check-flow CHECK_VARIANT=eco"
+says = "check_flow: 8 checks failed: unconstrained, sdc, macros, supply, unrouted, drc, overflow, setup"
