@@ -23,9 +23,10 @@ include checks/checks.mk
 cases:
 	$(PYTHON) model/make_cases.py
 
-# Check the two protocol models (outside CI)
+# Check the two protocol models (outside CI), or only the configurations that MODEL_CONFIGS names, with commas
+MODEL_CONFIGS ?=
 model:
-	bash murphi/run.sh $(BUILD)/murphi
+	bash murphi/run.sh $(BUILD)/murphi $(MODEL_CONFIGS)
 
 # Write the SRAM views that sign-off reads, without their placeholder power tables
 MACRO_VIEWS := $(BUILD)/views

@@ -4,8 +4,10 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-$root/build/murphi}
+only=${2:-}
 limit=300
 failures=0
+models=()
 
 if ! command -v rumur > /dev/null; then
   echo "FAIL: rumur is not installed (apt-get install rumur)"
@@ -92,11 +94,18 @@ check() {
 model() {
   local model=$1
   shift
-  local failed=0 config
+  local failed=0 ran=0 config
   for config in "$@"; do
+    # skip configurations that the second argument leaves out
+    if [ -n "$only" ] && [[ ",$only," != *",${config%% *},"* ]]; then
+      continue
+    fi
+    ran=$((ran + 1))
     # shellcheck disable=SC2086
     check $config || failed=1
   done
+  [ "$ran" -eq 0 ] && return
+  models+=("$model")
   if [ "$failed" -eq 0 ]; then
     echo "MODEL PASS $model"
   else
@@ -125,8 +134,12 @@ model tile_protocol \
   "tile_reset_return_data tile_protocol 1 read_returned_the_wrong_data RESET_RETURN_DATA=true" \
   "tile_start_with_header tile_protocol 1 no_segment_open START_SEES_HEADER=false"
 
-if [ "$failures" -ne 0 ]; then
-  echo "FAIL: $failures of 2 models"
+if [ "${#models[@]}" -eq 0 ]; then
+  echo "FAIL: no configuration named $only"
   exit 1
 fi
-echo "PASS: both models"
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL: $failures of ${#models[@]} models"
+  exit 1
+fi
+echo "PASS: ${models[*]}"
