@@ -145,3 +145,40 @@ name = "flow_faults"
 build = "python3 tests/faults/make_fault.py edits tests/cases/flow_faults.txt build/layout"
 command = "make --no-print-directory layout-check-flow CHECK_VARIANT=eco"
 says = "check_flow: 8 checks failed: unconstrained, sdc, macros, supply, unrouted, drc, overflow, setup"
+
+# Faults of the tile protocol model, each switched on in the model's constants
+# These run only at a release, because the clean model check alone takes about 150 s and needs rumur.
+[[fault]]
+name = "tile_r3_fault"
+build = "sed -i 's/^  R3_FAULT: false;/  R3_FAULT: true;/' murphi/tile_protocol.m"
+command = "make --no-print-directory model MODEL_CONFIGS=tile"
+says = "request taken twice"
+release = true
+
+[[fault]]
+name = "tile_r3_core_reset"
+build = "sed -i -e 's/^  R3_FAULT: false;/  R3_FAULT: true;/' -e 's/^  PULSE_REG_RST_N: true;/  PULSE_REG_RST_N: false;/' murphi/tile_protocol.m"
+command = "make --no-print-directory model MODEL_CONFIGS=tile"
+says = "acknowledge with no request"
+release = true
+
+[[fault]]
+name = "tile_r4_fault"
+build = "sed -i 's/^  R4_FAULT: false;/  R4_FAULT: true;/' murphi/tile_protocol.m"
+command = "make --no-print-directory model MODEL_CONFIGS=tile"
+says = "header where a data beat was expected"
+release = true
+
+[[fault]]
+name = "tile_reset_return_data"
+build = "sed -i 's/^  RESET_RETURN_DATA: false;/  RESET_RETURN_DATA: true;/' murphi/tile_protocol.m"
+command = "make --no-print-directory model MODEL_CONFIGS=tile"
+says = "read returned the wrong data"
+release = true
+
+[[fault]]
+name = "tile_start_with_header"
+build = "sed -i 's/^  START_SEES_HEADER: true;/  START_SEES_HEADER: false;/' murphi/tile_protocol.m"
+command = "make --no-print-directory model MODEL_CONFIGS=tile"
+says = "no segment open"
+release = true
