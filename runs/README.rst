@@ -30,6 +30,7 @@ L5, ECO hold margin 10 ps                final, ECO       +16.3 (SO)  0         
 run L, last global route of all nets     sign-off PASS    +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``14_scan_order_and_sram_clocks.rst``
 run L rebuilt from a clean clone         sign-off PASS    +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``15_release_1_1.rst``
 release run on run L's layout            release PASS     +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``15_release_1_1.rst``
+fault cases on run L's layout            faults PASS      n/a         n/a          n/a         n/a       n/a    n/a           ``16_fault_cases.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -43,4 +44,5 @@ with an empty build folder, which rebuilt run L's layout, and
 ``release_final.txt`` those of the release run on run L's layout (release
 1.1). ``closing_make_signoff.txt`` is release 1.0's ``make signoff``.
 ``hold_cells_1_0.txt`` and ``hold_cells_1_1.txt`` count the hold cells of
-run K and run L.
+run K and run L. ``faults_1_1.txt`` holds the verdict lines of the faults check on
+run L's layout.

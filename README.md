@@ -154,6 +154,13 @@ limits of the evidence remain:
 - Four mutant survivors change nothing at the pins (see the run records).
 - The clock skew fault of the project's checks makes a tree of 228.5 ps skew
   on run L; on release 1.0's layout the unchanged check fails without it.
+- The five faults of the tile protocol model are planted only by a release
+  run, and none has run since they were listed. They failed as they must in
+  a run of the faults check alone, with their release flags taken out. The
+  clock skew fault reads the flow's parasitics, since a copy holds no
+  sign-off run's. The hand-off check's bad inputs and the two faulty
+  configurations of the accumulate loop model are not listed as faults
+  ([checks/README.rst](checks/README.rst) gives the reasons).
 
 The run records in [runs/](runs/README.rst) give the deciding runs, and the
 specification in [doc/](doc/specification.rst) derives the main sizes and
@@ -178,12 +185,21 @@ with a line that counts the passed and failed steps. Other targets:
 | `make signoff` | rebuilds everything and runs the whole sign-off and the project's own checks |
 | `make signoff-checks` | the project's own checks alone, on the built layout and its sign-off run |
 | `make checks` | the project's own checks: scan shift, four-state reset, clock tree, SLVT share |
+| `make checks-faults` | shows each of those checks failing on a bad input |
 | `make handoff` | after `make signoff`: writes and checks the hand-off views in `build/handoff/` |
 | `make all` | `make signoff`, then `make handoff` |
 | `make grid-doc` | prints the tables of the grid description and draws the IR map into `build/docs/`, naming the run from `runs/` |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
-| `make model` | checks the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make model` | checks the two Murphi protocol models (outside CI; needs the Debian package rumur), or the configurations that `MODEL_CONFIGS` names |
 | `make cases` | writes the testbench's cases from the reference model |
+
+The sign-off configuration lists the bad inputs of the project's own checks
+as faults, so the faults check of every sign-off run plants each one in a
+copy of the project and its build and sees its check fail. On run L's layout
+the thirteen cases failed as they must, eight in every run and the five of
+the tile protocol model only with `--release`. The list and the line that
+each check must print are in [checks/README.rst](checks/README.rst), and the
+run in [runs/16_fault_cases.rst](runs/16_fault_cases.rst).
 
 `build/` may be a link to a folder of your own. Every result is rebuilt from
 the committed files. Each synthesis and layout stage runs only when the
