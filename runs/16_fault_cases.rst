@@ -43,22 +43,22 @@ With the configuration as committed, the eight other cases ran alone:
    PASS  faults       8 of 8 items passed, 161 s
            note: 5 faults are planted only at a release
 
-Each case costs a clean run of its command, which cases with the same
-command share, and a planted run. The times are from the first run and
+Each case costs a clean run of its command, made once for all cases with
+the same command, and a planted run. The times are from the first run and
 include copying the project, about 370 MB of built files per copy.
 
 ==========================  ==================================  =============  ===========
 Case                        Command                             Clean run      Planted run
 ==========================  ==================================  =============  ===========
-``broken_chain``            ``check-scan``                      19 s, shared   12 s
-``scan_enable_cut``         ``check-scan``                      19 s, shared   24 s
+``broken_chain``            ``check-scan``                      19 s, once     12 s
+``scan_enable_cut``         ``check-scan``                      for both       24 s
 ``unreset_control_flop``    ``check-xcheck-rtl``                1 s            1 s
 ``unreset_netlist_flop``    ``check-xcheck-netlist``            6 s            12 s
 ``clock_skew``              ``check-clock-corner`` at SS        52 s           54 s
 ``slvt_share``              ``check-slvt``                      5 s            12 s
 ``misplaced_floorplan``     ``layout-check``                    5 s            4 s
 ``flow_faults``             ``layout-check-flow``, ECO views    3 s            6 s
-``tile_*`` (five cases)     ``make model``, ``tile``            158 s, shared  3 to 4 s each
+``tile_*`` (five cases)     ``make model``, ``tile``            158 s, once    3 to 4 s each
 ==========================  ==================================  =============  ===========
 
 The clock case on the flow's parasitics passed clean with 30.5 ps of skew
