@@ -81,6 +81,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
 export SKIP_REPORT_METRICS    = 1
 
+# Spare cells
+# flow/spare_plan.py derives the clusters from the floorplan's row spans and writes them with their mix.
+export SPARE_PLAN             = $(FLOW_DIR)/spare_plan.txt
+
 # Clock tree
 # LVT buffers only, since RVT would take the tree past 380 ps. The SDC is read again behind the tree, so that the
 # port budgets count from its mean arrival. It leaves scan_en free, so that the shift paths get hold repair too.

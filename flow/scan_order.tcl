@@ -177,12 +177,13 @@ close $chain_file
 puts "scan_order: $hops_across hops between flip-flops on different leaves"
 
 # Remove the buffers and inverters that the old order left without loads
+# Spare buffers and inverters have no loads either, and their dont_touch keeps them.
 set removed 1
 set total 0
 while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL"} continue
     set net [$output getNet]

@@ -19,9 +19,10 @@ STAGE_VARIABLES = {
         MACRO_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_CHANNEL MACRO_CHANNEL_WEIGHT MACRO_CHANNEL_WEIGHT_FREE
         MACRO_STACK_GAP MACRO_WEST_ROWS PDN_TCL POST_PDN_TCL BUMP_PITCH BUMP_OFFSET BUMP_PAD MESH_PITCH MESH_WIDTH
         SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS""",
-    "place": """POST_GLOBAL_PLACE_SKIP_IO_TCL SCAN_CHAINS_CORE SCAN_SYNC_FIRST_STAGE SCAN_OUT_GATE SCAN_CHAIN_FILE
+    "global": """POST_GLOBAL_PLACE_SKIP_IO_TCL SCAN_CHAINS_CORE SCAN_SYNC_FIRST_STAGE SCAN_OUT_GATE SCAN_CHAIN_FILE
         PRE_IO_PLACEMENT_TCL IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
         PLACE_DENSITY""",
+    "spares": "SPARE_PLAN",
     "cts": """MIN_CLK_ROUTING_LAYER PRE_CTS_TCL POST_CTS_TCL LAYOUT_SDC SKIP_CTS_REPAIR_TIMING SCAN_ORDER_TCL
         CLOCK_TRUNK_LEVELS CTS_BUF_LIST CTS_ARGS""",
     "route": """PRE_GLOBAL_ROUTE_TCL ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M4 ROUTE_ADJUSTMENT_M6 ROUTE_HOLD_SLACK_MARGIN
@@ -31,9 +32,13 @@ STAGE_VARIABLES = {
 }
 
 # Layout stages in flow order, with the prefixes of the files that each writes in the base variant
-LAYOUT_ORDER = ["floorplan", "place", "cts", "route", "finish", "eco"]
-LAYOUT_PREFIXES = {"floorplan": ("1_", "2_"), "place": ("3_",), "cts": ("4_",), "route": ("5_",),
-                   "finish": ("6_",), "eco": ()}
+# Global placement hands its database to the spare stage under a name of its own, and the spare stage writes the
+# database that the flow's resizing step reads.
+LAYOUT_ORDER = ["floorplan", "global", "spares", "place", "cts", "route", "finish", "eco"]
+LAYOUT_PREFIXES = {"floorplan": ("1_", "2_"),
+                   "global": ("3_1_", "3_2_", "3_3_place_global", "3_3_place_gp.log", "3_3_place_gp.json"),
+                   "spares": ("3_3_place_gp.odb", "3_3_spares"), "place": ("3_4_", "3_5_", "3_place"),
+                   "cts": ("4_",), "route": ("5_",), "finish": ("6_",), "eco": ()}
 
 DEFINITION = re.compile(r"^(?:export\s+)?([A-Za-z_][A-Za-z_0-9]*)\s*(?::=|\?=|\+=|=)(.*)$")
 REFERENCE = re.compile(r"\$\((FLOW_DIR|PROJECT_DIR)\)/?([^\s)$]+)")
