@@ -44,8 +44,9 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-final layout-eco \
-        layout-floorplan-run layout-place-run layout-cts-run layout-route-run layout-eco-run \
+.PHONY: layout layout-outline layout-floorplan layout-global layout-spares layout-place layout-cts layout-route \
+        layout-final layout-eco layout-floorplan-run layout-global-run layout-spares-run layout-place-run layout-cts-run \
+        layout-route-run layout-eco-run layout-check-spares layout-check-spares-bad layout-spare-plan \
         layout-stage layout-def layout-image layout-timing layout-route-checks layout-congestion layout-check \
         layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures layout-scan-en bumps
 
@@ -55,6 +56,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout-floorplan
+	$(MAKE) --no-print-directory layout-global
+	$(MAKE) --no-print-directory layout-spares
 	$(MAKE) --no-print-directory layout-place
 	$(MAKE) --no-print-directory layout-check
 	$(MAKE) --no-print-directory layout-cts
@@ -64,6 +67,7 @@ layout:
 	status=0; \
 	$(MAKE) --no-print-directory layout-check-flow CHECK_FLOW_EXTRA=--slack-after-eco || status=1; \
 	$(MAKE) --no-print-directory layout-check-flow CHECK_VARIANT=eco || status=1; \
+	$(MAKE) --no-print-directory layout-check-spares || status=1; \
 	exit $$status
 
 # Size the outline from the synthesized netlist
@@ -89,13 +93,31 @@ layout-floorplan-run:
 	echo "source $(abspath constraints/flow.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) floorplan
 
-# Place, and write the placement's DEF, timing and picture
+# Place globally, and keep the result under a name of its own for the spare stage
+layout-global:
+	$(LAYOUT_STAGE) global --after floorplan --output $(LAYOUT_RESULTS)/3_3_place_global.odb \
+	  -- $(MAKE) --no-print-directory layout-global-run
+
+layout-global-run:
+	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mv $(LAYOUT_RESULTS)/3_3_place_gp.odb $(LAYOUT_RESULTS)/3_3_place_global.odb
+
+# Add the spare cells to the global placement, fixed, where the resizing step reads it
+layout-spares:
+	$(LAYOUT_STAGE) spares --after global --input flow/spares.tcl \
+	  --output $(LAYOUT_RESULTS)/3_3_place_gp.odb $(LAYOUT_RESULTS)/3_3_spares.txt \
+	  -- $(MAKE) --no-print-directory layout-spares-run
+
+layout-spares-run:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=3_3_spares
+
+# Resize and place in detail, and write the placement's DEF, timing and picture
 layout-place:
-	$(LAYOUT_STAGE) place --after floorplan --input flow/write_def.tcl flow/report_timing.tcl flow/save_image.tcl \
+	$(LAYOUT_STAGE) place --after spares --input flow/write_def.tcl flow/report_timing.tcl flow/save_image.tcl \
 	  --output $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_PLACED) -- $(MAKE) --no-print-directory layout-place-run
 
 layout-place-run:
-	$(LAYOUT_FLOW) place
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(MAKE) --no-print-directory layout-def layout-timing layout-image
 
 # Build the clock trees and repair setup and hold behind them
@@ -229,3 +251,23 @@ TREE_STAGE   ?= 6_final
 layout-scan-en:
 	$(LAYOUT_FLOW) FLOW_VARIANT=$(TREE_VARIANT) run RUN_SCRIPT=$(abspath flow/scan_en_tree.tcl) \
 	  RUN_LOG_NAME_STEM=$(TREE_STAGE)_scan_en TREE_STAGE=$(TREE_STAGE)
+
+# Hold the final layout to the spare plan: every spare in the DEF and the netlist, where the spare stage put it,
+# fixed, with its inputs on its cluster's tie nets and its outputs open
+SPARE_CHECK_ARGS = --plan flow/spare_plan.txt --placed $(LAYOUT_RESULTS)/3_3_spares.txt --def $(LAYOUT_FINAL).def \
+  --netlist $(LAYOUT_FINAL).v --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+layout-check-spares:
+	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_ARGS)
+
+# Show the spare check failing on the final layout with one spare removed, one moved and one resized
+layout-check-spares-bad:
+	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_ARGS) --edit tests/cases/spare_faults.txt --expect-fail
+
+# Derive the spare clusters from the floorplan, with the logic of each region counted on a placement
+SPARE_PLAN_PLACED ?= $(LAYOUT_PLACED)
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+layout-spare-plan:
+	$(PYTHON) flow/spare_plan.py --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(SPARE_PLAN_PLACED) \
+	  --lef $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  --lib-tt "$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*" \
+	  --lib-ss "$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*" --out flow/spare_plan.txt
