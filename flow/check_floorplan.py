@@ -547,13 +547,21 @@ def check_scan(design, lefs, settings, report):
                 enables += 1
             elif passes(master) and direction(inst, pin) == "INPUT" and (inst, "Y") in pin_net:
                 frontier.append(pin_net[(inst, "Y")])
-    scan_flops = sum(1 for component in components.values() if component["master"].startswith("SDF"))
+    # Spare flip-flops stay out of the chains, with SE, SI and CLK on their cluster's tie net
+    spares = [name for name, component in components.items()
+              if name.startswith("spare_") and component["master"].startswith("SDF")]
+    loose_spares = [f"{name}/{pin}" for name in spares for pin in ("SE", "SI", "CLK")
+                    if not re.fullmatch(r"spare_\d+_(lo|hi)", pin_net.get((name, pin), ""))]
+    report.expect(not loose_spares, f"all {len(spares)} spare flip-flops have SE, SI and CLK on tie nets",
+                  f"{len(loose_spares)} pins do not, such as {loose_spares[:3]}")
+    scan_flops = sum(1 for name, component in components.items()
+                     if component["master"].startswith("SDF") and not name.startswith("spare_"))
     report.expect(enables == scan_flops and widest <= SCAN_ENABLE_FANOUT,
                   f"scan_en reaches all {scan_flops} scan flip-flops through a buffer tree of fanout {widest}",
                   f"{enables} reached, fanout up to {widest} against {SCAN_ENABLE_FANOUT}")
 
     flops = [name for name, component in components.items()
-             if re.match(r"(SDF|DFF|DHL|DLL)", component["master"])]
+             if re.match(r"(SDF|DFF|DHL|DLL)", component["master"]) and not name.startswith("spare_")]
     loose = [name for name in flops if name not in stitched]
     report.expect(not loose, f"all {len(flops)} flip-flops are scan flip-flops in a chain",
                   f"{len(loose)} are not, such as {loose[:3]}")

@@ -86,6 +86,13 @@ def check_constraints(args, report):
     left = [name for name in names if name not in unread]
     report.expect(not left, "unconstrained", f"every endpoint is constrained ({count - len(left)} allowed unread inputs)",
                   f"{len(left)} are not, such as {', '.join(left[:3])}")
+    # Spare flip-flops have their clocks tied low, so the timer lists them as unclocked. Take out only those.
+    unclocked = re.search(r"There (?:is|are) (\d+) unclocked register/latch pins?\.\n((?:  \S+\n?)*)", text)
+    pins = unclocked.group(2).split() if unclocked else []
+    spares = [pin for pin in pins if re.fullmatch(r"spare_\d+_sdf_\d+/CLK", pin)]
+    if unclocked and len(pins) == int(unclocked.group(1)) and len(spares) == len(pins):
+        warnings = [line for line in warnings if "unclocked register" not in line]
+        print(f"check_flow: note  check_setup: {len(spares)} unclocked pins, all clocks of spare flip-flops")
     others = [line for line in warnings if "unconstrained endpoint" not in line]
     report.expect(not others, "check_setup", "no other warning of check_setup", "; ".join(others[:3]))
 
