@@ -20,6 +20,8 @@ FUNC_SDC               ?= constraints/func.sdc
 CLOCK_LATENCY_LIMIT_PS ?= 380
 CLOCK_SKEW_LIMIT_PS    ?= 60
 SLVT_LIMIT_PCT         ?= 28
+SPARE_FLOP_REACH_UM    ?= 40
+SPARE_GATE_REACH_UM    ?= 30
 
 MACRO_MODELS           := sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
 CHECKS_MAKE            := $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))
@@ -27,7 +29,7 @@ CHECKS_MAKE            := $(MAKE) --no-print-directory -f $(abspath $(firstword 
 include tools/sim.mk
 
 .PHONY: checks check-scan check-xcheck check-xcheck-rtl check-xcheck-netlist check-clock \
-        check-clock-corner check-slvt checks-netlist checks-faults hold-report
+        check-clock-corner check-slvt check-spare-reach checks-netlist checks-faults hold-report
 
 checks: check-scan check-xcheck check-clock check-slvt
 
@@ -97,6 +99,12 @@ hold-report:
 check-slvt:
 	$(PYTHON) checks/slvt_share.py $(FINAL_NETLIST) --limit-pct $(SLVT_LIMIT_PCT)
 
+# Measure how far every flip-flop and logic cell of the final layout lies from the nearest spare of its kind
+check-spare-reach:
+	$(PYTHON) checks/spare_reach.py --def $(FINAL_DEF) \
+	  --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  --flop-limit $(SPARE_FLOP_REACH_UM) --gate-limit $(SPARE_GATE_REACH_UM) $(SPARE_REACH_ARGS)
+
 # Write a netlist from a DEF, for a layout that has no netlist of its own yet
 checks-netlist:
 	@NETLIST_DEF=$(FINAL_DEF) NETLIST_OUT=$(CHECKS_DIR)/netlist/bislig_sce.v FLOW_HOME=$(FLOW_HOME) \
@@ -128,5 +136,7 @@ checks-faults:
 	  $(PYTHON) tests/faults/make_fault.py slvt $(FINAL_NETLIST) $(FAULTS_DIR)/slvt.v && \
 	  $(CHECKS_MAKE) check-slvt FINAL_NETLIST=$(FAULTS_DIR)/slvt.v" \
 	  || missed=$$((missed + 1)); \
-	if [ $$missed -ne 0 ]; then echo "FAIL check faults: $$missed of 5 checks did not fail as they must"; exit 1; fi; \
-	echo "PASS check faults: all 5 checks failed on their bad inputs"
+	$(PYTHON) tests/faults/expect_failure.py --name "spare reach" --expect "^FAIL spare reach: [0-9]+ logic cells" -- \
+	  $(CHECKS_MAKE) check-spare-reach SPARE_REACH_ARGS="--drop-cluster 50" || missed=$$((missed + 1)); \
+	if [ $$missed -ne 0 ]; then echo "FAIL check faults: $$missed of 6 checks did not fail as they must"; exit 1; fi; \
+	echo "PASS check faults: all 6 checks failed on their bad inputs"

@@ -218,7 +218,9 @@ proc main {} {
   }
 
   # Count the flip-flops and SRAMs off clk
+  # Spare flip-flops have their clocks tied low, and count apart
   set other_clock 0
+  set spares 0
   set unclocked {}
   foreach cell [get_cells *] {
     set reference [get_property $cell ref_name]
@@ -232,6 +234,10 @@ proc main {} {
     set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $port_name"]
     if {[llength $pin] != 1} { stop "$reference [get_full_name $cell] has no pin $port_name" }
     if {[dict exists $sink_names [get_full_name $pin]]} continue
+    if {[string match spare_* [get_full_name $cell]]} {
+      incr spares
+      continue
+    }
     if {[llength [get_property $pin clocks]]} {
       incr other_clock
     } else {
@@ -243,7 +249,8 @@ proc main {} {
   puts "clock tree $corner: sinks of $clock_name: [llength $flops] flip-flops, [llength $macros] SRAM clock pins,\
     [llength $unclassified] unclassified, [llength $untimed] without an arrival"
   puts "clock tree $corner: inside the tree [llength $gate_pins] clock gates and $repeaters buffers and inverters"
-  puts "clock tree $corner: off $clock_name $other_clock flip-flops and SRAMs on other clocks, [llength $unclocked] on none"
+  puts "clock tree $corner: off $clock_name $other_clock flip-flops and SRAMs on other clocks, [llength $unclocked] on none,\
+    $spares spare flip-flops with tied clocks"
   if {[llength $unclassified] > 0} {
     stop "[llength $unclassified] leaves of $clock_name are neither flip-flop nor SRAM clock pins,\
       such as [lindex $unclassified 0]"

@@ -142,9 +142,10 @@ def main():
         area = sum(areas[instance.cell] for instance in hold_cells)
 
     # Trace each scan-in pin back through buffers and inverters to the flip-flop before it
+    # Spare flip-flops have SI tied and stand on no chain.
     hops_same = hops_cross = cells_same = cells_cross = from_port = 0
     for instance in netlist.instances:
-        if not instance.cell.startswith("SDF"):
+        if not instance.cell.startswith("SDF") or instance.name.startswith("spare_"):
             continue
         net = netlist.net(instance, "SI")
         cells = 0

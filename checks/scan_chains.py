@@ -187,10 +187,17 @@ def main():
         lengths.append(len(flops))
         polarities.append(inversions % 2)
 
-    # Every flip-flop must sit on a chain
-    left_out = [instance.name for instance in scan_flops + plain_flops if instance.name not in chained]
+    # Every flip-flop must sit on a chain, but for the spares, which must sit on none
+    spares = {instance.name for instance in scan_flops if instance.name.startswith("spare_")}
+    left_out = [instance.name for instance in scan_flops + plain_flops
+                if instance.name not in chained and instance.name not in spares]
     if left_out:
         problems.append(f"{len(left_out)} flip-flops are on no chain, such as {', '.join(left_out[:3])}")
+    chained_spares = sorted(spares & chained)
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flip-flops are on a chain, such as {chained_spares[0]}")
+    print(f"scan chains: {len(spares)} spare flip-flops, none on a chain" if not chained_spares else
+          f"scan chains: {len(chained_spares)} of {len(spares)} spare flip-flops on a chain")
     core = [lengths[chain] for chain in range(options.chains) if chain not in register_chains]
     if core:
         print(f"scan chains: core chains hold {min(core)} to {max(core)} flip-flops, register chains "
