@@ -188,18 +188,20 @@ IMAGE_DEF        ?= $(LAYOUT_PLACED)
 IMAGE_FILE       ?= $(LAYOUT_DIR)/bislig_sce_placed.png
 IMAGE_RESOLUTION ?= 0.125
 IMAGE_HIDE       ?= Layers/M6 Layers/M7
+IMAGE_MARK       ?=
 layout-image:
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(abspath flow/save_image.tcl) RUN_LOG_NAME_STEM=image \
-	  IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_HIDE="$(IMAGE_HIDE)"
+	  IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_HIDE="$(IMAGE_HIDE)" \
+	  IMAGE_MARK=$(IMAGE_MARK)
 
-# Draw the final layout with all its signal wires, and about 800 pixels wide with the clock tree over the cells for
-# the README
+# Draw the final layout with all its signal wires, and about 800 pixels wide with the clock tree over the cells and
+# the spare clusters marked for the README
 layout-pictures:
 	$(MAKE) --no-print-directory layout-image IMAGE_DEF=$(LAYOUT_FINAL).def \
 	  IMAGE_FILE=$(LAYOUT_DIR)/bislig_sce_routed.png IMAGE_RESOLUTION=0.1 IMAGE_HIDE=
 	$(MAKE) --no-print-directory layout-image IMAGE_DEF=$(LAYOUT_FINAL).def \
-	  IMAGE_FILE=$(LAYOUT_DIR)/bislig_sce_small.png IMAGE_RESOLUTION=0.41 IMAGE_HIDE=Nets/Signal
+	  IMAGE_FILE=$(LAYOUT_DIR)/bislig_sce_small.png IMAGE_RESOLUTION=0.41 IMAGE_HIDE=Nets/Signal IMAGE_MARK=spare_
 
 # Report the constraints, wiring, supplies, rules and timing of the routed design
 layout-route-checks:
