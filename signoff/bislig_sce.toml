@@ -146,6 +146,20 @@ build = "python3 tests/faults/make_fault.py edits tests/cases/flow_faults.txt bu
 command = "make --no-print-directory layout-check-flow CHECK_VARIANT=eco"
 says = "check_flow: 8 checks failed: unconstrained, sdc, macros, supply, unrouted, drc, overflow, setup"
 
+[[fault]]
+name = "spare_resized"
+build = "python3 tests/faults/make_fault.py edits tests/cases/spare_integrity_fault.txt build/layout"
+command = "make --no-print-directory layout-check-spares"
+says = "check_spares: FAIL"
+needs = ["$layout/6_final.def", "$layout/6_final.v"]
+
+[[fault]]
+name = "spare_cluster_missing"
+build = "python3 tests/faults/make_fault.py edits tests/cases/spare_reach_fault.txt build/layout"
+command = "make --no-print-directory check-spare-reach"
+says = "FAIL spare reach:"
+needs = ["$layout/6_final.def"]
+
 # Faults of the tile protocol model, each switched on in the model's constants
 # These run only at a release, because the clean model check alone takes about 150 s and needs rumur.
 [[fault]]
