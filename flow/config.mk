@@ -48,8 +48,9 @@ export SCAN_CHAIN_FILE               = $(RESULTS_DIR)/scan_chains.txt
 #   256x64   139 SDFHx1 + 5 x 74 inputs x BUFx2                          =  78 um2 along 42.0 um
 #   64x256   521 SDFHx1 + 5 x 264 inputs x BUFx2                         = 286 um2 along 46.8 um
 # That is 1.8, 1.9 and 6.1 um of full rows. Cells may fill a third of a channel, and the rest is left to the pins'
-# escape on M4 and the router, so 5.4 um plus the halo. The weight channel opens into the lane region and may fill
-# to 60%, 10.2 um plus the halo. Its first 4.32 um, two fifths of it, are kept free in global placement for the pins.
+# escape on M4 and the router, so 5.4 um plus the halo. Two spare clusters of 4.0 um2 in each channel of 84 um add
+# 0.1 um of full rows to it. The weight channel opens into the lane region and may fill to 60%, 10.2 um plus the
+# halo. Its first 4.32 um, two fifths of it, are kept free in global placement for the pins.
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
 export MACRO_HALO            = 1.08
 export MACRO_ROWS_HALO_X     = $(MACRO_HALO)
@@ -82,7 +83,8 @@ export PLACE_DENSITY          = 0.55
 export SKIP_REPORT_METRICS    = 1
 
 # Spare cells
-# flow/spare_plan.py derives the clusters from the floorplan's row spans and writes them with their mix.
+# flow/spare_plan.py derives the clusters from the floorplan's row spans and writes them with their mix: 60 clusters
+# of 4.04 um2, 242 um2 in all, 0.36% of the core's 67,900 um2 on top of the 63% that sized the outline.
 export SPARE_PLAN             = $(FLOW_DIR)/spare_plan.txt
 
 # Clock tree

@@ -152,6 +152,8 @@ foreach item $created {
 }
 
 # Keep the spares out of every later repair, resizing and buffer removal
+# The flip-flops take dont_touch here too. Their clocks are on the tie-low net, not on clk, so the tree builder never
+# meets them and does not stop on them (ODB-0370), as it did where a dont_touch spare flip-flop was left in its way.
 foreach item $created {
   [lindex $item 0] setDoNotTouch 1
 }
