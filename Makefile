@@ -60,7 +60,7 @@ signoff: layout macro-views
 	$(MAKE) --no-print-directory signoff-checks
 
 # Run the project's own checks beside sign-off
-signoff-checks: checks layout-check check-spare-reach
+signoff-checks: checks layout-check
 
 # Print the tables of the grid description and draw the IR map from the final layout and its sign-off run
 # The run's name comes from runs/: the sign-off run must hold the recorded figures, and the title of the recorded

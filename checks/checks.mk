@@ -31,7 +31,7 @@ include tools/sim.mk
 .PHONY: checks check-scan check-xcheck check-xcheck-rtl check-xcheck-netlist check-clock \
         check-clock-corner check-slvt check-spare-reach checks-netlist checks-faults hold-report
 
-checks: check-scan check-xcheck check-clock check-slvt
+checks: check-scan check-xcheck check-clock check-slvt check-spare-reach
 
 # Shift a random pattern through every scan chain of the final netlist
 SCAN_DIR ?= $(CHECKS_DIR)/scan

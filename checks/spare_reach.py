@@ -95,8 +95,10 @@ def main():
         for kind in ("spare_flop", "spare_gate", "spare_tie"):
             cells[kind] = [cell for cell in cells.get(kind, []) if not cell[0].startswith(prefix)]
         print(f"spare reach: edit  spares of cluster {args.drop_cluster} left out")
-    counts = {kind: len(cells.get(kind, [])) for kind in ("flop", "logic", "spare_flop", "spare_gate", "spare_tie")}
-    print("spare reach: " + ", ".join(f"{count} {kind.replace('_', ' ')}s" for kind, count in counts.items()))
+    labels = {"flop": "flip-flops", "logic": "logic cells", "spare_flop": "spare flip-flops",
+              "spare_gate": "spare gates", "spare_tie": "spare tie cells"}
+    counts = {kind: len(cells.get(kind, [])) for kind in labels}
+    print("spare reach: " + ", ".join(f"{count} {labels[kind]}" for kind, count in counts.items()))
 
     failed = False
     if not all(counts.values()):
@@ -108,12 +110,12 @@ def main():
             worst = int(distances.argmax())
             over = int((distances > limit).sum())
             name, x, y = cells[kind][worst]
-            label = "flip-flop" if kind == "flop" else "logic cell"
-            print(f"spare reach: {label}s to the nearest {spare.replace('_', ' ')}: worst {distances[worst]:.2f} um "
+            target = labels[spare][:-1]
+            print(f"spare reach: {labels[kind]} to the nearest {target}: worst {distances[worst]:.2f} um "
                   f"({name} at {x:.1f} {y:.1f}), 99th percentile {numpy.percentile(distances, 99):.2f} um, "
                   f"mean {distances.mean():.2f} um, {over} over {limit:g} um")
             if over:
-                print(f"FAIL spare reach: {over} {label}s lie over {limit:g} um from a {spare.replace('_', ' ')}")
+                print(f"FAIL spare reach: {over} {labels[kind]} lie over {limit:g} um from a {target}")
                 failed = True
     if not failed:
         print(f"PASS spare reach: every flip-flop within {args.flop_limit:g} um of a spare flip-flop and every logic "
