@@ -515,6 +515,167 @@ on the east edge over equal distances from the centre, which keeps the port
 registers near the mean arrival (see `Port budgets`_). reg_clk has a small
 tree of its own in the west band.
 
+Spare cells
+-----------
+
+The base layout carries clusters of unused cells, so that a functional fix
+after silicon can be made as a metal-only ECO, which changes the metal and
+via layers alone. The RTL and the function are unchanged, and a spare does
+nothing until a fix connects it.
+
+Kinds of fix
+~~~~~~~~~~~~
+
+The mix of a cluster follows from the fixes that this block is most likely to
+need:
+
+==========================================================  =====================================================
+Fix                                                         Cells it takes
+==========================================================  =====================================================
+a term of the control or status logic in ``csr`` or the     NAND2, NOR2, AOI21, OAI21, inverters
+register port (a condition on a status bit or a write
+enable)
+a state machine transition in the loader, probe,            a flip-flop with its synchronous clear, AOI22,
+compactor, pair issue or drain                              OAI22, NAND2, NOR2
+an enable, or one bit of a lane's datapath                  the 2:1 select, XOR2, XNOR2, an inverter
+a new or longer net to drive                                BUFx2, BUFx4
+an input held at a constant                                 the cluster's tie-high and tie-low cells
+==========================================================  =====================================================
+
+Every flip-flop of the design is an SDFHx1 or SDFHx2 scan flip-flop without an
+asynchronous reset. The resets are synchronous, through logic ahead of D,
+because no ASAP7 scan flip-flop has an asynchronous reset. A spare flip-flop
+"with reset" is therefore an SDFHx1 with an AND2 ahead of D (D = next AND the
+synchronised reset, low while the reset is asserted), and one "without reset"
+is the SDFHx1 alone. Each cluster holds four flip-flops and four AND2 cells,
+so every spare flip-flop can take a reset. The kit has no 2:1 multiplexer, so
+the select is an AO22 with one of the spare inverters on its select.
+
+Mix of one cluster
+~~~~~~~~~~~~~~~~~~
+
+The flip-flops are LVT, as the design's flip-flops are, and the gates are
+RVT, the flavour that most of the design's logic uses, which leaks least of
+the three. The flow bars the weak xp cells, so every gate is a x1 or larger
+cell. Each input is tied to the cluster's own tie-high or tie-low cell, at the
+level at which the cell leaks least at TT. The flip-flops have CLK, D, SE and
+SI tied low, so they load no clock tree, capture nothing and stand outside
+every scan chain. Every output is left open.
+
+=======  ======================  =====  ===========  ==========
+Name     Cell                    Count  Inputs tied  Area (um2)
+=======  ======================  =====  ===========  ==========
+sdf      SDFHx1_ASAP7_75t_L      4      low          1.458
+and2     AND2x2_ASAP7_75t_R      4      low          0.350
+nand2    NAND2x1_ASAP7_75t_R     3      low          0.262
+nor2     NOR2x1_ASAP7_75t_R      3      high         0.262
+inv      INVx2_ASAP7_75t_R       4      high         0.233
+aoi21    AOI21x1_ASAP7_75t_R     2      high         0.233
+aoi22    AOI22x1_ASAP7_75t_R     1      high         0.146
+oai21    OAI21x1_ASAP7_75t_R     2      low          0.233
+oai22    OAI22x1_ASAP7_75t_R     1      high         0.146
+xor2     XOR2x2_ASAP7_75t_R      1      high         0.160
+xnor2    XNOR2x2_ASAP7_75t_R     1      high         0.160
+ao22     AO22x1_ASAP7_75t_R      1      high         0.131
+buf      BUFx2_ASAP7_75t_R       1      low          0.073
+bufx4    BUFx4_ASAP7_75t_R       1      low          0.102
+tiehi    TIEHIx1_ASAP7_75t_R     1                   0.044
+tielo    TIELOx1_ASAP7_75t_R     1                   0.044
+All                              31                  4.039
+=======  ======================  =====  ===========  ==========
+
+Number and spacing
+~~~~~~~~~~~~~~~~~~
+
+Every flip-flop must lie within 40 um of a spare flip-flop and every logic
+cell within 30 um of a spare gate. Since every cluster holds both, the 30 um
+binds. A cluster spreads over about 1.2 um around its point once placed, and
+placement moves the cells near it a little, so the points are planned to
+reach 30 - 4 = 26 um.
+
+The rows of the floorplan form one band across the die between the macro
+banks (y = 87.5 to 128.5 um) and, in each bank, the row spans between the
+macro columns. Each of these regions gets a grid of nx x ny clusters, the
+fewest whose cells have a half diagonal of at most 26 um,
+
+  sqrt((w / 2nx)^2 + (h / 2ny)^2) <= 26 um
+
+for a region of w x h. A region also gets at least one cluster for every
+1,500 logic cells in it, which weights the clusters toward the logic. That
+rule adds five clusters to the band, which holds ``csr``, the register port,
+the pair issue and the drain, and two to each half of the lane region, 60
+clusters in all against 51 from the distance alone. The logic cells are
+counted on the placement of run L.
+
+=========================================  ===============  ===========  ========
+Region                                     Size (um)        Logic cells  Clusters
+=========================================  ===============  ===========  ========
+band across the die                        319.1 x 41.0     21,861       15
+south-west block (compactor)               31.8 x 85.3      2,754        3
+north-west strip (probe, coordinate list)  14.0 x 86.4      1,564        2
+lane region, south and north               53.9 x 85.3      8,307        6
+                                           53.9 x 86.4      8,432        6
+feature channel, south and north           4.3 x 85.3       502, 618     2, 2
+weight channel, south and north            4.3 x 85.3       376, 355     2, 2
+five accumulator channels, south           4.3 x 85.3       147 to 164   2 each
+five accumulator channels, north           4.3 x 86.4       168 to 219   2 each
+All                                                         46,475       60
+=========================================  ===============  ===========  ========
+
+The lane region includes the channel of the first accumulator column. A
+channel of 4.3 um needs two clusters over its 85 um, one a quarter of the way
+from each end. ``flow/spare_plan.py`` derives the clusters from the
+floorplan's rows and a placement and writes them with the mix into
+``flow/spare_plan.txt`` (``make layout-spare-plan``).
+
+Cost
+~~~~
+
+The 60 clusters hold 1,860 cells and 242.3 um2, 1.98% of run L's 12,211 um2
+of standard cells. Their leakage, with the inputs tied as above, is 13.5 nW
+a cluster at TT and 137.7 nW at SS, from the kit's Liberty tables, so 0.81 uW
+at TT and 8.3 uW at SS for the block. The flip-flops leak most of it
+(2.8 nW each at TT).
+
+In the flow
+~~~~~~~~~~~
+
+The spare stage runs after global placement and before resizing and detailed
+placement. It places each cluster on free sites of the rows nearest its point,
+sets every spare FIXED and dont_touch, and sets dont_touch on the tie nets.
+Resizing, repair, buffer removal, the clock tree, scan ordering, hold repair,
+the ECO and filler insertion therefore leave them alone, and the detailed
+placer legalises the design around them. The scan chains are stitched before
+the stage, so no spare can join one. The spares in an accumulator channel
+join that channel's write region until the tree stage releases the regions.
+
+==========================  ========================================================
+Object                      Name
+==========================  ========================================================
+spare cell                  ``spare_<NN>_<kind>_<n>``, such as ``spare_07_nand2_0``
+                            or ``spare_07_sdf_3``, with NN the cluster (00 to 59)
+tie cells                   ``spare_<NN>_tiehi``, ``spare_<NN>_tielo``
+tie nets                    ``spare_<NN>_hi``, ``spare_<NN>_lo``
+==========================  ========================================================
+
+The stage lists every spare with its cell, place and orientation in
+``3_3_spares.txt`` of the layout results. ``make layout`` fails unless the
+final DEF and netlist hold exactly the planned spares, each where the stage
+put it, of its planned cell, fixed, with its inputs on its cluster's tie nets
+and its outputs open. A metal-only ECO must clear dont_touch on a spare and on
+its tie net before it rewires them, because the database refuses a
+connection to a dont_touch net (ODB-0373).
+
+.. image:: images/bislig_sce_spares.png
+
+The picture shows the routed layout of run M with each cluster marked by a
+dark green square. The project's spare reach check measures the distances on
+the final DEF. On run M every flip-flop lies within 22.6 um of a spare
+flip-flop and every logic cell within 21.8 um of a spare gate. The check
+counts as logic every standard cell except fill, decap, taps, tie cells, the
+hold delay cells, the clock tree's buffers and inverters, and the spares
+themselves. Repair buffers count, since a fix may cut into a buffered net.
+
 Power
 -----
 
@@ -658,4 +819,7 @@ static IR drop                                    sign-off, at the workload's po
 scan chains                                       a scan shift simulation through every chain
 known state after reset                           a short four-state simulation, no control output unknown
 floorplan and scan targets                        a CI script on the placed design and the flow's settings
+spares as planned, placed and tied                the flow's spare check on the final DEF and netlist
+spare reach (40 um to a flip-flop, 30 um to a     the project's spare reach script on the final DEF
+gate)
 ================================================  ===============================================================
