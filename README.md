@@ -205,7 +205,7 @@ copy of the project and its build and sees its check fail. On run L's layout
 the thirteen cases failed as they must, eight in every run and the five of
 the tile protocol model only with `--release`. The list and the line that
 each check must print are in [checks/README.rst](checks/README.rst), and the
-run in [runs/16_fault_cases.rst](runs/16_fault_cases.rst).
+run in [runs/19_fault_cases.rst](runs/19_fault_cases.rst).
 
 `build/` may be a link to a folder of your own. Every result is rebuilt from
 the committed files. Each synthesis and layout stage runs only when the
