@@ -16,6 +16,7 @@ MISSED_NAME = re.compile(r"\[WARNING STA-\d+\] (?:port|pin|net|instance|cell|clo
 EMPTY_CONSTRAINT = re.compile(r"\[WARNING STA-\d+\] \S+ does nothing")
 VIOLATION = re.compile(r"^(\S+) .*\s(-[\d.]+) \(VIOLATED\)")
 MANUFACTURING_GRID = 0.001
+SPARE_CLOCK = re.compile(r"^spare_\d{2}_[a-z][a-z0-9]*_\d+/CLK$")
 
 
 class Report:
@@ -86,7 +87,14 @@ def check_constraints(args, report):
     left = [name for name in names if name not in unread]
     report.expect(not left, "unconstrained", f"every endpoint is constrained ({count - len(left)} allowed unread inputs)",
                   f"{len(left)} are not, such as {', '.join(left[:3])}")
+    # Spare flip-flops have their clock tied low until a metal-only ECO uses one, so their clock pins are unclocked.
     others = [line for line in warnings if "unconstrained endpoint" not in line]
+    unclocked = re.search(r"^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.\n((?:  \S+\n)*)", text, re.M)
+    if unclocked:
+        pins = unclocked.group(2).split()
+        if len(pins) == int(unclocked.group(1)) and all(SPARE_CLOCK.match(pin) for pin in pins):
+            others = [line for line in others if "unclocked register" not in line]
+            print(f"check_flow: note  {len(pins)} unused spare flip-flops have no clock")
     report.expect(not others, "check_setup", "no other warning of check_setup", "; ".join(others[:3]))
 
     # Names in the constraints that match nothing, wherever the flow read them
