@@ -22,7 +22,7 @@ EQCHECK_WALL    ?= 3600
 STAGE_STATE := $(BUILD)/stamps
 STAGE_RUN    = $(PYTHON) flow/stages.py --state $(STAGE_STATE)
 
-.PHONY: synth synth-run eqcheck equivalence equivalence-final
+.PHONY: synth synth-run synth-eco eqcheck equivalence equivalence-final
 
 # Synthesize at the functional clock when the RTL, the constraints, the script or the settings changed
 synth:
@@ -37,6 +37,23 @@ synth-run:
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(RTL_LIST) $(LANES) $(SYNTH_NETLIST) $(TOOL_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
+
+# Synthesize a functional change as the reference of its metal-only ECO: the patch is applied to a copy of the RTL
+# in the build folder, never to rtl/, and the copy goes through the same rules with its own file list and records.
+ECO_PATCH        ?= tests/eco/trial.patch
+ECO_NAME         ?= $(basename $(notdir $(ECO_PATCH)))
+ECO_BUILD        := $(BUILD)/eco/$(ECO_NAME)
+ECO_RTL_DIR      := $(ECO_BUILD)/rtl
+ECO_SYNTH_DIR    := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/bislig_sce.v
+synth-eco:
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_RTL_DIR)
+	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
+	sed -e 's,^rtl/,$(ECO_RTL_DIR)/,' $(RTL_LIST) > $(ECO_RTL_DIR)/files.f
+	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_RTL_DIR)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  STAGE_STATE=$(ECO_BUILD)/stamps
 
 # Prove the synthesized netlist, or the last netlist of the layout, equal to the RTL
 equivalence: eqcheck
