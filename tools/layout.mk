@@ -47,7 +47,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-final layout-eco \
         layout-floorplan-run layout-place-run layout-cts-run layout-route-run layout-eco-run \
         layout-stage layout-def layout-image layout-timing layout-route-checks layout-congestion layout-check \
-        layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures layout-scan-en bumps
+        layout-check-bad layout-check-flow layout-check-flow-bad layout-early layout-pictures layout-scan-en bumps \
+        layout-metal-eco layout-metal-eco-bad
 
 # Run the layout from the netlist to the final views of the ECO, with the checks of the floorplan and of the flow.
 # Each stage runs only when the content of its inputs changed, and then the later stages run too. The routed design
@@ -229,3 +230,41 @@ TREE_STAGE   ?= 6_final
 layout-scan-en:
 	$(LAYOUT_FLOW) FLOW_VARIANT=$(TREE_VARIANT) run RUN_SCRIPT=$(abspath flow/scan_en_tree.tcl) \
 	  RUN_LOG_NAME_STEM=$(TREE_STAGE)_scan_en TREE_STAGE=$(TREE_STAGE)
+
+# Metal-only ECO: join spare cells of a routed base to the nets that a committed change file names, route only the
+# changed nets, and write the final views into a variant of their own. The base is run L's final views unless
+# METAL_ECO_BASE names another folder with 6_final.odb, .def and .sdc.
+METAL_ECO_BASE    ?= $(ECO_RESULTS)
+ECO_CHANGE        ?= tests/eco/trial.eco
+METAL_ECO_VARIANT ?= metal_eco
+METAL_ECO_THREADS ?= 4
+METAL_ECO_RESULTS  = $(LAYOUT_DIR)/results/asap7/bislig_sce/$(METAL_ECO_VARIANT)
+METAL_ECO_REPORTS  = $(LAYOUT_DIR)/reports/asap7/bislig_sce/$(METAL_ECO_VARIANT)
+METAL_ECO_LOGS     = $(LAYOUT_DIR)/logs/asap7/bislig_sce/$(METAL_ECO_VARIANT)
+METAL_ECO_FLOW     = $(LAYOUT_FLOW) NUM_CORES=$(METAL_ECO_THREADS) FLOW_VARIANT=$(METAL_ECO_VARIANT)
+layout-metal-eco:
+	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS) $(METAL_ECO_LOGS)
+	mkdir -p $(METAL_ECO_RESULTS)
+	$(METAL_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_metal_eco \
+	  ECO_BASE=$(abspath $(METAL_ECO_BASE)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
+	$(METAL_ECO_FLOW) do-6_report do-gds
+	cp $(METAL_ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/6_final.sdc
+	$(METAL_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/route_checks.tcl) RUN_LOG_NAME_STEM=6_checks \
+	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
+	$(PYTHON) flow/check_flow.py --reports $(METAL_ECO_REPORTS) --logs $(METAL_ECO_LOGS) --setup-logs $(METAL_ECO_LOGS) \
+	  --def $(METAL_ECO_RESULTS)/6_final.def --stage 6_final --config flow/config.mk --outline $(LAYOUT_OUTLINE) \
+	  --pending signoff/pending
+	$(PYTHON) flow/metal_eco_compare.py --base $(METAL_ECO_BASE)/6_final.def --final $(METAL_ECO_RESULTS)/6_final.def \
+	  --changed $(METAL_ECO_RESULTS)/changed_nets.txt
+
+# Show the stage refusing each bad change file of tests/cases/ before it routes anything
+METAL_ECO_BAD ?= $(sort $(wildcard tests/cases/eco_*.eco))
+layout-metal-eco-bad:
+	@missed=0; for change in $(METAL_ECO_BAD); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$change); \
+	  $(PYTHON) tests/faults/expect_failure.py --name "$$change" --expect "$$expect" -- \
+	    $(MAKE) --no-print-directory layout-metal-eco ECO_CHANGE=$$change METAL_ECO_VARIANT=metal_eco_bad \
+	  || missed=$$((missed + 1)); \
+	done; \
+	echo "layout-metal-eco-bad: $$missed of $(words $(METAL_ECO_BAD)) bad change files were not refused"; \
+	test $$missed -eq 0
