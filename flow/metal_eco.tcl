@@ -17,6 +17,15 @@ proc refuse {line message} {
   exit 1
 }
 
+# Lift dont_touch from a cell or net that the change edits, and note it to be set again once the edits are in
+proc release {object} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::released $object
+  }
+}
+set released {}
+
 proc is_spare {name} {
   return [regexp {^spare_[0-9]{2}_[a-z][a-z0-9]*_[0-9]+$} $name]
 }
@@ -102,6 +111,8 @@ foreach command [concat $declarations $edits] {
       set net [$iterm getNet]
       if {$net eq "NULL"} { refuse $line "[lindex $words 0] is on no net" }
       dict set changed [$net getName] $net
+      release [$iterm getInst]
+      release $net
       $iterm disconnect
       puts "metal_eco: cut [lindex $words 0] from [$net getName]"
     }
@@ -123,8 +134,12 @@ foreach command [concat $declarations $edits] {
           refuse $line "$pin_word is on [$old getName]: cut it first"
         }
         dict set changed [$old getName] $old
+        release $inst
+        release $old
         $iterm disconnect
       }
+      release $inst
+      release $net
       $iterm connect $net
       dict set changed $net_name $net
       puts "metal_eco: joined $pin_word to $net_name"
@@ -136,6 +151,10 @@ foreach command [concat $declarations $edits] {
       refuse $line "unknown change '$keyword' (use, net, join or cut)"
     }
   }
+}
+
+foreach object $released {
+  $object setDoNotTouch 1
 }
 
 # Check the cells against the base
