@@ -17,6 +17,8 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["base_layers", "pins", "outline"]
+# The changed nets route on M1 to M7, so only the supply layers above them can be held.
+layers = ["V7", "M8", "V8", "M9"]
 reason = "the trial wires spare cells of the base with metal and vias alone"
 
 [[mode]]
