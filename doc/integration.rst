@@ -250,3 +250,109 @@ the 3% share. The SRAM power is an estimate and the SRAM views are typical
 only, so these figures are estimates too. The Bislig-SCE power grid
 description gives the straps, the bumps and the map of the drop, and
 ``build/handoff/`` holds the drop of every supply pin.
+
+Metal-only ECO
+--------------
+
+From release 1.2 the layout carries clusters of spare cells, so that a later
+functional fix can change the metal and via layers alone while every cell,
+fill cell and pin stays where the released layout has it. A cluster is named
+``spare_NN`` (``NN`` from 00) and contains logic gates and scan flip-flops
+named ``spare_NN_KIND_N`` (for example ``spare_36_oai21_0`` or
+``spare_36_sdf_0``) with their own tie cells on the nets ``spare_NN_hi`` and
+``spare_NN_lo``. An unused spare has its inputs on those nets and its output
+open, and a spare flip-flop has its clock tied low and lies outside every
+scan chain. Read the kinds and places from the base DEF, because they follow
+the spare stage of the release.
+
+A fix must bring three files:
+
+- an RTL patch for ``patch -p1`` against ``rtl/``, which is applied only to
+  a copy in the build folder and synthesized there as the equivalence
+  reference,
+- a change file in the design's instance, pin and net names, which says which
+  spares are used, which pins join which nets and which connections are cut,
+- a sign-off configuration with the block's limits and bumps and a
+  ``[frozen]`` table that starts from the base DEF and keeps at least
+  ``base_layers``, ``pins`` and ``outline``.
+
+Change file
+~~~~~~~~~~~
+
+Each line holds one statement, and ``#`` starts a comment.
+
+===========================  ====================================================
+Statement                    Meaning
+===========================  ====================================================
+``use INSTANCE``             the spare is taken into service
+``net NAME``                 a new net, for a spare output or a rejoined pin
+``cut INSTANCE/PIN``         the pin leaves its net
+``join INSTANCE/PIN NET``    the pin joins the net
+===========================  ====================================================
+
+The ``use`` and ``net`` statements are applied first, and the cuts and joins
+then follow in the order written. A spare input that joins a net leaves its
+tie net without a cut. Any other pin that is on a net must be cut before it
+joins another, so that no connection of the base is lost unwritten. The
+stage refuses a change file, before it routes anything, if a statement would
+add, remove, move or resize a cell, if ``use`` names an instance that is not
+a spare or a spare that is already in service, if a changed net is left with
+no driver or with several, or if an input of a used spare is left open. The
+trial's change file in ``tests/eco/`` is a worked example.
+
+Steps
+~~~~~
+
+#. ``make synth-eco ECO_PATCH=tests/eco/FIX.patch`` copies ``rtl/`` into
+   ``build/eco/FIX/``, applies the patch there and synthesizes the copy with
+   the rules and settings of ``make synth`` into
+   ``build/eco/FIX/synth/bislig_sce.v``.
+#. ``make layout-metal-eco ECO_CHANGE=tests/eco/FIX.eco METAL_ECO_BASE=FOLDER``
+   reads the base's ``6_final.odb`` and ``6_final.sdc``, applies the change,
+   compares every cell with the base, takes the wires off the changed nets
+   and routes those nets again, globally and in detail. The flow's finish
+   then writes the final views into
+   ``build/layout/results/asap7/bislig_sce/metal_eco/`` (DEF, netlist, SDC,
+   the merged GDS and the SPEF of each corner). ``METAL_ECO_BASE`` defaults
+   to the project's own final views.
+#. Run sign-off on the new views with the fix's configuration, for example
+   ``signoff run signoff/bislig_sce_eco_trial.toml --only
+   frozen,equiv,routing,lvs,drc,electrical,slack -j 3 --out
+   build/signoff/eco_trial``, and run the project's clock check on the new
+   netlist with sign-off's parasitics, which counts every new clock sink.
+
+Each changed net is timed on the router's extraction at both corners, and
+the paths through them are written to ``6_metal_eco_paths.rpt`` in the
+variant's reports. The stage needs about three minutes at four threads.
+
+Checks
+~~~~~~
+
+==============================  ===========================================  =========================================
+Check                           Run by                                       Fails on
+==============================  ===========================================  =========================================
+change file                     the stage, before routing                    any refusal listed above
+cells                           the stage, after the edits                   a cell added, removed, moved, resized
+                                                                             or turned
+route checks                    the flow check on the final views            a router DRC marker, an open, an
+                                                                             unrouted net, a supply pin off its net,
+                                                                             negative setup or hold slack
+comparison with the base        ``flow/metal_eco_compare.py``                a cell, fill cell, pin or supply wire
+                                                                             that differs, or a net outside the
+                                                                             change that is joined anew
+frozen, equiv and the rest      sign-off                                     its own bars
+clock tree                      the project's clock check                    insertion delay over 380 ps or skew over
+                                                                             60 ps over every sink of clk
+==============================  ===========================================  =========================================
+
+The comparison also counts the nets whose wiring differs from the base, the
+changed ones and any others that the router moved to make way, and lists the
+others. ``make layout-metal-eco-bad`` runs the stage on the bad change files
+of ``tests/cases/`` (a cell added, moved or resized, a working register used
+as a spare, a connected pin joined without a cut) and passes only if the
+stage refuses every one of them.
+
+A spare flip-flop that is taken into service sits outside the scan chains,
+because the chains are stitched by the layout flow and the ECO changes no
+chain. Its state is therefore not shifted, which you must allow for in the
+test patterns of the fixed layout.
