@@ -220,6 +220,7 @@ proc main {} {
   # Count the flip-flops and SRAMs off clk
   set other_clock 0
   set unclocked {}
+  set idle_spares 0
   foreach cell [get_cells *] {
     set reference [get_property $cell ref_name]
     if {[string match {DFF*} $reference] || [string match {SDF*} $reference]} {
@@ -232,6 +233,14 @@ proc main {} {
     set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $port_name"]
     if {[llength $pin] != 1} { stop "$reference [get_full_name $cell] has no pin $port_name" }
     if {[dict exists $sink_names [get_full_name $pin]]} continue
+
+    # Skip spare flip-flops that no ECO has used yet, whose clock is tied low in their cluster
+    set net [get_nets -quiet -of_objects $pin]
+    if {[regexp {^spare_[0-9]{2}_[a-z][a-z0-9]*_[0-9]+$} [get_full_name $cell]] && [llength $net] == 1
+        && [regexp {^spare_[0-9]{2}_lo$} [get_full_name $net]]} {
+      incr idle_spares
+      continue
+    }
     if {[llength [get_property $pin clocks]]} {
       incr other_clock
     } else {
@@ -243,7 +252,8 @@ proc main {} {
   puts "clock tree $corner: sinks of $clock_name: [llength $flops] flip-flops, [llength $macros] SRAM clock pins,\
     [llength $unclassified] unclassified, [llength $untimed] without an arrival"
   puts "clock tree $corner: inside the tree [llength $gate_pins] clock gates and $repeaters buffers and inverters"
-  puts "clock tree $corner: off $clock_name $other_clock flip-flops and SRAMs on other clocks, [llength $unclocked] on none"
+  puts "clock tree $corner: off $clock_name $other_clock flip-flops and SRAMs on other clocks, [llength $unclocked] on none,\
+    $idle_spares unused spares with the clock tied low"
   if {[llength $unclassified] > 0} {
     stop "[llength $unclassified] leaves of $clock_name are neither flip-flop nor SRAM clock pins,\
       such as [lindex $unclassified 0]"
