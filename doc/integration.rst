@@ -323,7 +323,7 @@ Steps
 
 Each changed net is timed on the router's extraction at both corners, and
 the paths through them are written to ``6_metal_eco_paths.rpt`` in the
-variant's reports. The stage needs about three minutes at four threads.
+variant's reports. The stage takes about two minutes at four threads.
 
 Checks
 ~~~~~~
