@@ -182,6 +182,9 @@ with a line that counts the passed and failed steps. Other targets:
 | `make all` | `make signoff`, then `make handoff` |
 | `make grid-doc` | prints the tables of the grid description and draws the IR map into `build/docs/`, naming the run from `runs/` |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
+| `make synth-eco` | applies an ECO's RTL patch (`ECO_PATCH`, by default the trial's) to a copy of the RTL and synthesizes it as the ECO's reference |
+| `make layout-metal-eco` | wires a change file (`ECO_CHANGE`) into the spare cells of a routed base (`METAL_ECO_BASE`) with metal and vias alone, see the integration notes |
+| `make layout-metal-eco-bad` | shows the metal-only ECO refusing the bad change files of `tests/cases/` |
 | `make model` | checks the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make cases` | writes the testbench's cases from the reference model |
 
