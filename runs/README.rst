@@ -30,6 +30,7 @@ L5, ECO hold margin 10 ps                final, ECO       +16.3 (SO)  0         
 run L, last global route of all nets     sign-off PASS    +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``14_scan_order_and_sram_clocks.rst``
 run L rebuilt from a clean clone         sign-off PASS    +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``15_release_1_1.rst``
 release run on run L's layout            release PASS     +15.3 (SO)  0            +5.1 (SO)   0         0      12,211        ``15_release_1_1.rst``
+trial of the metal-only ECO              ECO, sign-off    +21.8 (SO)  0            +3.0 (SO)   n/a       0      n/a           ``18_metal_eco_trial.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
