@@ -33,6 +33,7 @@ release run on run L's layout            release PASS     +15.3 (SO)  0         
 run M, spare cells                       final, ECO       +21.8 (SO)  0            +6.4 (SO)   0         0      12,457        ``16_spare_cells.rst``
 fault cases on run L's layout            faults PASS      n/a         n/a          n/a         n/a       n/a    n/a           ``19_fault_cases.rst``
 L6, ECO margin 2.5 ps on sign-off's RC   final, ECO       +15.3 (SO)  0            +2.5 (SO)   n/a       0      12,203        ``17_flow_extraction.rst``
+trial of the metal-only ECO              ECO, sign-off    +21.8 (SO)  0            +3.0 (SO)   n/a       0      n/a           ``18_metal_eco_trial.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
