@@ -330,8 +330,8 @@ layout-spare-plan:
 	  --lib-ss "$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*" --out flow/spare_plan.txt
 
 # Metal-only ECO: join spare cells of a routed base to the nets that a committed change file names, route only the
-# changed nets, and write the final views into a variant of their own. The base is run L's final views unless
-# METAL_ECO_BASE names another folder with 6_final.odb, .def and .sdc.
+# changed nets, and write the final views into a variant of their own. The base is the layout's own final views
+# unless METAL_ECO_BASE names another folder with 6_final.odb, .def and .sdc.
 METAL_ECO_BASE    ?= $(ECO_RESULTS)
 ECO_CHANGE        ?= tests/eco/trial.eco
 METAL_ECO_VARIANT ?= metal_eco
