@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF_CONFIG := signoff/bislig_sce.toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks grid-doc clean
+.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -62,6 +62,17 @@ signoff: layout macro-views
 
 # Run the project's own checks beside sign-off
 signoff-checks: checks layout-check
+
+# Run the metal-only ECO's trial on the final layout, and judge it with its own sign-off groups and the clock check
+ECO_TRIAL_OUT   := $(BUILD)/signoff/eco_trial
+ECO_TRIAL_FINAL := $(BUILD)/layout/results/asap7/bislig_sce/metal_eco/6_final.v
+eco-trial: macro-views
+	$(MAKE) --no-print-directory synth-eco
+	$(MAKE) --no-print-directory layout-metal-eco
+	signoff run signoff/bislig_sce_eco_trial.toml -j $(SIGNOFF_CORES) --only frozen,equiv,routing,lvs,drc,electrical,slack \
+	  --out $(ECO_TRIAL_OUT)
+	$(MAKE) --no-print-directory check-clock FINAL_NETLIST=$(ECO_TRIAL_FINAL) PARASITICS_DIR=$(ECO_TRIAL_OUT)/parasitics \
+	  CLOCK_DIR=$(BUILD)/checks/eco_trial_clock
 
 # Print the tables of the grid description and draw the IR map from the final layout and its sign-off run
 # The run's name comes from runs/: the sign-off run must hold the recorded figures, and the title of the recorded
