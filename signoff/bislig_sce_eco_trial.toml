@@ -2,9 +2,9 @@ include = ["signoff/bislig_sce.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
-# The base is the routed layout with spares that the ECO starts from; give another with -D base=FOLDER.
+# The base is the layout's own final views, with spares; give another with -D base=FOLDER.
 [vars]
-base = "build/metal_eco_base"
+base = "build/layout/results/asap7/bislig_sce/eco"
 layout = "build/layout/results/asap7/bislig_sce/metal_eco"
 
 # The reference is the trial's patched RTL, synthesized by make synth-eco.
