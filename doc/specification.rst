@@ -5,7 +5,7 @@ Bislig-SCE runs one 3x3x3 submanifold convolution over a tile of up to 1,024
 occupied voxels, with 16 INT8 input channels and 16 output channels, and
 returns 16 partial sums of 24 bits for every voxel of the tile. It is one flat
 level, ``bislig_sce``, in ASAP7, with 25 single-port SRAM macros and about
-72,000 standard cells as placed. The core clock runs at 1.47 GHz (0.680 ns).
+73,000 standard cells as placed, 1,860 of them spare cells. The core clock runs at 1.47 GHz (0.680 ns).
 What you see at the ports and registers is specified in the Bislig-SCE
 interface.
 
@@ -69,7 +69,8 @@ its margin and the scan chains crossed between clock-tree leaves, so that
 half of its hold cells sat on scan inputs. Release 1.1 orders the chains
 leaf by leaf behind the tree and repairs only the ends that miss, which took
 7,431 hold cells out. The planned size is therefore about 72,000 cells as
-placed, at LANES = 8, the largest legal value. The function is the same in
+placed, at LANES = 8, the largest legal value, and about 73,000 with the
+1,860 spare cells that release 1.2 adds (see `Spare cells`_). The function is the same in
 every release, and no cell is added or removed to reach a size.
 
 =======  ===  ===============  ==============  ==========  ===========  ===========  ===========
@@ -77,6 +78,7 @@ Release  Run  Cells as placed  From synthesis  Hold cells  Clock tree   Repair  
 =======  ===  ===============  ==============  ==========  ===========  ===========  ===========
 1.0      K    79,341           not counted     12,591      not counted  not counted  0
 1.1      L    71,751           59,331          5,160       1,205        6,055        0
+1.2      N    73,182           59,347          4,717       1,294        5,964        1,860
 =======  ===  ===============  ==============  ==========  ===========  ===========  ===========
 
 Cells as placed count every standard cell but the taps and fill. Repair
@@ -702,11 +704,11 @@ and its outputs open. A metal-only ECO must clear dont_touch on a spare and on
 its tie net before it rewires them, because the database refuses a
 connection to a dont_touch net (ODB-0373).
 
-.. image:: images/bislig_sce_spares.png
+.. image:: images/bislig_sce_layout.png
 
-The picture shows the routed layout of run M with each cluster marked by a
-dark green square. The project's spare reach check measures the distances on
-the final DEF. On run M every flip-flop lies within 22.6 um of a spare
+The picture shows the routed layout of run N, release 1.2, with each cluster
+marked by a dark green square. The project's spare reach check measures the
+distances on the final DEF. On run N every flip-flop lies within 22.6 um of a spare
 flip-flop and every logic cell within 21.8 um of a spare gate. The check
 counts as logic every standard cell except fill, decap, taps, tie cells, the
 hold delay cells, the clock tree's buffers and inverters, and the spares
