@@ -1,8 +1,8 @@
 Metal-only ECO trial
 ====================
 
-The trial proves the metal-only ECO stage on the layout with spares of
-release 1.2 (the spare stage's final views, built from commit 588d0dd). It is
+The trial proves the metal-only ECO stage on run N, the layout of release
+1.2 (final DEF sha256 ``a90a898d5ef2afaa``, built from commit d772d84). It is
 not released, and its RTL is not merged into ``rtl/``. The patch in
 ``tests/eco/trial.patch`` adds STATUS bit 10, ``result_stall``, which is set
 in every cycle in which ``result_valid`` is high and ``result_ready`` low,
@@ -64,7 +64,9 @@ checks of the final views ended:
    check_flow: ok    hold: no negative hold slack
 
 The router moved no other net, so holding the other wires as special nets in
-a separate session was not needed. Sign-off's frozen check counted the same
+a separate session was not needed. The stage was run again by ``make
+layout-metal-eco`` in the build of run N itself and wrote the same final DEF
+byte for byte. Sign-off's frozen check counted the same
 27 rerouted nets. ``make layout-metal-eco-bad`` refused all five bad change
 files of ``tests/cases/`` before routing.
 
@@ -114,8 +116,8 @@ Clock tree
 ----------
 
 ``make check-clock`` on the trial's netlist with sign-off's parasitics
-counted the flag's clock pin among the sinks of clk, 18,137 against run L's
-18,136, and put the 239 unused spare flip-flops apart:
+counted the flag's clock pin among the sinks of clk, 18,137 against the
+base's 18,136, and put the 239 unused spare flip-flops apart:
 
 ======  =======  ================  ==========  ================
 Corner  Sinks    Insertion delay   Skew        SRAM offset
