@@ -147,24 +147,25 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 The insertion delay of clk inside the block, from the clock pin to the
 registers, is at most 380 ps at every corner, with at most 60 ps of skew over
 every leaf sink of clk, the 25 SRAM clock pins included. The layout of
-release 1.1 (run L) measures as follows, from the project's clock check on
+release 1.2 (run N) measures as follows, from the project's clock check on
 sign-off's parasitics, with the spread of the port registers around their
-mean arrival from sign-off's clocks check. The SRAM clock pins arrive 13.5 ps
-before to 6.9 ps after the register mean at SS, and 5.3 ps before to 13.3 ps
-after it at FF:
+mean arrival from sign-off's clocks check. The SRAM clock pins arrive 8.5 ps
+before to 7.3 ps after the register mean at SS, and 3.9 ps before to 12.6 ps
+after it at FF. The unused spare flip-flops have their clocks tied low and
+are no sinks:
 
 ======  ================  ==========  ===========================
 Corner  Insertion delay   Skew        Port registers from mean
 ======  ================  ==========  ===========================
-SS      333.9 ps          28.8 ps     9.8 ps (283 registers)
-TT      256.3 ps          26.9 ps     12.6 ps
-FF      214.2 ps          28.8 ps     13.7 ps
+SS      345.7 ps          30.1 ps     12.1 ps (282 registers)
+TT      259.9 ps          26.2 ps     11.3 ps
+FF      212.0 ps          25.1 ps     11.0 ps
 ======  ================  ==========  ===========================
 
 You must balance the SoC's registers that talk to the block against this
 insertion delay, because the block's port budgets count from the mean clock
-arrival at its own port registers (310.4 ps at SS, 236.7 ps at TT and
-195.4 ps at FF), not from the clock pin. The Liberty views time every port
+arrival at its own port registers (321.0 ps at SS, 240.1 ps at TT and
+194.9 ps at FF), not from the clock pin. The Liberty views time every port
 from the clock pin, so the measured insertion delay of each corner is in
 their arcs, and the hand-off SDC files name the register pin that stands for
 the mean.
@@ -244,11 +245,11 @@ drops of the levels add. Its share is 3% per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload's own power (16.8 mV at
 0.70 V), counted from the bump to the cells. The drop in the package and the
 bumps comes on top of it and belongs to the SoC's share. At its peak workload the
-release layout draws 131.8 mW at TT (sign-off's power check on run L), with
+release layout draws 131.8 mW at TT (sign-off's power check on run N), with
 60.5 mW of it in the SRAMs at the specification's estimate and 11.5 mW in the
-clock tree. Its static drop is then 11.2 mV (1.60%) on VDD and 9.2 mV
-(1.32%) on VSS, and 1.25 times that power would give 2.0% at most, against
-the 3% share. The SRAM power is an estimate and the SRAM views are typical
+clock tree. Its static drop is then 10.9 mV (1.55%) on VDD and 8.4 mV
+(1.19%) on VSS, and 1.25 times that power would give IR125_SHORT at most,
+against the 3% share. The SRAM power is an estimate and the SRAM views are typical
 only, so these figures are estimates too. The Bislig-SCE power grid
 description gives the straps, the bumps and the map of the drop, and
 ``build/handoff/`` holds the drop of every supply pin.
@@ -322,6 +323,10 @@ Steps
    frozen,equiv,routing,lvs,drc,electrical,slack -j 3 --out
    build/signoff/eco_trial``, and run the project's clock check on the new
    netlist with sign-off's parasitics, which counts every new clock sink.
+
+``make eco-trial`` runs these steps for the trial in ``tests/eco/`` on the
+project's own final views, with the clock check on its sign-off run's
+parasitics.
 
 Each changed net is timed on the router's extraction at both corners, and
 the paths through them are written to ``6_metal_eco_paths.rpt`` in the
