@@ -60,18 +60,18 @@ clock port would otherwise be counted into every arc, and your own drivers
 are timed at the SoC. ``scan_en`` is left free there, so the views hold the
 arcs of the scan ports as well as the functional ones. Each arc counts from
 the clock pin and contains the block's insertion delay, which the views also
-give as clock tree paths (about 334 ps at SS). Time the block with
+give as clock tree paths (about 346 ps at SS). Time the block with
 propagated clocks, because with ideal clocks the timer takes that insertion
 delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
 derates apply to them. ``make handoff`` prints the clock to output of
-``result_valid`` into 5 fF, on run L (release 1.1) for example:
+``result_valid`` into 5 fF, on run N (release 1.2) for example:
 
 ======  ==========  ===========
 Corner  Late (ps)   Early (ps)
 ======  ==========  ===========
-SS      560.2       530.2
-TT      419.2       399.1
-FF      339.6       324.7
+SS      530.8       503.8
+TT      399.0       380.3
+FF      324.6       310.8
 ======  ==========  ===========
 
 The three SPEF files are the parasitics on which the block was signed off,
@@ -94,11 +94,11 @@ written in, and they need nothing outside themselves. Each port budget counts
 from the mean clock arrival at the block's registers. On the final layout
 that is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
 register nearest the mean arrival at SS and at FF together, and a comment in
-each file names that pin and its arrivals. On run L the pin of clk is
-``g_lane[6].u_lane.quad_sum[9]$_DFF_P_/CLK`` (310.4 ps at SS, 195.5 ps at
-FF) and that of reg_clk ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK`` (56.5 ps
-and 33.5 ps). Each lies within 1.3 ps of sign-off's mean arrival at SS, TT
-and FF, by the hand-off check on run L. The files keep every reason of the
+each file names that pin and its arrivals. On run N the pin of clk is
+``g_lane[6].u_lane.weight_now[69]$_DFF_P_/CLK`` (321.0 ps at SS, 194.9 ps
+at FF) and that of reg_clk ``u_reg_port.reg_rdata[5]$_DFFE_PP_/CLK``
+(55.9 ps and 33.0 ps). Each lies within 0.8 ps of sign-off's mean arrival at
+SS, TT and FF, by the hand-off check on run N. The files keep every reason of the
 block's own constraints. The hand-off check reads both files in a session
 where the sign-off installation is hidden, times the routed netlist with its
 SPEF at SS, TT and FF, and holds one input and one output budget of each
@@ -247,8 +247,8 @@ workload's power, which is 2.4% at the workload's own power (16.8 mV at
 bumps comes on top of it and belongs to the SoC's share. At its peak workload the
 release layout draws 131.8 mW at TT (sign-off's power check on run N), with
 60.5 mW of it in the SRAMs at the specification's estimate and 11.5 mW in the
-clock tree. Its static drop is then 10.9 mV (1.55%) on VDD and 8.4 mV
-(1.19%) on VSS, and 1.25 times that power would give IR125_SHORT at most,
+clock tree. Its static drop is then 10.9 mV (1.55%) on VDD and 8.3 mV
+(1.19%) on VSS, and 1.25 times that power would give 1.9% at most,
 against the 3% share. The SRAM power is an estimate and the SRAM views are typical
 only, so these figures are estimates too. The Bislig-SCE power grid
 description gives the straps, the bumps and the map of the drop, and

@@ -11,7 +11,7 @@ the settings in ``flow/config.mk``.
 
 All coordinates are in um from the die's SW corner. The die is
 325.62 x 217.08 um, and the core runs from (3.24, 2.16) to (322.38, 214.92).
-Every measured figure below comes from run L, the layout of release 1.1, and
+Every measured figure below comes from run N, the layout of release 1.2, and
 its release sign-off run, unless its table names another run, and the drop
 budget under `Sizing`_ is a design estimate. `Regenerating the tables`_ tells you how to print the tables again
 from a later layout.
@@ -23,7 +23,7 @@ Each layer carries VDD and VSS straps in turn, and the straps of one net lie
 halfway between those of the other. The table gives the pitch between two
 straps of one net and the centre of the first strap of each net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run L: straps
+.. Printed by flow/grid_tracks.py from the final layout of run N: straps
 
 =====  ==========  ==========  ================  ==============  ==============
 Layer  Direction   Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -52,7 +52,7 @@ strap layer up, and the M1 and M2 rails are joined along their whole length.
 M5 reaches M2 through stacks of small via arrays on M3 and M4, where it
 crosses a rail of its net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run L: vias
+.. Printed by flow/grid_tracks.py from the final layout of run N: vias
 
 ========  ===  =============  ==============  ================  =====================  ======
 Layers    Cut  Cut size (um)  Cut pitch (um)  Least pitch (um)  Cuts (rows x columns)  Count
@@ -86,7 +86,7 @@ rails with V4 vias and meets the core's M6 straps with the V5 bar vias of the
 table above. The offsets are counted from the macro's west edge and are the
 same in both orientations (R0 and MY).
 
-.. Printed by flow/grid_tracks.py from the final layout of run L: SRAM grids
+.. Printed by flow/grid_tracks.py from the final layout of run N: SRAM grids
 
 =====  ===============  =====  ==========  ================  ==============  ==============
 Layer  Macro            Count  Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -113,7 +113,7 @@ Only the bumps whose centre lies inside the die feed the block, 14 a rail.
 The east column (x = 325 um) lies 0.62 um inside the east edge, so only one
 M9 strap of each net under those pads lies inside the die.
 
-.. Printed by flow/grid_tracks.py from the final layout of run L: bumps
+.. Printed by flow/grid_tracks.py from the final layout of run N: bumps
 
 ====  ============  ===  ======================  ======================  ===========
 Bump  Centre (um)   Net  M9 straps, x (um)       M8 straps, y (um)       Feed points
@@ -185,8 +185,8 @@ All                                                                    3.1
 
 The mesh row spreads about 14 mA from each pad over its 50 x 50 um. The sum
 is what an even load drops, and it is close to the mean drop over every
-supply pin in the release sign-off run of run L (4.5 mV on VDD and 3.9 mV on
-VSS; run K: 4.4 and 3.8 mV).
+supply pin in the release sign-off run of run N (4.5 mV on VDD and 3.9 mV on
+VSS, as on run L; run K: 4.4 and 3.8 mV).
 
 The worst pins are set by row ends instead. A cell row that ends at a
 macro's halo is fed from one side only, by the last M5 strap before the
@@ -205,9 +205,10 @@ F      5.4, 5.4, 10.8          130.5       11.8      15.8      2.26
 G      5.4, 5.4, 10.8          130.6       14.4      8.6       2.06
 K      5.4, 5.4, 10.8          130.4       10.4      12.5      1.79
 L      5.4, 5.4, 10.8          131.8       11.2      9.2       1.60
+N      5.4, 5.4, 10.8          131.8       10.9      8.3       1.55
 =====  ======================  ==========  ========  ========  ==============
 
-In run G both worst pins were row ends beside SRAMs. In runs K and L both
+In run G both worst pins were row ends beside SRAMs. In runs K, L and N both
 worst pins are clock buffers, which draw the largest currents, at row ends
 beside SRAMs. In run K the VDD worst, ``sram_clock_buffer_11`` at
 (159.14, 52.65), drove SRAM clock pins from the lane region, and the VSS
@@ -218,7 +219,11 @@ clock buffers. Its VDD worst, the leaf buffer ``clkbuf_leaf_271_clk`` at
 (72.68, 213.03), stands at the north end of the 6.4 um channel between
 ``u_feature_1`` and ``u_feature_3``, and its VSS worst, the branch buffer
 ``clkbuf_7_2__f_clk`` at (135.27, 35.10), at the row ends beside the east
-edge of ``u_weight_0``. The run record "Power grid: strap
+edge of ``u_weight_0``. In run N, which adds the spare clusters, the VDD
+worst is the clock buffer ``clkbuf_6_17_0_clk`` at (257.58, 186.57), in an
+accumulator channel of the north bank, and the VSS worst the leaf buffer
+``clkbuf_leaf_347_clk`` at (211.03, 212.22), at the north end of another.
+The run record "Power grid: strap
 density against local drop" gives the run E and run F figures in full.
 
 Routing resources
@@ -240,7 +245,7 @@ free run in x or in y is shorter than 15 um. The rest are rows, which
 include the centre corridor between the south and north macros. Over the
 SRAMs, M4 belongs to the macro's own obstruction.
 
-.. Printed by flow/grid_tracks.py from the final layout of run L: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
+.. Printed by flow/grid_tracks.py from the final layout of run N: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
 
 ======================================  ==========  ======  ======  ======  ======
 Region                                  Area (um2)  M4 (%)  M5 (%)  M6 (%)  M7 (%)
@@ -268,19 +273,19 @@ Static IR drop
 --------------
 
 Sign-off solves the static drop of each rail at the power of the peak
-workload's activity. In the release run, run L drew 131.8 mW at TT, with
+workload's activity. In the release run, run N drew 131.8 mW at TT, with
 each SRAM at the specification's estimate and only typical SRAM views, so its
 drop figures are estimates too.
 
 
-.. Printed by flow/ir_map.py from the sign-off run of run L
+.. Printed by flow/ir_map.py from the sign-off run of run N
 
-====  ================  ================  =======================  ===============
+====  ================  ================  =======================  ================
 Rail  Worst drop        At 1.25x power    Worst pin                Place (um)
-====  ================  ================  =======================  ===============
-VDD   11.17 mV (1.60%)  13.96 mV (1.99%)  ``clkbuf_leaf_271_clk``  72.684, 213.030
-VSS   9.24 mV (1.32%)   11.55 mV (1.65%)  ``clkbuf_7_2__f_clk``    135.270, 35.100
-====  ================  ================  =======================  ===============
+====  ================  ================  =======================  ================
+VDD   10.88 mV (1.55%)  13.61 mV (1.94%)  ``clkbuf_6_17_0_clk``    257.580, 186.570
+VSS   8.35 mV (1.19%)   10.43 mV (1.49%)  ``clkbuf_leaf_347_clk``  211.032, 212.220
+====  ================  ================  =======================  ================
 
 Both rails meet the specification's 3% at 1.25 times the power. The map
 shows the worst pin of each 1 um bin, VDD on the left and VSS on the right,

@@ -117,5 +117,7 @@ What was not run
 Static IR drop, DRC, LVS, antennas, electrical rules, crossings, the
 testbench, coverage and mutants were not run on run M. The spares add
 0.81 uW of leakage at TT (8.3 uW at SS) to 131.8 mW and no switching, so the
-IR figures of run L should hold, but that is not measured. A whole sign-off
-run of run M is still to do before release 1.2.
+IR figures of run L should hold, but that was not measured on run M. Run N,
+which shares run M's routed design and differs in the ECO, had the whole
+sign-off runs of release 1.2 (``20_release_1_2.rst``), and its IR drop was
+1.55% on VDD and 1.19% on VSS.

@@ -34,18 +34,23 @@ run M, spare cells                       final, ECO       +21.8 (SO)  0         
 fault cases on run L's layout            faults PASS      n/a         n/a          n/a         n/a       n/a    n/a           ``19_fault_cases.rst``
 L6, ECO margin 2.5 ps on sign-off's RC   final, ECO       +15.3 (SO)  0            +2.5 (SO)   n/a       0      12,203        ``17_flow_extraction.rst``
 trial of the metal-only ECO              ECO, sign-off    +21.8 (SO)  0            +3.0 (SO)   n/a       0      n/a           ``18_metal_eco_trial.rst``
+run N, spares, ECO on sign-off's RC      sign-off PASS    +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``20_release_1_2.rst``
+run N rebuilt from a clean clone         sign-off PASS    +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``20_release_1_2.rst``
+release run on run N's layout            release PASS     +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``20_release_1_2.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
 parasitics. Run I failed on the crossings and record checks, and run J on
-clock slew and IR drop, as their records say. ``signoff.csv`` holds the
-figures of the last whole sign-off run with ``--record``, which the command's
-record check compares against, and ``signoff_final.txt`` its verdict lines
-(run L). ``make_signoff_1_1.txt`` and ``checks_final.txt`` hold the verdict
-lines of ``make signoff`` and of the project's own checks on a fresh clone
-with an empty build folder, which rebuilt run L's layout, and
-``release_final.txt`` those of the release run on run L's layout (release
-1.1). ``closing_make_signoff.txt`` is release 1.0's ``make signoff``.
-``hold_cells_1_0.txt`` and ``hold_cells_1_1.txt`` count the hold cells of
-run K and run L. ``faults_1_1.txt`` holds the verdict lines of the faults check on
-run L's layout.
+clock slew and IR drop, as their records say. Run M and run N share every
+stage up to the routed design, and differ in the ECO's extraction and hold
+margin. ``signoff.csv`` holds the figures of the last whole sign-off run
+with ``--record``, which the command's record check compares against, and
+``signoff_final.txt`` its verdict lines (run N). ``make_signoff_1_2.txt``
+and ``checks_final.txt`` hold the verdict lines of ``make signoff`` and of
+the project's own checks on a fresh clone with an empty build folder, which
+rebuilt run N's layout, and ``release_final.txt`` those of the release run
+on run N's layout (release 1.2). ``make_signoff_1_1.txt`` is release 1.1's
+``make signoff`` and ``closing_make_signoff.txt`` release 1.0's.
+``hold_cells_1_0.txt``, ``hold_cells_1_1.txt`` and ``hold_cells_1_2.txt``
+count the hold cells of run K, run L and run N. ``faults_1_1.txt`` holds the
+verdict lines of the faults check on run L's layout.
