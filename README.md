@@ -14,7 +14,7 @@ gating and its own power grid under the SoC's bumps.
 
 Release 1.2 is the layout of run N, built by `make layout` from commit
 d772d84 and every later commit up to the release, with its documents and
-records at the release commit. It adds 60 clusters of spare
+records at the release commit a685586. It adds 60 clusters of spare
 cells to the base layout and a scripted metal-only ECO stage that wires
 them in, proved on a trial change that is not released. The flow's final
 views and ECO now extract their wires as sign-off does, and the ECO's hold
