@@ -142,5 +142,7 @@ reason given above. The release run and the clean rebuild ran side by side
 at ``-j 6`` each, and the machine held both (at most 28 GB in use). The
 metal-only ECO trial ran on the same base in a build of its own, and its
 stage was run again in run N's build with the same result
-(``18_metal_eco_trial.rst``). No whole ``make ci`` ran on the release
-commit before the landing's own CI.
+(``18_metal_eco_trial.rst``). The landing checks (``bash .ci/run`` with an
+empty home) ran on a clean clone of commit 5f7426f, whose scripts and
+settings are the release's, and ended ``6 passed, 0 failed`` in 18 minutes,
+with the same final DEF.
