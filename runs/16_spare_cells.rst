@@ -6,7 +6,7 @@ after silicon can be a metal-only ECO. The plan is the section "Spare cells"
 of the Bislig-SCE specification: 60 clusters of 31 cells, 1,860 cells and
 242.3 um2 in all, placed by a stage of their own between global placement and
 resizing. Run M is ``make layout THREADS=8`` of that stage on release 1.1's
-netlist and settings, built in the worktree's own build folder on
+netlist and settings, built in a build folder of its own on
 2026-12-24. Synthesis, the floorplan and the global placement are those of
 run L.
 
