@@ -1,11 +1,25 @@
 # Bislig-SCE build
 
-BUILD   ?= build
+# Speed grade
+# With no GRADE the build is the 1.47 GHz grade's. GRADE=1550 reads flow/grade_1550.mk, whose settings give the
+# grade its own constraints, sign-off configuration and build folder, and replace layout settings of flow/config.mk.
+GRADE          ?=
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk)
+PROJECT_DIR    := $(CURDIR)
+ifneq ($(GRADE),)
+include $(GRADE_SETTINGS)
+endif
+
+BUILD   ?= $(or $(GRADE_BUILD),build)
 LANES   ?= 8
 THREADS ?= 8
 PYTHON  ?= python3
-SIGNOFF_CONFIG := signoff/bislig_sce.toml
+CONSTRAINTS    := $(or $(GRADE_CONSTRAINTS),constraints)
+SIGNOFF_CONFIG := $(or $(GRADE_SIGNOFF),signoff/bislig_sce.toml)
+SIGNOFF_NAME   := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_OUT    := $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_CORES  ?= 4
+SIGNOFF_ARGS   ?=
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc clean
 
@@ -56,8 +70,9 @@ ci:
 	test $$failed -eq 0
 
 # Rebuild everything from a clean checkout and sign it off
+# SIGNOFF_ARGS may add --record or --release to the run.
 signoff: layout macro-views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory signoff-checks
 
 # Run the project's own checks beside sign-off
@@ -81,12 +96,12 @@ DOC_DIR    := $(BUILD)/docs
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 grid-doc:
 	mkdir -p $(DOC_DIR)
-	$(PYTHON) flow/grid_tracks.py --records runs --signoff $(BUILD)/signoff/bislig_sce --layout $(ECO_RESULTS) \
+	$(PYTHON) flow/grid_tracks.py --records runs --signoff $(SIGNOFF_OUT) --layout $(ECO_RESULTS) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
 	  --bumps flow/bumps.csv --sources signoff/bumps.toml > $(DOC_DIR)/power_grid_tables.rst.partial
 	mv $(DOC_DIR)/power_grid_tables.rst.partial $(DOC_DIR)/power_grid_tables.rst
-	$(PYTHON) flow/ir_map.py --records runs --signoff $(BUILD)/signoff/bislig_sce --layout $(ECO_RESULTS) \
-	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(DOC_DIR)/bislig_sce_ir.png \
+	$(PYTHON) flow/ir_map.py --records runs --signoff $(SIGNOFF_OUT) --layout $(ECO_RESULTS) \
+	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(DOC_DIR)/$(SIGNOFF_NAME)_ir.png \
 	  > $(DOC_DIR)/power_grid_ir.rst.partial
 	mv $(DOC_DIR)/power_grid_ir.rst.partial $(DOC_DIR)/power_grid_ir.rst
 

@@ -10,11 +10,11 @@ CHECKS_DIR             := $(BUILD)/checks
 CHECKS_LAYOUT          ?= $(BUILD)/layout/results/asap7/bislig_sce/eco
 FINAL_NETLIST          ?= $(CHECKS_LAYOUT)/6_final.v
 FINAL_DEF              ?= $(CHECKS_LAYOUT)/6_final.def
-PARASITICS_DIR         ?= $(BUILD)/signoff/bislig_sce/parasitics
+PARASITICS_DIR         ?= $(SIGNOFF_OUT)/parasitics
 FINAL_SPEF_SS          ?= $(PARASITICS_DIR)/SS.spef
 FINAL_SPEF_TT          ?= $(PARASITICS_DIR)/TT.spef
 FINAL_SPEF_FF          ?= $(PARASITICS_DIR)/FF.spef
-FUNC_SDC               ?= constraints/func.sdc
+FUNC_SDC               ?= $(CONSTRAINTS)/func.sdc
 
 # Targets of the specification
 CLOCK_LATENCY_LIMIT_PS ?= 380
@@ -91,7 +91,7 @@ check-clock-corner:
 	  fi
 
 # Count the hold cells of the netlist that sign-off read, by the pin where each string ends, and the scan hops
-HOLD_NETLIST ?= $(BUILD)/signoff/bislig_sce/layout/final.v
+HOLD_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 hold-report:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/hold_report.py $(HOLD_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 

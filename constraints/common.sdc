@@ -76,11 +76,11 @@ set_max_delay $shift_period -from [get_ports scan_en]
 # Clock crossings
 # Bound every path from clk to reg_clk to one core period, because the clocks are asynchronous and the synchronisers
 # and held data behind the crossing are designed for that delay.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Drop hold from clk to reg_clk, which has no meaning between asynchronous edges.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Bound every path from reg_clk to clk to one core period, for the same reason as the other direction.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Drop hold from reg_clk to clk, which has no meaning between asynchronous edges.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -89,6 +89,6 @@ set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
 # Bound both resets to one core period, because each is asynchronous at its pin and enters a synchroniser in both
 # domains.
-set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Drop hold from both resets, since they change at any time against either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -5,6 +5,7 @@ set core_period 680
 set register_period 4000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set crossing_bound $core_period
 
 # Hold scan_en low, because no shift takes place in functional operation.
 set_case_analysis 0 [get_ports scan_en]

@@ -5,6 +5,7 @@ set core_period 680
 set register_period 4000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set crossing_bound $core_period
 
 # Leave scan_en free, so that the views carry the arcs of the scan ports as well as the functional ones.
 

@@ -130,3 +130,7 @@ export EXTRACTION_CUT_OHMS   = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7
 # covered, and 2 ps of hold slack is kept at sign-off, so 0.16 + 0.12 + 2 = 2.28 ps, rounded up to 2.5 ps.
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN  = 2.5
+
+# Speed grade
+# The build names a grade's own settings file as GRADE_SETTINGS, and its definitions replace those above.
+include $(GRADE_SETTINGS)

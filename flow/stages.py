@@ -11,14 +11,14 @@ import sys
 import time
 from pathlib import Path
 
-# Settings of flow/config.mk by the first stage that reads them
+# Settings of flow/config.mk and of a speed grade's file by the first stage that reads them
 STAGE_VARIABLES = {
     "floorplan": """DESIGN_NAME DESIGN_NICKNAME PLATFORM FLOW_DIR PROJECT_DIR SDC_FILE NUM_CORES ASAP7_USE_VT CORNER
         CORNERS MACRO_NAMES MACRO_LIBS ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES OUTLINE_MK
         TARGET_UTILIZATION OUTLINE_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL
         MACRO_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_CHANNEL MACRO_CHANNEL_WEIGHT MACRO_CHANNEL_WEIGHT_FREE
         MACRO_STACK_GAP MACRO_WEST_ROWS PDN_TCL POST_PDN_TCL BUMP_PITCH BUMP_OFFSET BUMP_PAD MESH_PITCH MESH_WIDTH
-        SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS""",
+        SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS GRADE_BUILD GRADE_SIGNOFF GRADE_CONSTRAINTS""",
     "global": """POST_GLOBAL_PLACE_SKIP_IO_TCL SCAN_CHAINS_CORE SCAN_SYNC_FIRST_STAGE SCAN_OUT_GATE SCAN_CHAIN_FILE
         PRE_IO_PLACEMENT_TCL IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
         PLACE_DENSITY""",
@@ -82,13 +82,18 @@ def check_claims(definitions, config):
         sys.exit(f"stages: no stage reads {', '.join(unclaimed)} from {config}; add each to STAGE_VARIABLES")
 
 
-def setting_parts(stage, config, root, extra=()):
+def setting_parts(stage, configs, root, extra=()):
     """The stage's settings, and the content of every project file that a setting names"""
-    definitions = read_definitions(config)
-    check_claims(definitions, config)
+    # A later file, such as a speed grade's, replaces the definitions of the files before it
+    definitions = {}
+    for config in configs:
+        own = read_definitions(config)
+        check_claims(own, config)
+        definitions.update(own)
     unknown = sorted(set(extra) - set(definitions))
     if unknown:
-        sys.exit(f"stages: {config} defines no {', '.join(unknown)}")
+        sys.exit(f"stages: {', '.join(str(config) for config in configs)} define no {', '.join(unknown)}")
+    flow_dir = configs[0].parent
     parts = {}
     for name in STAGE_VARIABLES.get(stage, "").split() + list(extra):
         texts = definitions.get(name, [])
@@ -96,7 +101,7 @@ def setting_parts(stage, config, root, extra=()):
             parts[f"setting {name}"] = digest_bytes("\n".join(texts).encode())
         for text in texts:
             for base, relative in REFERENCE.findall(text):
-                path = (config.parent if base == "FLOW_DIR" else root) / relative
+                path = (flow_dir if base == "FLOW_DIR" else root) / relative
                 if path.is_file():
                     parts[f"file {path.relative_to(root)}"] = digest_file(path)
     return parts
@@ -116,7 +121,8 @@ def stage_parts(args, root):
     for text in args.setting:
         parts[f"setting {text.split('=', 1)[0]}"] = digest_bytes(text.encode())
     if args.config:
-        parts.update(setting_parts(args.stage, Path(args.config).resolve(), root, args.config_setting))
+        parts.update(setting_parts(args.stage, [Path(config).resolve() for config in args.config], root,
+                                   args.config_setting))
     return parts
 
 
@@ -208,7 +214,8 @@ def main():
     parser.add_argument("--after", help="the stage whose record this one follows")
     parser.add_argument("--input", nargs="*", default=[], help="files that the stage reads")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE given on the command line")
-    parser.add_argument("--config", help="the flow's settings, read by stage")
+    parser.add_argument("--config", action="append", default=[],
+                        help="the flow's settings, read by stage; a second file overrides the first")
     parser.add_argument("--config-setting", action="append", default=[],
                         help="a setting of --config that this stage reads beside its own, e.g. for a hand-off view")
     parser.add_argument("--output", nargs="*", default=[], help="files that the stage must write")

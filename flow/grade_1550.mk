@@ -1,0 +1,10 @@
+# Settings of the 1.55 GHz grade
+
+# Build
+GRADE_BUILD       = build/1550
+GRADE_SIGNOFF     = signoff/bislig_sce_1550.toml
+GRADE_CONSTRAINTS = constraints/1550
+
+# Constraints
+export SDC_FILE   = $(PROJECT_DIR)/constraints/1550/flow.sdc
+export LAYOUT_SDC = $(SDC_FILE)
