@@ -6,7 +6,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func scan_shift
 
 # Sign-off run of the final layout, for the parasitics, the IR data and the constraint check
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/bislig_sce
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 
 # Library corner of the platform for each view
 HANDOFF_LIBRARY_SS := WC
@@ -30,7 +30,8 @@ HANDOFF_OPENROAD := $(shell command -v openroad)
 # records name the layout's files relative to the checkout, so that a copied build folder keeps them.
 HANDOFF_FINAL   := $(patsubst $(CURDIR)/%,%,$(LAYOUT_FINAL))
 HANDOFF_RESULTS := $(patsubst $(CURDIR)/%,%,$(LAYOUT_RESULTS))
-HANDOFF_STAGE    = $(PYTHON) flow/stages.py --state $(STAGE_STATE) --config flow/config.mk
+HANDOFF_STAGE    = $(PYTHON) flow/stages.py --state $(STAGE_STATE) --config flow/config.mk \
+  $(addprefix --config ,$(GRADE_SETTINGS))
 
 # The mode files source the sign-off installation's clock-arrival script, so the views that read them key on it too
 HANDOFF_HIDDEN  := /opt/signoff
@@ -90,21 +91,21 @@ handoff-abstract: handoff-layout
 # Write the timing view of one corner in a session of its own, on that corner's hand-off SPEF
 $(HANDOFF_LIBERTY_STEPS): handoff-liberty.%: handoff-spef.%
 	$(HANDOFF_STAGE) handoff_liberty_$* --input $(HANDOFF_DIR)/bislig_sce_$*.spef $(HANDOFF_FINAL).odb \
-	  flow/handoff_timing.tcl constraints/handoff.sdc constraints/common.sdc $(HANDOFF_ARRIVAL) \
+	  flow/handoff_timing.tcl $(CONSTRAINTS)/handoff.sdc constraints/common.sdc $(HANDOFF_ARRIVAL) \
 	  --setting "CORNER=$(HANDOFF_LIBRARY_$*)" $(addprefix --config-setting ,ASAP7_USE_VT MACRO_NAMES MACRO_LIBS \
 	  ADDITIONAL_LIBS) --output $(HANDOFF_DIR)/bislig_sce_$*.lib \
 	  -- $(HANDOFF_FLOW) CORNER=$(HANDOFF_LIBRARY_$*) run RUN_SCRIPT=$(abspath flow/handoff_timing.tcl) \
-	  RUN_LOG_NAME_STEM=timing_$* HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath constraints/handoff.sdc) \
+	  RUN_LOG_NAME_STEM=timing_$* HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(CONSTRAINTS)/handoff.sdc) \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/bislig_sce_$*.spef) HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/bislig_sce_$*.lib)
 
 # Write the constraints of each mode with the port budgets resolved on the routed netlist, SS and FF loaded together
 $(HANDOFF_SDC_STEPS): handoff-sdc.%: handoff-copy.v handoff-spef.SS handoff-spef.FF
-	$(HANDOFF_STAGE) handoff_sdc_$* --input constraints/$*.sdc constraints/common.sdc $(HANDOFF_ARRIVAL) \
+	$(HANDOFF_STAGE) handoff_sdc_$* --input $(CONSTRAINTS)/$*.sdc constraints/common.sdc $(HANDOFF_ARRIVAL) \
 	  flow/handoff_sdc.tcl $(HANDOFF_DIR)/bislig_sce.v $(HANDOFF_DIR)/bislig_sce_SS.spef \
 	  $(HANDOFF_DIR)/bislig_sce_FF.spef $(addprefix --config-setting ,ASAP7_USE_VT MACRO_NAMES MACRO_LIBS \
 	  SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS) --output $(HANDOFF_DIR)/$*.sdc \
 	  -- $(HANDOFF_FLOW) NUM_CORES=1 run OPENROAD_EXE=$(HANDOFF_OPENROAD) RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) \
-	  RUN_LOG_NAME_STEM=sdc_$* HANDOFF_MODE_SDC=$(abspath constraints/$*.sdc) \
+	  RUN_LOG_NAME_STEM=sdc_$* HANDOFF_MODE_SDC=$(abspath $(CONSTRAINTS)/$*.sdc) \
 	  HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/bislig_sce.v) \
 	  HANDOFF_SPEF_SS=$(abspath $(HANDOFF_DIR)/bislig_sce_SS.spef) \
 	  HANDOFF_SPEF_FF=$(abspath $(HANDOFF_DIR)/bislig_sce_FF.spef) HANDOFF_SDC_OUT=$(abspath $(HANDOFF_DIR)/$*.sdc)
@@ -179,7 +180,7 @@ handoff-check-bad: handoff-sdc.func handoff-copy.v handoff-spef.SS
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)/source $(HANDOFF_BAD)/pin
 	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' \
-	  constraints/func.sdc > $(HANDOFF_BAD)/source/func.sdc
+	  $(CONSTRAINTS)/func.sdc > $(HANDOFF_BAD)/source/func.sdc
 	early=$$(awk -F'\t' '$$1 == "sink" && $$2 == "clk" { print $$4, $$3 }' $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv | \
 	  sort -g | head -1 | cut -d' ' -f2); \
 	test -n "$$early" && \

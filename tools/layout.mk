@@ -22,19 +22,19 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7
 # The tree builder spends skew on data paths unless -max_skew bounds it, and it buys a tighter bound with latency.
 # Under 30 ps it built a tree of 365 ps by its own count, which routed to 373.5 ps at SS against the limit of 380.
 # From 32 ps on it builds one of 340 ps, which routed to 335.5 ps with 29.8 ps of skew against the limit of 60.
-LAYOUT_CTS_ARGS := -max_skew 35
+LAYOUT_CTS_ARGS ?= -max_skew 35
 
 # The router's own check of the wiring for opens, which OpenROAD lacks
 LAYOUT_WIRING_CHECK := check_wiring -verbose
 
 # Hold repair pads ends that meet the margin narrowly unless told not to, which an ECO on the routed design must not
 # do: each padded end is a net to route again.
-LAYOUT_ECO_HOLD_ARGS := -hold_missed_only
+LAYOUT_ECO_HOLD_ARGS ?= -hold_missed_only
 
 # Behind the tree and the global routes too, hold repair aims at its margin and pads no end beyond it. Padded, the
 # global routes' repair put 1,593 cells on ends of which 15 missed the margin.
-LAYOUT_CTS_HOLD_ARGS   := -hold_missed_only
-LAYOUT_ROUTE_HOLD_ARGS := -hold_missed_only
+LAYOUT_CTS_HOLD_ARGS   ?= -hold_missed_only
+LAYOUT_ROUTE_HOLD_ARGS ?= -hold_missed_only
 
 # Threads of laypnr. The stages up to the final views run on eight, at which run L was built and rebuilds byte for
 # byte. The ECO and the correlation take THREADS, at most eight, and the ECO's record holds the count.
@@ -47,7 +47,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OUTLINE_MK=$(abspath $(LAYOUT_OUTLINE)) OPENROAD_EXE=$(PNR) NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   CTS_TREE_ARGS="$(LAYOUT_CTS_ARGS)" CTS_HOLD_ARGS="$(LAYOUT_CTS_HOLD_ARGS)" \
-  ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)" \
+  ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)" GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout layout-outline layout-floorplan layout-global layout-spares layout-place layout-cts layout-route \
@@ -85,20 +85,21 @@ layout-outline:
 	  --lef $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Stage records, and the settings that reach the flow from this file
-LAYOUT_STAGE = $(PYTHON) flow/stages.py --state $(STAGE_STATE) --layout $(LAYOUT_DIR) --config flow/config.mk
+LAYOUT_STAGE = $(PYTHON) flow/stages.py --state $(STAGE_STATE) --layout $(LAYOUT_DIR) --config flow/config.mk \
+  $(addprefix --config ,$(GRADE_SETTINGS))
 LAYOUT_STAGE_SETTINGS := --setting "DONT_USE_CELLS=$(LAYOUT_DONT_USE)" --setting "NUM_CORES=8"
 
 # Hand the netlist and the layout constraints, with scan_en free, to the flow in place of its synthesis. The flow is
 # told that both files are old, so that it never runs its own synthesis.
 layout-floorplan:
-	$(LAYOUT_STAGE) floorplan --input $(LAYOUT_NETLIST) constraints/flow.sdc constraints/common.sdc $(LAYOUT_OUTLINE) \
+	$(LAYOUT_STAGE) floorplan --input $(LAYOUT_NETLIST) $(CONSTRAINTS)/flow.sdc constraints/common.sdc $(LAYOUT_OUTLINE) \
 	  $(LAYOUT_STAGE_SETTINGS) --output $(LAYOUT_RESULTS)/2_floorplan.odb \
 	  -- $(MAKE) --no-print-directory layout-floorplan-run
 
 layout-floorplan-run:
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	echo "source $(abspath constraints/flow.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(CONSTRAINTS)/flow.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) floorplan
 
 # Place globally, and keep the result under a name of its own for the spare stage
@@ -179,7 +180,7 @@ layout-eco-run:
 # end with a sign-off run of the same layout. It fails where the flow reads one of the worst hold ends better than
 # sign-off by more than the ECO's hold margin.
 CORRELATION_LAYOUT  ?= $(LAYOUT_FINAL)
-CORRELATION_SIGNOFF ?= $(BUILD)/signoff/bislig_sce/timing
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/timing
 CORRELATION_DIR     ?= $(LAYOUT_DIR)/correlation
 CORRELATION_MARGIN  := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
 CORRELATION_COMPARE  = $(PYTHON) flow/correlation.py compare --signoff $(CORRELATION_SIGNOFF) \
@@ -295,7 +296,7 @@ layout-check-bad:
 
 # Judge the placed design's constraints and taps
 layout-early:
-	signoff run signoff/bislig_sce.toml --early $(LAYOUT_PLACED) --out $(LAYOUT_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED) --out $(LAYOUT_DIR)/early
 
 # Bump table and sign-off feed points from the die size
 bumps:

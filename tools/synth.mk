@@ -26,7 +26,7 @@ STAGE_RUN    = $(PYTHON) flow/stages.py --state $(STAGE_STATE)
 
 # Synthesize at the functional clock when the RTL, the constraints, the script or the settings changed
 synth:
-	$(STAGE_RUN) synth --input tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc constraints/common.sdc \
+	$(STAGE_RUN) synth --input tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS)/func.sdc constraints/common.sdc \
 	  --setting "LANES=$(LANES)" --setting "LIBS=$(SYNTH_LIBS)" --setting "THREADS=$(TOOL_THREADS)" \
 	  --output $(SYNTH_NETLIST) -- $(MAKE) --no-print-directory synth-run
 
@@ -35,7 +35,8 @@ synth-run: .SHELLFLAGS := -o pipefail -c
 synth-run:
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(RTL_LIST) $(LANES) $(SYNTH_NETLIST) $(TOOL_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	gatesyn tools/synth.tcl $(RTL_LIST) $(LANES) $(SYNTH_NETLIST) $(TOOL_THREADS) $(CONSTRAINTS)/func.sdc 2>&1 \
+	  | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
 
 # Synthesize a functional change as the reference of its metal-only ECO: the patch is applied to a copy of the RTL

@@ -1,9 +1,9 @@
 # Synthesis of bislig_sce
 
-lassign $argv file_list lanes netlist threads
+lassign $argv file_list lanes netlist threads constraints
 set out_dir [file dirname $netlist]
 set_thread_count $threads
-puts "synth: LANES=$lanes, $threads threads, writing $netlist"
+puts "synth: LANES=$lanes, $threads threads, $constraints, writing $netlist"
 
 # Read the slow corner, LVT first, then the SRAM views
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -39,7 +39,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 # Count the port budgets from the registers' clock edge, as the constraints do once the tree is built
 set_clock_latency 0 [all_clocks]
