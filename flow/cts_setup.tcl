@@ -15,3 +15,18 @@ foreach region [$block getRegions] {
   }
 }
 puts "cts_setup: $released accumulator write regions released"
+
+# Swap the clock gates to the tree's threshold voltage, where a grade asks for it
+# The RTL instantiates RVT gates. An LVT gate takes its enable later, which the stream ports' enables need at 0.645 ns.
+if {[info exists ::env(CLOCK_GATE_VT)] && $::env(CLOCK_GATE_VT) ne ""} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+_ASAP7_75t_)R$} $master -> stem]} continue
+    set target [[ord::get_db] findMaster $stem$::env(CLOCK_GATE_VT)]
+    if {$target eq "NULL"} { utl::error FLW 771 "cts_setup: no master $stem$::env(CLOCK_GATE_VT)" }
+    $inst swapMaster $target
+    incr swapped
+  }
+  puts "cts_setup: $swapped clock gates swapped to the $::env(CLOCK_GATE_VT) flavour"
+}
