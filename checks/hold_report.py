@@ -10,7 +10,7 @@ from collections import Counter, defaultdict
 from netlist import Netlist, NetlistError, kit_cells, rvt_name
 
 HOLD_NAME = re.compile(r"^hold\d+$")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKBUF|CKINV)")
 SRAM = re.compile(r"^fakeram")
 KINDS = [
     "scan-in pins",

@@ -22,9 +22,9 @@ namespace eval scan_order {
             ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
           if {$parity} { utl::error FLW 764 "scan_order: [$inst getName] $pin is reached from $start inverted" }
           lappend found $iterm
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|HB|CKBUF)} $master]} {
           lappend queue [list [[$inst findITerm Y] getNet] $parity]
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
           lappend queue [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
         }
       }
@@ -183,7 +183,7 @@ set total 0
 while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    if {![regexp {^(BUF|HB|INV|CKBUF|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL"} continue
     set net [$output getNet]
