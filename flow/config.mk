@@ -114,14 +114,19 @@ export ROUTE_ADJUSTMENT_M6        = 0.10
 export ROUTE_HOLD_SLACK_MARGIN    = 5
 export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/route_again.tcl
 
-# Final views
-# The final views and the ECO take their parasitics from OpenROAD's extraction of the design's DEF, as sign-off does:
-# the kit's rules, its first model, and the cut resistances of the kit's setRC.tcl in ohms, with V9 taking V8's.
-export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_views.tcl
+# Extraction
+# The checks of the routed design, the final views and the ECO take their parasitics from OpenROAD's extraction of
+# the design's DEF, as sign-off does: the kit's rules, its first model, and the cut resistances of the kit's
+# setRC.tcl in ohms, with V9 taking V8's.
 export EXTRACTION_EXE       ?= openroad
 export EXTRACTION_LEFS       = $(SC_LEF) $(ADDITIONAL_LEFS)
 export EXTRACTION_CUT_OHMS   = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+# Final views
+# The final report times each of sign-off's modes on the final views' parasitics.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_views.tcl
+export MODE_SDC_FILES        = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc
 
 # ECO on the routed design
 # The hold margin comes from make layout-correlation on run L's final views. Timed on sign-off's extraction, the flow

@@ -1,6 +1,7 @@
 # Checks of the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] extract.tcl]
 set stage $::env(CHECKS_STAGE)
 load_design $stage.odb $stage.sdc
 set block [ord::get_db_block]
@@ -70,14 +71,18 @@ puts $handle "drc_markers: $markers"
 puts "route_checks: drc_markers $markers"
 puts $handle "antenna_violations: [check_antennas -report_file $reports/${stage}_antennas.rpt]"
 
-# Time the extracted wires at both corners
-# ASAP7 has a single set of extraction rules, so both corners read the same parasitics.
+# Time the wires at both corners on sign-off's extraction
+# The final views share the SPEF of each corner that their final report wrote. The routed design before them has
+# none yet, so it is extracted here in the same way.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/${stage}_checks.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/${stage}_checks.spef
+if {$stage eq "6_final"} {
+  set spef_files [lmap corner $::env(CORNERS) { string cat $::env(RESULTS_DIR)/6_final_$corner.spef }]
+} else {
+  extract_wires $::env(OBJECTS_DIR)/${stage}_checks.spef
+  set spef_files [lrepeat [llength $::env(CORNERS)] $::env(OBJECTS_DIR)/${stage}_checks.spef]
+}
+foreach corner $::env(CORNERS) spef $spef_files {
+  read_spef -corner $corner $spef
 }
 set slack_file $reports/${stage}_slack.rpt
 file delete $slack_file
