@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flow slack against sign-off slack"""
+"""Flow slack against sign-off slack, mode by mode"""
 
 import argparse
 import math
@@ -7,11 +7,12 @@ import statistics
 import sys
 from pathlib import Path
 
-# Sign-off's mode and corner, its check, and the flow's corner and check
-SETS = [
-    ("setup", "func", "SS", "max", "slow", "setup"),
-    ("hold", "func", "FF", "min", "fast", "hold"),
-    ("hold", "func", "SS", "min", "slow", "hold"),
+# Check, sign-off's side and corner, and the flow's corner
+CHECKS = [
+    ("setup", "max", "SS", "slow"),
+    ("setup", "max", "FF", "fast"),
+    ("hold", "min", "FF", "fast"),
+    ("hold", "min", "SS", "slow"),
 ]
 
 
@@ -41,13 +42,13 @@ def worst(slacks, count):
 
 def write_ends(args):
     chosen = []
-    for _, mode, corner, side, _, _ in SETS:
-        slacks = read_signoff(args.signoff, mode, corner, side)
+    for _, side, corner, _ in CHECKS:
+        slacks = read_signoff(args.signoff, args.mode, corner, side)
         chosen.extend(pin for pin in worst(slacks, args.count) if pin not in chosen)
-        print(f"correlation: {mode} {corner} {side}: {len(slacks)} ends, {args.count} worst taken", flush=True)
+        print(f"correlation: {args.mode} {corner} {side}: {len(slacks)} ends, {args.count} worst taken", flush=True)
     Path(args.ends).parent.mkdir(parents=True, exist_ok=True)
     Path(args.ends).write_text("".join(f"{pin}\n" for pin in chosen))
-    print(f"correlation: {len(chosen)} ends written to {args.ends}", flush=True)
+    print(f"correlation: {len(chosen)} ends of {args.mode} written to {args.ends}", flush=True)
     return 0
 
 
@@ -66,13 +67,11 @@ def read_flow(path):
     return slacks
 
 
-def compare(args):
-    flow = {corner: read_flow(Path(args.flow) / f"{corner}.tsv") for corner in ("slow", "fast")}
-    lines = [f"# Written by flow/correlation.py from {args.signoff} and {args.flow}",
-             "# slack in ps; difference is flow minus sign-off, so a positive one reads the end better than sign-off"]
-    summary = []
+def compare_mode(args, mode, lines, summary):
+    """Compare one mode's sets end by end, and return the most that the flow reads a hold end better"""
+    flow = {corner: read_flow(Path(args.flow) / f"{mode}_{corner}.tsv") for corner in ("slow", "fast")}
     hold_worst = -math.inf
-    for check, mode, corner, side, flow_corner, flow_check in SETS:
+    for check, side, corner, flow_corner in CHECKS:
         signoff = read_signoff(args.signoff, mode, corner, side)
         ends = worst(signoff, args.count)
         lines.append("")
@@ -80,10 +79,10 @@ def compare(args):
         differences = []
         for pin in ends:
             if pin not in flow[flow_corner]:
-                sys.exit(f"correlation: the flow's {flow_corner} table has no {pin}")
-            flow_slack = flow[flow_corner][pin][flow_check]
-            if not math.isfinite(flow_slack):
-                sys.exit(f"correlation: the flow times no {check} path to {pin} at its {flow_corner} corner")
+                sys.exit(f"correlation: the flow's {mode} {flow_corner} table has no {pin}")
+            flow_slack = flow[flow_corner][pin][check]
+            if not math.isfinite(flow_slack) or abs(flow_slack) > 1e6:
+                sys.exit(f"correlation: the flow times no {check} path to {pin} in {mode} at its {flow_corner} corner")
             difference = flow_slack - signoff[pin]
             differences.append(difference)
             lines.append(f"{check} {mode} {corner}: {pin:<60} {signoff[pin]:9.2f} {flow_slack:9.2f} {difference:+7.2f}")
@@ -93,10 +92,18 @@ def compare(args):
         at = ends[differences.index(optimistic)]
         summary.append(f"{check} {mode} {corner}: {len(ends)} ends, difference mean {mean:+.2f} ps, deviation "
                        f"{spread:.2f} ps, from {min(differences):+.2f} to {optimistic:+.2f} ps; worst sign-off "
-                       f"{signoff[ends[0]]:.2f} ps, flow {flow[flow_corner][ends[0]][flow_check]:.2f} ps; flow most "
+                       f"{signoff[ends[0]]:.2f} ps, flow {flow[flow_corner][ends[0]][check]:.2f} ps; flow most "
                        f"optimistic by {optimistic:+.2f} ps at {at}")
         if check == "hold":
             hold_worst = max(hold_worst, optimistic)
+    return hold_worst
+
+
+def compare(args):
+    lines = [f"# Written by flow/correlation.py from {args.signoff} and {args.flow}",
+             "# slack in ps; difference is flow minus sign-off, so a positive one reads the end better than sign-off"]
+    summary = []
+    hold_worst = {mode: compare_mode(args, mode, lines, summary) for mode in args.modes}
     lines.append("")
     lines.extend(f"summary: {line}" for line in summary)
     text = "\n".join(lines) + "\n"
@@ -106,26 +113,36 @@ def compare(args):
         print(f"correlation: table written to {args.output}", flush=True)
     print("\n".join(summary if args.quiet else lines[2:]))
 
-    # Hold the ECO's hold margin to the correlation
-    if args.hold_margin is not None:
-        verdict = "covers" if args.hold_margin >= hold_worst else "falls short of"
-        print(f"correlation: the ECO's hold margin of {args.hold_margin:.2f} ps {verdict} the {hold_worst:+.2f} ps by "
-              f"which the flow reads a worst hold end better than sign-off")
-        if args.hold_margin < hold_worst:
-            return 1
+    # Hold the ECO's hold margin to the correlation of each mode
+    if args.hold_margin is None:
+        return 0
+    short = []
+    for mode, optimistic in hold_worst.items():
+        verdict = "covers" if args.hold_margin >= optimistic else "falls short of"
+        print(f"correlation: {mode}: the ECO's hold margin of {args.hold_margin:.2f} ps {verdict} the "
+              f"{optimistic:+.2f} ps by which the flow reads a worst hold end better than sign-off")
+        if args.hold_margin < optimistic:
+            short.append(mode)
+    if short:
+        print(f"correlation: FAIL the hold margin falls short in {len(short)} of {len(hold_worst)} modes: "
+              f"{', '.join(short)}")
+        return 1
+    print(f"correlation: the hold margin covers all {len(hold_worst)} modes")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    ends = commands.add_parser("ends", help="list sign-off's worst ends for the flow to time")
+    ends = commands.add_parser("ends", help="list sign-off's worst ends of one mode for the flow to time")
     ends.add_argument("--signoff", required=True, help="timing folder of a sign-off run")
+    ends.add_argument("--mode", required=True, help="sign-off mode, such as func")
     ends.add_argument("--count", type=int, default=100)
     ends.add_argument("--ends", required=True, help="file of end pins to write")
     table = commands.add_parser("compare", help="compare the flow's slack with sign-off's, end by end")
     table.add_argument("--signoff", required=True, help="timing folder of a sign-off run")
-    table.add_argument("--flow", required=True, help="folder of the flow's slow.tsv and fast.tsv")
+    table.add_argument("--flow", required=True, help="folder of the flow's tables, MODE_slow.tsv and MODE_fast.tsv")
+    table.add_argument("--modes", nargs="+", required=True, help="sign-off modes to compare")
     table.add_argument("--count", type=int, default=100)
     table.add_argument("--output", help="file for the whole table")
     table.add_argument("--quiet", action="store_true", help="print the summary only")
