@@ -140,7 +140,7 @@ layout-cts-run:
 
 # Route globally and in detail, fill the rows, and check the routed design
 layout-route:
-	$(LAYOUT_STAGE) route --after cts --input flow/write_def.tcl flow/route_checks.tcl \
+	$(LAYOUT_STAGE) route --after cts --input flow/write_def.tcl flow/route_checks.tcl flow/extract.tcl flow/extract_rc.tcl \
 	  --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" --setting "ROUTE_HOLD_ARGS=$(LAYOUT_ROUTE_HOLD_ARGS)" \
 	  --output $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROUTED) \
 	  -- $(MAKE) --no-print-directory layout-route-run
@@ -149,9 +149,10 @@ layout-route-run:
 	$(LAYOUT_FLOW) route
 	$(MAKE) --no-print-directory layout-route-checks
 
-# Write the final database, DEF, netlist, SPEF and the merged GDS of the routed design
+# Write the final database, DEF, netlist, SPEF and the merged GDS of the routed design, and time each sign-off mode
+# on that SPEF
 layout-final:
-	$(LAYOUT_STAGE) finish --after route --input flow/extract.tcl flow/extract_rc.tcl \
+	$(LAYOUT_STAGE) finish --after route --input flow/extract.tcl flow/extract_rc.tcl flow/mode_timing.tcl \
 	  --output $(addprefix $(LAYOUT_RESULTS)/6_final,.odb .def .gds .v .spef _slow.spef _fast.spef) \
 	  -- $(LAYOUT_FLOW) finish
 
@@ -159,7 +160,7 @@ layout-final:
 # the ECO variant, which sign-off reads, and draw them
 layout-eco:
 	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl flow/route_checks.tcl \
-	  flow/save_image.tcl \
+	  flow/mode_timing.tcl flow/save_image.tcl \
 	  --setting "ECO_HOLD_ARGS=$(LAYOUT_ECO_HOLD_ARGS)" --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" \
 	  --setting "NUM_CORES=$(LAYOUT_ECO_CORES)" \
 	  --output $(addprefix $(LAYOUT_FINAL),.odb .def .gds .v .spef _slow.spef _fast.spef .sdc) \
@@ -175,37 +176,48 @@ layout-eco-run:
 	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
 	$(MAKE) --no-print-directory layout-pictures LAYOUT_CORES=$(LAYOUT_CORES)
 
-# Time sign-off's worst ends on a layout as the ECO times them, one corner a session, and compare the slack end by
-# end with a sign-off run of the same layout. It fails where the flow reads one of the worst hold ends better than
-# sign-off by more than the ECO's hold margin.
+# Time sign-off's worst ends of each mode on a layout as the final report times the modes, one mode and corner a
+# session on the layout's own SPEF, and compare the slack end by end with a sign-off run of the same layout. It fails
+# where the flow reads one of a mode's worst hold ends better than sign-off by more than the ECO's hold margin.
 CORRELATION_LAYOUT  ?= $(LAYOUT_FINAL)
 CORRELATION_SIGNOFF ?= $(BUILD)/signoff/bislig_sce/timing
 CORRELATION_DIR     ?= $(LAYOUT_DIR)/correlation
+CORRELATION_MODES   := func scan_shift
 CORRELATION_MARGIN  := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
 CORRELATION_COMPARE  = $(PYTHON) flow/correlation.py compare --signoff $(CORRELATION_SIGNOFF) \
-  --hold-margin $(CORRELATION_MARGIN)
+  --modes $(CORRELATION_MODES) --hold-margin $(CORRELATION_MARGIN)
 layout-correlation:
-	$(PYTHON) flow/correlation.py ends --signoff $(CORRELATION_SIGNOFF) --ends $(CORRELATION_DIR)/ends.txt
-	$(MAKE) --no-print-directory layout-correlation-run CORRELATION_CORNER=slow
-	$(MAKE) --no-print-directory layout-correlation-run CORRELATION_CORNER=fast
+	for mode in $(CORRELATION_MODES); do \
+	  $(PYTHON) flow/correlation.py ends --signoff $(CORRELATION_SIGNOFF) --mode $$mode \
+	    --ends $(CORRELATION_DIR)/$${mode}_ends.txt || exit 1; \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory layout-correlation-run CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner \
+	      || exit 1; \
+	  done; \
+	done
 	$(CORRELATION_COMPARE) --flow $(CORRELATION_DIR) --output $(CORRELATION_DIR)/correlation.txt
 
 layout-correlation-run:
-	$(LAYOUT_FLOW) FLOW_VARIANT=correlation run RUN_SCRIPT=$(abspath flow/correlation_timing.tcl) \
-	  RUN_LOG_NAME_STEM=correlation_$(CORRELATION_CORNER) CORRELATION_CORNER=$(CORRELATION_CORNER) \
-	  CORRELATION_LAYOUT=$(abspath $(CORRELATION_LAYOUT)) CORRELATION_ENDS=$(abspath $(CORRELATION_DIR))/ends.txt \
-	  CORRELATION_OUTPUT=$(abspath $(CORRELATION_DIR))/$(CORRELATION_CORNER).tsv
+	$(LAYOUT_FLOW) FLOW_VARIANT=correlation run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) \
+	  RUN_LOG_NAME_STEM=correlation_$(CORRELATION_MODE)_$(CORRELATION_CORNER) \
+	  TIMING_CORNER=$(CORRELATION_CORNER) TIMING_SDC=$(abspath constraints/$(CORRELATION_MODE).sdc) \
+	  TIMING_LAYOUT=$(abspath $(CORRELATION_LAYOUT)) TIMING_ENDS=$(abspath $(CORRELATION_DIR))/$(CORRELATION_MODE)_ends.txt \
+	  TIMING_TABLE=$(abspath $(CORRELATION_DIR))/$(CORRELATION_MODE)_$(CORRELATION_CORNER).tsv
 
-# Show the correlation failing on the tables of layout-correlation with every hold slack of the flow raised by 50 ps
+# Show the correlation failing on the tables of layout-correlation, once for each mode with every hold slack of that
+# mode's fast table raised by 50 ps
 layout-correlation-bad:
-	mkdir -p $(CORRELATION_DIR)/bad
-	cp $(CORRELATION_DIR)/slow.tsv $(CORRELATION_DIR)/bad/slow.tsv
-	awk 'BEGIN { FS = OFS = "\t" } { $$3 += 50; print }' $(CORRELATION_DIR)/fast.tsv > $(CORRELATION_DIR)/bad/fast.tsv
-	if $(CORRELATION_COMPARE) --flow $(CORRELATION_DIR)/bad --quiet; then \
-	  echo "layout-correlation-bad: the raised hold slack passed"; exit 1; \
-	else \
-	  echo "layout-correlation-bad: failed as it must"; \
-	fi
+	@missed=0; for mode in $(CORRELATION_MODES); do \
+	  rm -rf $(CORRELATION_DIR)/bad; mkdir -p $(CORRELATION_DIR)/bad; \
+	  cp $(CORRELATION_DIR)/*.tsv $(CORRELATION_DIR)/bad/; \
+	  awk 'BEGIN { FS = OFS = "\t" } { $$3 += 50; print }' $(CORRELATION_DIR)/$${mode}_fast.tsv \
+	    > $(CORRELATION_DIR)/bad/$${mode}_fast.tsv; \
+	  $(PYTHON) tests/faults/expect_failure.py --name "correlation, $$mode hold raised" \
+	    --expect "^correlation: FAIL the hold margin falls short in 1 of [0-9]+ modes: $$mode$$" \
+	    -- $(CORRELATION_COMPARE) --flow $(CORRELATION_DIR)/bad --quiet || missed=$$((missed + 1)); \
+	done; \
+	echo "layout-correlation-bad: $$missed of $(words $(CORRELATION_MODES)) raised modes were not refused"; \
+	test $$missed -eq 0
 
 # Rerun one step from the database of the step before it, e.g. make layout-stage STAGE=3_3_place_gp
 layout-stage:
