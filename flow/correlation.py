@@ -67,43 +67,51 @@ def read_flow(path):
     return slacks
 
 
+def compare_set(args, mode, check, side, corner, flow, label, lines, summary):
+    """Compare one set of sign-off's worst ends with one reading of the flow, and return the differences"""
+    signoff = read_signoff(args.signoff, mode, corner, side)
+    ends = worst(signoff, args.count)
+    name = f"{check} {mode} {corner}{label}"
+    lines.append("")
+    lines.append(f"{name}: {'end':<60} {'sign-off':>9} {'flow':>9} {'diff':>7}")
+    differences = []
+    for pin in ends:
+        if pin not in flow:
+            sys.exit(f"correlation: the flow's table for {name} has no {pin}")
+        flow_slack = flow[pin][check]
+        if not math.isfinite(flow_slack) or abs(flow_slack) > 1e6:
+            sys.exit(f"correlation: the flow times no {check} path to {pin} for {name}")
+        difference = flow_slack - signoff[pin]
+        differences.append(difference)
+        lines.append(f"{name}: {pin:<60} {signoff[pin]:9.2f} {flow_slack:9.2f} {difference:+7.2f}")
+    optimistic = max(differences)
+    summary.append(f"{name}: {len(ends)} ends, difference mean {statistics.mean(differences):+.2f} ps, deviation "
+                   f"{statistics.pstdev(differences):.2f} ps, from {min(differences):+.2f} to {optimistic:+.2f} ps; "
+                   f"worst sign-off {signoff[ends[0]]:.2f} ps, flow {flow[ends[0]][check]:.2f} ps; flow most "
+                   f"optimistic by {optimistic:+.2f} ps at {ends[differences.index(optimistic)]}")
+    return optimistic
+
+
 def compare_mode(args, mode, lines, summary):
-    """Compare one mode's sets end by end, and return the most that the flow reads a hold end better"""
-    flow = {corner: read_flow(Path(args.flow) / f"{mode}_{corner}.tsv") for corner in ("slow", "fast")}
-    hold_worst = -math.inf
+    """Compare one mode's sets end by end, and return the most that each reading of the flow reads a hold end better"""
+    own = {corner: read_flow(Path(args.flow) / f"{mode}_{corner}.tsv") for corner in ("slow", "fast")}
+    layout = {corner: read_flow(Path(args.flow) / f"layout_{corner}.tsv") for corner in ("slow", "fast")}
+    hold = {"own": -math.inf, "layout": -math.inf}
     for check, side, corner, flow_corner in CHECKS:
-        signoff = read_signoff(args.signoff, mode, corner, side)
-        ends = worst(signoff, args.count)
-        lines.append("")
-        lines.append(f"{check} {mode} {corner}: {'end':<60} {'sign-off':>9} {'flow':>9} {'diff':>7}")
-        differences = []
-        for pin in ends:
-            if pin not in flow[flow_corner]:
-                sys.exit(f"correlation: the flow's {mode} {flow_corner} table has no {pin}")
-            flow_slack = flow[flow_corner][pin][check]
-            if not math.isfinite(flow_slack) or abs(flow_slack) > 1e6:
-                sys.exit(f"correlation: the flow times no {check} path to {pin} in {mode} at its {flow_corner} corner")
-            difference = flow_slack - signoff[pin]
-            differences.append(difference)
-            lines.append(f"{check} {mode} {corner}: {pin:<60} {signoff[pin]:9.2f} {flow_slack:9.2f} {difference:+7.2f}")
-        mean = statistics.mean(differences)
-        spread = statistics.pstdev(differences)
-        optimistic = max(differences)
-        at = ends[differences.index(optimistic)]
-        summary.append(f"{check} {mode} {corner}: {len(ends)} ends, difference mean {mean:+.2f} ps, deviation "
-                       f"{spread:.2f} ps, from {min(differences):+.2f} to {optimistic:+.2f} ps; worst sign-off "
-                       f"{signoff[ends[0]]:.2f} ps, flow {flow[flow_corner][ends[0]][check]:.2f} ps; flow most "
-                       f"optimistic by {optimistic:+.2f} ps at {at}")
+        optimistic = compare_set(args, mode, check, side, corner, own[flow_corner], "", lines, summary)
         if check == "hold":
-            hold_worst = max(hold_worst, optimistic)
-    return hold_worst
+            hold["own"] = max(hold["own"], optimistic)
+            optimistic = compare_set(args, mode, check, side, corner, layout[flow_corner], " (layout's constraints)",
+                                     lines, summary)
+            hold["layout"] = max(hold["layout"], optimistic)
+    return hold
 
 
 def compare(args):
     lines = [f"# Written by flow/correlation.py from {args.signoff} and {args.flow}",
              "# slack in ps; difference is flow minus sign-off, so a positive one reads the end better than sign-off"]
     summary = []
-    hold_worst = {mode: compare_mode(args, mode, lines, summary) for mode in args.modes}
+    hold = {mode: compare_mode(args, mode, lines, summary) for mode in args.modes}
     lines.append("")
     lines.extend(f"summary: {line}" for line in summary)
     text = "\n".join(lines) + "\n"
@@ -113,21 +121,25 @@ def compare(args):
         print(f"correlation: table written to {args.output}", flush=True)
     print("\n".join(summary if args.quiet else lines[2:]))
 
-    # Hold the ECO's hold margin to the correlation of each mode
+    # Hold the ECO's hold margin to each mode, as the mode's own constraints and as the layout's read its hold ends
     if args.hold_margin is None:
         return 0
     short = []
-    for mode, optimistic in hold_worst.items():
+    for mode, readings in hold.items():
+        optimistic = max(readings.values())
         verdict = "covers" if args.hold_margin >= optimistic else "falls short of"
-        print(f"correlation: {mode}: the ECO's hold margin of {args.hold_margin:.2f} ps {verdict} the "
-              f"{optimistic:+.2f} ps by which the flow reads a worst hold end better than sign-off")
+        line = (f"{mode}: the ECO's hold margin of {args.hold_margin:.2f} ps {verdict} the {optimistic:+.2f} ps by "
+                f"which the flow reads a worst hold end better than sign-off (the mode's own constraints "
+                f"{readings['own']:+.2f} ps, the layout's {readings['layout']:+.2f} ps)")
         if args.hold_margin < optimistic:
             short.append(mode)
+            print(f"correlation: FAIL {line}")
+        else:
+            print(f"correlation: ok    {line}")
     if short:
-        print(f"correlation: FAIL the hold margin falls short in {len(short)} of {len(hold_worst)} modes: "
-              f"{', '.join(short)}")
+        print(f"correlation: the hold margin falls short in {len(short)} of {len(hold)} modes: {', '.join(short)}")
         return 1
-    print(f"correlation: the hold margin covers all {len(hold_worst)} modes")
+    print(f"correlation: the hold margin covers all {len(hold)} modes")
     return 0
 
 
@@ -141,7 +153,8 @@ def main():
     ends.add_argument("--ends", required=True, help="file of end pins to write")
     table = commands.add_parser("compare", help="compare the flow's slack with sign-off's, end by end")
     table.add_argument("--signoff", required=True, help="timing folder of a sign-off run")
-    table.add_argument("--flow", required=True, help="folder of the flow's tables, MODE_slow.tsv and MODE_fast.tsv")
+    table.add_argument("--flow", required=True,
+                       help="folder of the flow's tables, MODE_CORNER.tsv of each mode and layout_CORNER.tsv")
     table.add_argument("--modes", nargs="+", required=True, help="sign-off modes to compare")
     table.add_argument("--count", type=int, default=100)
     table.add_argument("--output", help="file for the whole table")

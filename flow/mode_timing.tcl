@@ -1,9 +1,9 @@
 # Slack of one mode at one corner
 
 set corner $::env(TIMING_CORNER)
-set mode_sdc $::env(TIMING_SDC)
-set mode [file rootname [file tail $mode_sdc]]
 set layout $::env(TIMING_LAYOUT)
+set sdc $::env(TIMING_SDC)
+set mode [expr {$sdc eq "$layout.sdc" ? "layout" : [file rootname [file tail $sdc]]}]
 
 # Load one corner only, as sign-off does
 # With both corners in one session, the mode's port budgets would take one reference pin for both corners, where
@@ -14,9 +14,22 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $layout.odb
 read_spef ${layout}_$corner.spef
 
-# Read the mode behind the built trees, so that its budgets count from the mean clock arrival of this layout
+# Read a mode behind the built trees, so that its budgets count from the mean clock arrival of this layout
+# The layout's own constraints, which the ECO and the final checks read, keep the reference pins that the clock tree
+# stage chose. The flow wrote the slow library's name into their driving cells, and this session may hold only the
+# fast one, so the name is taken off.
 set ::clock_tree_built 1
-read_sdc $mode_sdc
+if {$mode eq "layout"} {
+  set handle [open $sdc]
+  set constraints [read $handle]
+  close $handle
+  regsub -all -- {-library \S+ } $constraints {} constraints
+  set sdc $::env(OBJECTS_DIR)/layout_$corner.sdc
+  set handle [open $sdc w]
+  puts -nonewline $handle $constraints
+  close $handle
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold slack in ps
