@@ -176,9 +176,11 @@ layout-eco-run:
 	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
 	$(MAKE) --no-print-directory layout-pictures LAYOUT_CORES=$(LAYOUT_CORES)
 
-# Time sign-off's worst ends of each mode on a layout as the final report times the modes, one mode and corner a
-# session on the layout's own SPEF, and compare the slack end by end with a sign-off run of the same layout. It fails
-# where the flow reads one of a mode's worst hold ends better than sign-off by more than the ECO's hold margin.
+# Time sign-off's worst ends of each mode on a layout, one corner a session on the layout's own SPEF, and compare the
+# slack end by end with a sign-off run of the same layout. Each mode is timed with its own constraints, as the final
+# report times it, and its hold ends also with the layout's own constraints, as the ECO and the final checks read
+# them. It fails where either reads one of a mode's worst hold ends better than sign-off by more than the ECO's hold
+# margin.
 CORRELATION_LAYOUT  ?= $(LAYOUT_FINAL)
 CORRELATION_SIGNOFF ?= $(BUILD)/signoff/bislig_sce/timing
 CORRELATION_DIR     ?= $(LAYOUT_DIR)/correlation
@@ -190,6 +192,9 @@ layout-correlation:
 	for mode in $(CORRELATION_MODES); do \
 	  $(PYTHON) flow/correlation.py ends --signoff $(CORRELATION_SIGNOFF) --mode $$mode \
 	    --ends $(CORRELATION_DIR)/$${mode}_ends.txt || exit 1; \
+	done
+	sort -u $(foreach mode,$(CORRELATION_MODES),$(CORRELATION_DIR)/$(mode)_ends.txt) > $(CORRELATION_DIR)/layout_ends.txt
+	for mode in $(CORRELATION_MODES) layout; do \
 	  for corner in slow fast; do \
 	    $(MAKE) --no-print-directory layout-correlation-run CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner \
 	      || exit 1; \
@@ -197,26 +202,28 @@ layout-correlation:
 	done
 	$(CORRELATION_COMPARE) --flow $(CORRELATION_DIR) --output $(CORRELATION_DIR)/correlation.txt
 
+CORRELATION_SDC = $(if $(filter layout,$(CORRELATION_MODE)),$(abspath $(CORRELATION_LAYOUT)).sdc,$(abspath \
+  constraints/$(CORRELATION_MODE).sdc))
 layout-correlation-run:
 	$(LAYOUT_FLOW) FLOW_VARIANT=correlation run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) \
 	  RUN_LOG_NAME_STEM=correlation_$(CORRELATION_MODE)_$(CORRELATION_CORNER) \
-	  TIMING_CORNER=$(CORRELATION_CORNER) TIMING_SDC=$(abspath constraints/$(CORRELATION_MODE).sdc) \
-	  TIMING_LAYOUT=$(abspath $(CORRELATION_LAYOUT)) TIMING_ENDS=$(abspath $(CORRELATION_DIR))/$(CORRELATION_MODE)_ends.txt \
+	  TIMING_CORNER=$(CORRELATION_CORNER) TIMING_SDC=$(CORRELATION_SDC) TIMING_LAYOUT=$(abspath $(CORRELATION_LAYOUT)) \
+	  TIMING_ENDS=$(abspath $(CORRELATION_DIR))/$(CORRELATION_MODE)_ends.txt \
 	  TIMING_TABLE=$(abspath $(CORRELATION_DIR))/$(CORRELATION_MODE)_$(CORRELATION_CORNER).tsv
 
-# Show the correlation failing on the tables of layout-correlation, once for each mode with every hold slack of that
-# mode's fast table raised by 50 ps
+# Show the correlation failing on the tables of layout-correlation with every hold slack of one fast table raised by
+# 50 ps, once for each mode's own table and once for the layout's, which serves every mode
 layout-correlation-bad:
-	@missed=0; for mode in $(CORRELATION_MODES); do \
+	@missed=0; for table in $(addsuffix _fast,$(CORRELATION_MODES) layout); do \
+	  mode=$${table%_fast}; [ $$mode = layout ] && mode='[a-z_]+'; \
 	  rm -rf $(CORRELATION_DIR)/bad; mkdir -p $(CORRELATION_DIR)/bad; \
 	  cp $(CORRELATION_DIR)/*.tsv $(CORRELATION_DIR)/bad/; \
-	  awk 'BEGIN { FS = OFS = "\t" } { $$3 += 50; print }' $(CORRELATION_DIR)/$${mode}_fast.tsv \
-	    > $(CORRELATION_DIR)/bad/$${mode}_fast.tsv; \
-	  $(PYTHON) tests/faults/expect_failure.py --name "correlation, $$mode hold raised" \
-	    --expect "^correlation: FAIL the hold margin falls short in 1 of [0-9]+ modes: $$mode$$" \
+	  awk 'BEGIN { FS = OFS = "\t" } { $$3 += 50; print }' $(CORRELATION_DIR)/$$table.tsv > $(CORRELATION_DIR)/bad/$$table.tsv; \
+	  $(PYTHON) tests/faults/expect_failure.py --name "correlation, $$table raised" \
+	    --expect "^correlation: FAIL $$mode: .* falls short of the \+5[0-9]\.[0-9]{2} ps" \
 	    -- $(CORRELATION_COMPARE) --flow $(CORRELATION_DIR)/bad --quiet || missed=$$((missed + 1)); \
 	done; \
-	echo "layout-correlation-bad: $$missed of $(words $(CORRELATION_MODES)) raised modes were not refused"; \
+	echo "layout-correlation-bad: $$missed of $(words $(CORRELATION_MODES) layout) raised tables were not refused"; \
 	test $$missed -eq 0
 
 # Rerun one step from the database of the step before it, e.g. make layout-stage STAGE=3_3_place_gp
