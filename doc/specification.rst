@@ -176,6 +176,13 @@ better than sign-off, rerouting the nets that the ECO touches took up to
 0.16 + 0.12 + 2 = 2.28 ps, rounded up to 2.5 ps. You can measure the
 correlation again on any layout that has a sign-off run with ``make
 layout-correlation`` (see the run record Flow extraction against sign-off).
+It times func and scan_shift with their own constraints and with the
+layout's, which the ECO reads. On run N the layout's constraints read the
+loader's input hold ends up to 1.06 ps better than sign-off at FF, because
+their port budgets keep the reference pin of the clock tree stage. The first
+term is then 1.06 ps, and an end that the ECO leaves at 2.5 ps can keep as
+little as 2.5 - 1.06 - 0.12 = 1.32 ps at sign-off (see the run record Final
+checks on the flow's extraction).
 
 The hold cells and the wrapper flip-flops sit in a channel on the macro's pin
 side. A weight macro has 521 signal pins (265 inputs and 256 outputs) along its

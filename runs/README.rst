@@ -37,6 +37,7 @@ trial of the metal-only ECO              ECO, sign-off    +21.8 (SO)  0         
 run N, spares, ECO on sign-off's RC      sign-off PASS    +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``20_release_1_2.rst``
 run N rebuilt from a clean clone         sign-off PASS    +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``20_release_1_2.rst``
 release run on run N's layout            release PASS     +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``20_release_1_2.rst``
+run N, final checks on the flow's RC     final, ECO       +21.8       0            +2.9        0         0      12,452        ``21_final_checks_extraction.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -53,4 +54,6 @@ on run N's layout (release 1.2). ``make_signoff_1_1.txt`` is release 1.1's
 ``make signoff`` and ``closing_make_signoff.txt`` release 1.0's.
 ``hold_cells_1_0.txt``, ``hold_cells_1_1.txt`` and ``hold_cells_1_2.txt``
 count the hold cells of run K, run L and run N. ``faults_1_1.txt`` holds the
-verdict lines of the faults check on run L's layout.
+verdict lines of the faults check on run L's layout. The row of the final
+checks gives the flow's own slack check of run N's final views on the flow's
+extraction, within 0.01 ps of sign-off's figures.

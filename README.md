@@ -183,9 +183,16 @@ limits of the evidence remain:
   SRAMs are timed on those views with a 10% derate.
 - Hold has 2.9 ps of margin at FF. The ECO keeps 2.5 ps on an extraction
   that equals sign-off's byte for byte apart from the date line, and 2 ps of
-  that is a choice, not a measurement. The routed design's own slack check
-  and the final report's figures still come from the layout tool's
-  extraction, and the correlation was measured in func mode alone, on run L.
+  that is a choice, not a measurement. The flow's slack checks and its final
+  report time the same extraction, and the final report's worst slack of
+  func and scan_shift is within 0.16 ps of sign-off's. But the ECO reads the
+  layout's own constraints, whose port budgets keep the reference pin of the
+  clock tree stage, and these read the loader's input hold ends up to
+  1.06 ps better than sign-off at FF and 2.65 ps at SS.
+  `make layout-correlation` therefore fails on run N by 0.15 ps, and an end
+  that the ECO left at 2.5 ps could keep 1.32 ps at sign-off rather than
+  2 ps (see
+  [runs/21_final_checks_extraction.rst](runs/21_final_checks_extraction.rst)).
 - Most remaining hold cells sit on the SRAM write data, about one an input,
   because the SRAM's hold outlasts its flip-flop's clock to output at FF. An
   earlier SRAM clock would spare them only at about 50 ps at SS, over the
@@ -242,7 +249,7 @@ with a line that counts the passed and failed steps. Other targets:
 | `make handoff` | after `make signoff`: writes and checks the hand-off views in `build/handoff/` |
 | `make all` | `make signoff`, then `make handoff` |
 | `make grid-doc` | prints the tables of the grid description and draws the IR map into `build/docs/`, naming the run from `runs/` |
-| `make layout-correlation` | times sign-off's worst setup and hold ends as the ECO does and compares the slack end by end with a sign-off run of the same layout |
+| `make layout-correlation` | times sign-off's worst setup and hold ends of func and scan_shift in the flow, with each mode's own constraints and with the layout's, and compares the slack end by end with a sign-off run of the same layout |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
 | `make synth-eco` | applies an ECO's RTL patch (`ECO_PATCH`, by default the trial's) to a copy of the RTL and synthesizes it as the ECO's reference |
 | `make layout-metal-eco` | wires a change file (`ECO_CHANGE`) into the spare cells of a routed base (`METAL_ECO_BASE`) with metal and vias alone, see the integration notes |
