@@ -114,20 +114,27 @@ export ROUTE_ADJUSTMENT_M6        = 0.10
 export ROUTE_HOLD_SLACK_MARGIN    = 5
 export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/route_again.tcl
 
-# Final views
-# The final views and the ECO take their parasitics from OpenROAD's extraction of the design's DEF, as sign-off does:
-# the kit's rules, its first model, and the cut resistances of the kit's setRC.tcl in ohms, with V9 taking V8's.
-export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_views.tcl
+# Extraction
+# The checks of the routed design, the final views and the ECO take their parasitics from OpenROAD's extraction of
+# the design's DEF, as sign-off does: the kit's rules, its first model, and the cut resistances of the kit's
+# setRC.tcl in ohms, with V9 taking V8's.
 export EXTRACTION_EXE       ?= openroad
 export EXTRACTION_LEFS       = $(SC_LEF) $(ADDITIONAL_LEFS)
 export EXTRACTION_CUT_OHMS   = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+# Final views
+# The final report times each of sign-off's modes on the final views' parasitics.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_views.tcl
+export MODE_SDC_FILES        = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc
 
 # ECO on the routed design
 # The hold margin comes from make layout-correlation on run L's final views. Timed on sign-off's extraction, the flow
 # read none of sign-off's 100 worst hold ends at FF and at SS more than 0.16 ps better than sign-off. Routing the
 # nets that run L's ECO had touched took another 0.12 ps off the hold slack that its repair had reached. Both are
 # covered, and 2 ps of hold slack is kept at sign-off, so 0.16 + 0.12 + 2 = 2.28 ps, rounded up to 2.5 ps.
+# Note that on run N the ECO's constraints read the loader's input hold ends up to 1.06 ps better than sign-off at FF,
+# because their port budgets keep the reference pin that the clock tree stage chose.
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN  = 2.5
 

@@ -141,7 +141,7 @@ layout-cts-run:
 
 # Route globally and in detail, fill the rows, and check the routed design
 layout-route:
-	$(LAYOUT_STAGE) route --after cts --input flow/write_def.tcl flow/route_checks.tcl \
+	$(LAYOUT_STAGE) route --after cts --input flow/write_def.tcl flow/route_checks.tcl flow/extract.tcl flow/extract_rc.tcl \
 	  --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" --setting "ROUTE_HOLD_ARGS=$(LAYOUT_ROUTE_HOLD_ARGS)" \
 	  --output $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROUTED) \
 	  -- $(MAKE) --no-print-directory layout-route-run
@@ -150,9 +150,10 @@ layout-route-run:
 	$(LAYOUT_FLOW) route
 	$(MAKE) --no-print-directory layout-route-checks
 
-# Write the final database, DEF, netlist, SPEF and the merged GDS of the routed design
+# Write the final database, DEF, netlist, SPEF and the merged GDS of the routed design, and time each sign-off mode
+# on that SPEF
 layout-final:
-	$(LAYOUT_STAGE) finish --after route --input flow/extract.tcl flow/extract_rc.tcl \
+	$(LAYOUT_STAGE) finish --after route --input flow/extract.tcl flow/extract_rc.tcl flow/mode_timing.tcl \
 	  --output $(addprefix $(LAYOUT_RESULTS)/6_final,.odb .def .gds .v .spef _slow.spef _fast.spef) \
 	  -- $(LAYOUT_FLOW) finish
 
@@ -160,7 +161,7 @@ layout-final:
 # the ECO variant, which sign-off reads, and draw them
 layout-eco:
 	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl flow/route_checks.tcl \
-	  flow/save_image.tcl \
+	  flow/mode_timing.tcl flow/save_image.tcl \
 	  --setting "ECO_HOLD_ARGS=$(LAYOUT_ECO_HOLD_ARGS)" --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" \
 	  --setting "NUM_CORES=$(LAYOUT_ECO_CORES)" \
 	  --output $(addprefix $(LAYOUT_FINAL),.odb .def .gds .v .spef _slow.spef _fast.spef .sdc) \
@@ -176,37 +177,55 @@ layout-eco-run:
 	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
 	$(MAKE) --no-print-directory layout-pictures LAYOUT_CORES=$(LAYOUT_CORES)
 
-# Time sign-off's worst ends on a layout as the ECO times them, one corner a session, and compare the slack end by
-# end with a sign-off run of the same layout. It fails where the flow reads one of the worst hold ends better than
-# sign-off by more than the ECO's hold margin.
+# Time sign-off's worst ends of each mode on a layout, one corner a session on the layout's own SPEF, and compare the
+# slack end by end with a sign-off run of the same layout. Each mode is timed with its own constraints, as the final
+# report times it, and its hold ends also with the layout's own constraints, as the ECO and the final checks read
+# them. It fails where either reads one of a mode's worst hold ends better than sign-off by more than the ECO's hold
+# margin.
 CORRELATION_LAYOUT  ?= $(LAYOUT_FINAL)
 CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/timing
 CORRELATION_DIR     ?= $(LAYOUT_DIR)/correlation
+CORRELATION_MODES   := func scan_shift
 CORRELATION_MARGIN  := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
 CORRELATION_COMPARE  = $(PYTHON) flow/correlation.py compare --signoff $(CORRELATION_SIGNOFF) \
-  --hold-margin $(CORRELATION_MARGIN)
+  --modes $(CORRELATION_MODES) --hold-margin $(CORRELATION_MARGIN)
 layout-correlation:
-	$(PYTHON) flow/correlation.py ends --signoff $(CORRELATION_SIGNOFF) --ends $(CORRELATION_DIR)/ends.txt
-	$(MAKE) --no-print-directory layout-correlation-run CORRELATION_CORNER=slow
-	$(MAKE) --no-print-directory layout-correlation-run CORRELATION_CORNER=fast
+	for mode in $(CORRELATION_MODES); do \
+	  $(PYTHON) flow/correlation.py ends --signoff $(CORRELATION_SIGNOFF) --mode $$mode \
+	    --ends $(CORRELATION_DIR)/$${mode}_ends.txt || exit 1; \
+	done
+	sort -u $(foreach mode,$(CORRELATION_MODES),$(CORRELATION_DIR)/$(mode)_ends.txt) > $(CORRELATION_DIR)/layout_ends.txt
+	for mode in $(CORRELATION_MODES) layout; do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory layout-correlation-run CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner \
+	      || exit 1; \
+	  done; \
+	done
 	$(CORRELATION_COMPARE) --flow $(CORRELATION_DIR) --output $(CORRELATION_DIR)/correlation.txt
 
+CORRELATION_SDC = $(if $(filter layout,$(CORRELATION_MODE)),$(abspath $(CORRELATION_LAYOUT)).sdc,$(abspath \
+  constraints/$(CORRELATION_MODE).sdc))
 layout-correlation-run:
-	$(LAYOUT_FLOW) FLOW_VARIANT=correlation run RUN_SCRIPT=$(abspath flow/correlation_timing.tcl) \
-	  RUN_LOG_NAME_STEM=correlation_$(CORRELATION_CORNER) CORRELATION_CORNER=$(CORRELATION_CORNER) \
-	  CORRELATION_LAYOUT=$(abspath $(CORRELATION_LAYOUT)) CORRELATION_ENDS=$(abspath $(CORRELATION_DIR))/ends.txt \
-	  CORRELATION_OUTPUT=$(abspath $(CORRELATION_DIR))/$(CORRELATION_CORNER).tsv
+	$(LAYOUT_FLOW) FLOW_VARIANT=correlation run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) \
+	  RUN_LOG_NAME_STEM=correlation_$(CORRELATION_MODE)_$(CORRELATION_CORNER) \
+	  TIMING_CORNER=$(CORRELATION_CORNER) TIMING_SDC=$(CORRELATION_SDC) TIMING_LAYOUT=$(abspath $(CORRELATION_LAYOUT)) \
+	  TIMING_ENDS=$(abspath $(CORRELATION_DIR))/$(CORRELATION_MODE)_ends.txt \
+	  TIMING_TABLE=$(abspath $(CORRELATION_DIR))/$(CORRELATION_MODE)_$(CORRELATION_CORNER).tsv
 
-# Show the correlation failing on the tables of layout-correlation with every hold slack of the flow raised by 50 ps
+# Show the correlation failing on the tables of layout-correlation with every hold slack of one fast table raised by
+# 50 ps, once for each mode's own table and once for the layout's, which serves every mode
 layout-correlation-bad:
-	mkdir -p $(CORRELATION_DIR)/bad
-	cp $(CORRELATION_DIR)/slow.tsv $(CORRELATION_DIR)/bad/slow.tsv
-	awk 'BEGIN { FS = OFS = "\t" } { $$3 += 50; print }' $(CORRELATION_DIR)/fast.tsv > $(CORRELATION_DIR)/bad/fast.tsv
-	if $(CORRELATION_COMPARE) --flow $(CORRELATION_DIR)/bad --quiet; then \
-	  echo "layout-correlation-bad: the raised hold slack passed"; exit 1; \
-	else \
-	  echo "layout-correlation-bad: failed as it must"; \
-	fi
+	@missed=0; for table in $(addsuffix _fast,$(CORRELATION_MODES) layout); do \
+	  mode=$${table%_fast}; [ $$mode = layout ] && mode='[a-z_]+'; \
+	  rm -rf $(CORRELATION_DIR)/bad; mkdir -p $(CORRELATION_DIR)/bad; \
+	  cp $(CORRELATION_DIR)/*.tsv $(CORRELATION_DIR)/bad/; \
+	  awk 'BEGIN { FS = OFS = "\t" } { $$3 += 50; print }' $(CORRELATION_DIR)/$$table.tsv > $(CORRELATION_DIR)/bad/$$table.tsv; \
+	  $(PYTHON) tests/faults/expect_failure.py --name "correlation, $$table raised" \
+	    --expect "^correlation: FAIL $$mode: .* falls short of the \+5[0-9]\.[0-9]{2} ps" \
+	    -- $(CORRELATION_COMPARE) --flow $(CORRELATION_DIR)/bad --quiet || missed=$$((missed + 1)); \
+	done; \
+	echo "layout-correlation-bad: $$missed of $(words $(CORRELATION_MODES) layout) raised tables were not refused"; \
+	test $$missed -eq 0
 
 # Rerun one step from the database of the step before it, e.g. make layout-stage STAGE=3_3_place_gp
 layout-stage:
