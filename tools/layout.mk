@@ -204,7 +204,7 @@ layout-correlation:
 	$(CORRELATION_COMPARE) --flow $(CORRELATION_DIR) --output $(CORRELATION_DIR)/correlation.txt
 
 CORRELATION_SDC = $(if $(filter layout,$(CORRELATION_MODE)),$(abspath $(CORRELATION_LAYOUT)).sdc,$(abspath \
-  constraints/$(CORRELATION_MODE).sdc))
+  $(CONSTRAINTS)/$(CORRELATION_MODE).sdc))
 layout-correlation-run:
 	$(LAYOUT_FLOW) FLOW_VARIANT=correlation run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) \
 	  RUN_LOG_NAME_STEM=correlation_$(CORRELATION_MODE)_$(CORRELATION_CORNER) \
