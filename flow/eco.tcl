@@ -5,9 +5,7 @@ source [file join [file dirname [info script]] extract.tcl]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_FROM).odb
-read_sdc $::env(ECO_FROM).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -22,6 +20,13 @@ extract_wires $::env(OBJECTS_DIR)/6_eco_input.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_input.spef
 }
+# Read the layout's constraints behind the routed trees and their extracted wires
+# The routed design's own constraints keep the reference pins of the port budgets that the clock tree stage chose.
+# Read again here, the budgets count from the pins nearest the mean arrival on these wires, as sign-off picks them.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min

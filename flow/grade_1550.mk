@@ -8,3 +8,4 @@ GRADE_CONSTRAINTS = constraints/1550
 # Constraints
 export SDC_FILE   = $(PROJECT_DIR)/constraints/1550/flow.sdc
 export LAYOUT_SDC = $(SDC_FILE)
+export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/1550/func.sdc $(PROJECT_DIR)/constraints/1550/scan_shift.sdc
