@@ -18,10 +18,11 @@ CONSTRAINTS    := $(or $(GRADE_CONSTRAINTS),constraints)
 SIGNOFF_CONFIG := $(or $(GRADE_SIGNOFF),signoff/bislig_sce.toml)
 SIGNOFF_NAME   := $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_OUT    := $(BUILD)/signoff/$(SIGNOFF_NAME)
+SIGNOFF_FINAL  ?= runs/signoff_final$(addprefix _,$(GRADE)).txt
 SIGNOFF_CORES  ?= 4
 SIGNOFF_ARGS   ?=
 
-.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc clean
+.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -90,20 +91,38 @@ eco-trial: macro-views
 	  CLOCK_DIR=$(BUILD)/checks/eco_trial_clock
 
 # Print the tables of the grid description and draw the IR map from the final layout and its sign-off run
-# The run's name comes from runs/: the sign-off run must hold the recorded figures, and the title of the recorded
-# run's verdict lines names its layout's run.
+# The run's name comes from runs/: the sign-off run must hold the level's recorded figures, and the title of the
+# level's own verdict lines (SIGNOFF_FINAL) names its layout's run.
 DOC_DIR    := $(BUILD)/docs
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+DOC_RECORDS = --records runs --level $(SIGNOFF_NAME) --verdicts $(SIGNOFF_FINAL) --signoff $(SIGNOFF_OUT)
 grid-doc:
 	mkdir -p $(DOC_DIR)
-	$(PYTHON) flow/grid_tracks.py --records runs --signoff $(SIGNOFF_OUT) --layout $(ECO_RESULTS) \
+	$(PYTHON) flow/grid_tracks.py $(DOC_RECORDS) --layout $(ECO_RESULTS) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
 	  --bumps flow/bumps.csv --sources signoff/bumps.toml > $(DOC_DIR)/power_grid_tables.rst.partial
 	mv $(DOC_DIR)/power_grid_tables.rst.partial $(DOC_DIR)/power_grid_tables.rst
-	$(PYTHON) flow/ir_map.py --records runs --signoff $(SIGNOFF_OUT) --layout $(ECO_RESULTS) \
+	$(PYTHON) flow/ir_map.py $(DOC_RECORDS) --layout $(ECO_RESULTS) \
 	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(DOC_DIR)/$(SIGNOFF_NAME)_ir.png \
 	  > $(DOC_DIR)/power_grid_ir.rst.partial
 	mv $(DOC_DIR)/power_grid_ir.rst.partial $(DOC_DIR)/power_grid_ir.rst
+
+# Show both scripts refusing to name the run from another level's records or verdict lines
+GRID_DOC_BAD := $(DOC_DIR)/bad
+grid-doc-bad:
+	@mkdir -p $(GRID_DOC_BAD)
+	sed 's|signoff/$(SIGNOFF_NAME)\.toml|signoff/$(SIGNOFF_NAME)_other.toml|' $(SIGNOFF_FINAL) > $(GRID_DOC_BAD)/verdicts.txt
+	@missed=0; \
+	$(PYTHON) tests/faults/expect_failure.py --name "grid tables, another level" \
+	  --expect "^grid_tracks: the sign-off run in .* is of the level $(SIGNOFF_NAME), not $(SIGNOFF_NAME)_other$$" -- \
+	  $(PYTHON) flow/grid_tracks.py $(DOC_RECORDS) --level $(SIGNOFF_NAME)_other --layout $(ECO_RESULTS) \
+	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "IR map, another level's verdict lines" \
+	  --expect "^grid_tracks: the title of .* names no run of signoff/$(SIGNOFF_NAME)\.toml" -- \
+	  $(PYTHON) flow/ir_map.py $(DOC_RECORDS) --verdicts $(GRID_DOC_BAD)/verdicts.txt --layout $(ECO_RESULTS) \
+	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(GRID_DOC_BAD)/ir.png \
+	  || missed=$$((missed + 1)); \
+	test $$missed -eq 0 && echo "grid-doc-bad: both scripts refused, as they must"
 
 clean:
 	rm -rf $(BUILD)/*

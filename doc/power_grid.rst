@@ -310,17 +310,25 @@ draws the map from sign-off's voltage files. With the layout and sign-off of
 
    LEF=$FLOW_HOME/platforms/asap7/lef
    MACROS="$LEF/fakeram_256x128.lef $LEF/fakeram_256x64.lef $LEF/fakeram7_64x256.lef"
-   python3 flow/grid_tracks.py --records runs --signoff build/signoff/bislig_sce \
+   RECORDS="--records runs --level bislig_sce --verdicts runs/signoff_final.txt"
+   python3 flow/grid_tracks.py $RECORDS --signoff build/signoff/bislig_sce \
      --layout build/layout/results/asap7/bislig_sce/eco \
      --lef $LEF/asap7_tech_1x_201209.lef $MACROS \
      --bumps flow/bumps.csv --sources signoff/bumps.toml
-   python3 flow/ir_map.py --records runs --signoff build/signoff/bislig_sce \
+   python3 flow/ir_map.py $RECORDS --signoff build/signoff/bislig_sce \
      --layout build/layout/results/asap7/bislig_sce/eco --lef $MACROS \
      --bumps flow/bumps.csv --sources signoff/bumps.toml --out doc/images/bislig_sce_ir.png
 
 Both scripts take the run's name, which goes into each table's comment and
 into the picture's PNG comment, from the run records: the sign-off run in ``--signoff``
-must have read the layout's DEF and hold the figures of ``runs/signoff.csv``,
-and the title of ``runs/signoff_final.txt`` names that layout's run. Both
-scripts stop with an error on a file that they cannot read in full, and when
-the sign-off run is not the recorded one.
+must be of the level ``--level``, must have read the layout's DEF and must hold
+that level's figures of ``runs/signoff.csv``, and the title of the level's
+verdict lines (``--verdicts``) names the level's configuration and that
+layout's run. The verdict lines of the 1.47 GHz grade are
+``runs/signoff_final.txt``, and those of the 1.55 GHz grade
+``runs/signoff_final_1550.txt``. ``make GRADE=1550 grid-doc`` passes the
+grade's level, verdict lines and sign-off run, and writes into
+``build/1550/docs/``. Both scripts stop with an error on a file that they
+cannot read in full, and when the sign-off run is not the recorded one.
+``make grid-doc-bad`` shows them refusing another level's name and another
+level's verdict lines.

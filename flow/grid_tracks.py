@@ -33,40 +33,44 @@ def fail(message):
     sys.exit(f"grid_tracks: {message}")
 
 
-def recorded_run(records, signoff, layout):
+def recorded_run(records, level, verdicts, signoff, layout):
     """Name of the run whose figures the records hold, once the sign-off run of this layout is shown to be that run"""
     try:
         report, _, _ = signoff_run(signoff, layout)
     except (OSError, ValueError) as error:
         fail(f"cannot name the run: {error}")
+    if report.get("name") != level:
+        fail(f"the sign-off run in {signoff} is of the level {report.get('name')}, not {level}")
 
     # Hold the sign-off run's figures to the recorded ones, at the six digits that the record keeps
     figures = report.get("figures", {})
     path = Path(records) / "signoff.csv"
     try:
         recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(open(path))
-                    if row["name"] == "bislig_sce"}
+                    if row["name"] == level}
     except (OSError, KeyError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
     if not recorded:
-        fail(f"{path} records no figure of bislig_sce")
+        fail(f"{path} records no figure of {level}")
     differing = [f"{name} {figures[name]:.6g} against {value:.6g}" if name in figures else f"{name} not measured"
                  for name, value in sorted(recorded.items())
                  if name not in figures or float(f"{figures[name]:.6g}") != value]
     if differing:
         fail(f"the sign-off run in {signoff} is not the recorded run ({', '.join(differing[:4])}); record it, and "
-             f"name its layout's run in the title of {Path(records) / 'signoff_final.txt'}")
+             f"name its layout's run in the title of {verdicts}")
 
-    # Read the run's name from the title of the recorded run's verdict lines
-    path = Path(records) / "signoff_final.txt"
+    # Read the run's name from the title of the recorded run's verdict lines, which must be the level's own
+    path = Path(verdicts)
     try:
         title = path.read_text().splitlines()[0]
     except (OSError, IndexError) as error:
         fail(f"cannot read the title of {path}: {error}")
+    if f"signoff/{level}.toml" not in title:
+        fail(f"the title of {path} names no run of signoff/{level}.toml: {title}")
     found = re.match(r"# Verdict lines of the whole sign-off run .* on the layout of run (\w+)\b", title)
     if not found:
         fail(f"the title of {path} names no run ('on the layout of run NAME'): {title}")
-    print(f"grid_tracks: the sign-off run matches the {len(recorded)} recorded figures of run {found.group(1)}",
+    print(f"grid_tracks: the sign-off run matches the {len(recorded)} recorded figures of {level}, run {found.group(1)}",
           file=sys.stderr)
     return found.group(1)
 
@@ -511,12 +515,14 @@ def main():
     parser.add_argument("--sources", required=True, help="the feed points given to sign-off (signoff/bumps.toml)")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um")
     parser.add_argument("--channel-max", type=float, default=15.0, help="widest gap between macros that counts as a channel, in um")
-    parser.add_argument("--records", required=True, help="the run records (runs/), which name the run")
+    parser.add_argument("--records", required=True, help="the run records (runs/), with the recorded figures")
+    parser.add_argument("--level", required=True, help="the sign-off level, as named in the records (bislig_sce)")
+    parser.add_argument("--verdicts", required=True, help="the recorded run's verdict lines, whose title names the run")
     parser.add_argument("--signoff", required=True, help="sign-off's folder of the block, from a run of this layout")
     args = parser.parse_args()
 
     def_path = f"{args.layout}/6_final.def"
-    run = recorded_run(args.records, args.signoff, def_path)
+    run = recorded_run(args.records, args.level, args.verdicts, args.signoff, def_path)
     print(f"grid_tracks: reading {def_path}", file=sys.stderr)
     layout, lef_layers, lef_macros = read_layout(def_path, args.lef)
     core = layout["core"]

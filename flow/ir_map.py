@@ -136,12 +136,14 @@ def main():
     parser.add_argument("--power-factor", type=float, default=1.25, help="the power, as a multiple of the workload's, at which the limit holds")
     parser.add_argument("--bin", type=float, default=1.0, help="bin size in um")
     parser.add_argument("--scale", type=int, default=3, help="pixels a bin")
-    parser.add_argument("--records", required=True, help="the run records (runs/), which name the run")
+    parser.add_argument("--records", required=True, help="the run records (runs/), with the recorded figures")
+    parser.add_argument("--level", required=True, help="the sign-off level, as named in the records (bislig_sce)")
+    parser.add_argument("--verdicts", required=True, help="the recorded run's verdict lines, whose title names the run")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     # Name the run, and read the layout, the bumps and the feed points
-    run = recorded_run(args.records, args.signoff, f"{args.layout}/6_final.def")
+    run = recorded_run(args.records, args.level, args.verdicts, args.signoff, f"{args.layout}/6_final.def")
     layout, _, _ = read_layout(f"{args.layout}/6_final.def", args.lef)
     die = layout["die"]
     macros = [box for name, master, box in layout["outlines"]]
