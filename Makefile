@@ -22,7 +22,7 @@ SIGNOFF_FINAL  ?= runs/signoff_final$(addprefix _,$(GRADE)).txt
 SIGNOFF_CORES  ?= 4
 SIGNOFF_ARGS   ?=
 
-.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad clean
+.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades compare-grades-bad clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -123,6 +123,33 @@ grid-doc-bad:
 	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(GRID_DOC_BAD)/ir.png \
 	  || missed=$$((missed + 1)); \
 	test $$missed -eq 0 && echo "grid-doc-bad: both scripts refused, as they must"
+
+# Compare the hand-off abstracts of the two grades, which must share the outline and every pin
+# Obstructions and other statements may differ, and are only reported.
+COMPARE_FIRST  ?= build/handoff/bislig_sce.lef
+COMPARE_SECOND ?= build/1550/handoff/bislig_sce.lef
+compare-grades:
+	$(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_SECOND)
+
+# Show the comparison failing on copies of the first abstract with one pin shape moved by a track and one pin removed,
+# after it has passed an unchanged copy
+COMPARE_BAD := $(BUILD)/compare_grades_bad
+compare-grades-bad:
+	@rm -rf $(COMPARE_BAD)
+	@mkdir -p $(COMPARE_BAD)
+	cp $(COMPARE_FIRST) $(COMPARE_BAD)/copy.lef
+	$(PYTHON) tests/faults/make_fault.py abstract-shape $(COMPARE_FIRST) $(COMPARE_BAD)/shape.lef \
+	  --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	$(PYTHON) tests/faults/make_fault.py abstract-pin $(COMPARE_FIRST) $(COMPARE_BAD)/pin.lef
+	$(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_BAD)/copy.lef
+	@missed=0; \
+	$(PYTHON) tests/faults/expect_failure.py --name "abstract, pin shape moved by a track" \
+	  --expect "^compare_abstracts: FAIL .* in pin shapes; obstructions and other statements equal$$" -- \
+	  $(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_BAD)/shape.lef || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "abstract, pin removed" \
+	  --expect "^compare_abstracts: FAIL .* in pin list; obstructions and other statements equal$$" -- \
+	  $(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_BAD)/pin.lef || missed=$$((missed + 1)); \
+	test $$missed -eq 0 && echo "compare-grades-bad: both bad abstracts failed, as they must"
 
 clean:
 	rm -rf $(BUILD)/*

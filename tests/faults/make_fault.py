@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+from decimal import Decimal
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
 
@@ -192,11 +193,80 @@ def plant_edits(edit_file, root):
         print(f"edits: {action} {words[1]} {rest}")
 
 
+def track_pitches(tech_lef):
+    """Direction and pitch of each routing layer of a technology LEF"""
+    with open(tech_lef) as handle:
+        text = handle.read()
+    layers = {}
+    for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1\b", text, re.M | re.S):
+        body = match.group(2)
+        direction = re.search(r"^\s*DIRECTION (HORIZONTAL|VERTICAL)\s*;", body, re.M)
+        pitch = re.search(r"^\s*PITCH ([\d.]+)", body, re.M)
+        if re.search(r"^\s*TYPE ROUTING\s*;", body, re.M) and direction and pitch:
+            layers[match.group(1)] = (direction.group(1), Decimal(pitch.group(1)))
+    if not layers:
+        raise NetlistError(f"{tech_lef} defines no routing layer with a pitch")
+    return layers
+
+
+def lef_pins(text):
+    """Each pin block of a LEF as (name, start, end), in file order"""
+    pins = []
+    for match in re.finditer(r"^[ \t]*PIN[ \t]+(\S+)[ \t]*\n", text, re.M):
+        end = re.compile(r"^[ \t]*END[ \t]+" + re.escape(match.group(1)) + r"[ \t]*\n", re.M).search(text, match.end())
+        if end is None:
+            raise NetlistError(f"pin {match.group(1)} has no END")
+        pins.append((match.group(1), match.start(), end.end()))
+    if not pins:
+        raise NetlistError("the LEF holds no pin")
+    return pins
+
+
+def abstract_shape(source, target, tech_lef):
+    # Move the one shape of the first signal pin by one track of its layer, along the edge that it sits on
+    with open(source) as handle:
+        text = handle.read()
+    pitches = track_pitches(tech_lef)
+    for name, start, end in lef_pins(text):
+        block = text[start:end]
+        rects = list(re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", block))
+        layers = re.findall(r"LAYER\s+(\S+)\s*;", block)
+        if "USE SIGNAL" not in block or len(rects) != 1 or len(layers) != 1 or layers[0] not in pitches:
+            continue
+        direction, pitch = pitches[layers[0]]
+        x0, y0, x1, y1 = (Decimal(value) for value in rects[0].groups())
+        if direction == "HORIZONTAL":
+            y0, y1 = y0 + pitch, y1 + pitch
+        else:
+            x0, x1 = x0 + pitch, x1 + pitch
+        moved = f"RECT  {x0} {y0} {x1} {y1} ;"
+        print(f"abstract shape: pin {name} on {layers[0]} moved by one track ({pitch} um, {direction.lower()}): "
+              f"{rects[0].group(0)} to {moved}")
+        block = block[:rects[0].start()] + moved + block[rects[0].end():]
+        return text[:start] + block + text[end:]
+    raise NetlistError(f"{source} has no signal pin with one shape on a routing layer")
+
+
+def abstract_pin(source, target):
+    # Remove the last signal pin of the abstract
+    with open(source) as handle:
+        text = handle.read()
+    signal = [(name, start, end) for name, start, end in lef_pins(text) if "USE SIGNAL" in text[start:end]]
+    if not signal:
+        raise NetlistError(f"{source} has no signal pin")
+    name, start, end = signal[-1]
+    print(f"abstract pin: pin {name} removed")
+    return text[:start] + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a bad input for one of the project's checks")
-    parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "netlist-reset", "rtl-reset", "edits"])
-    parser.add_argument("source", help="netlist, the RTL file list for rtl-reset, or an edit file")
-    parser.add_argument("target", help="netlist to write, a folder for rtl-reset, or the folder that the edits name files in")
+    parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "netlist-reset", "rtl-reset", "edits",
+                                          "abstract-shape", "abstract-pin"])
+    parser.add_argument("source", help="netlist, the RTL file list for rtl-reset, an edit file, or a LEF abstract")
+    parser.add_argument("target", help="netlist or LEF to write, a folder for rtl-reset, or the folder that the edits "
+                                       "name files in")
+    parser.add_argument("--tech", help="the technology LEF, whose track pitches abstract-shape reads")
     options = parser.parse_args()
     try:
         if options.fault == "rtl-reset":
@@ -205,9 +275,14 @@ def main():
         if options.fault == "edits":
             plant_edits(options.source, options.target)
             return 0
-        making = {"broken-chain": broken_chain, "scan-enable": scan_enable, "slvt": slvt,
-                  "netlist-reset": netlist_reset}[options.fault]
-        text = making(options.source, options.target)
+        if options.fault == "abstract-shape":
+            if not options.tech:
+                raise NetlistError("abstract-shape needs --tech")
+            text = abstract_shape(options.source, options.target, options.tech)
+        else:
+            making = {"broken-chain": broken_chain, "scan-enable": scan_enable, "slvt": slvt,
+                      "netlist-reset": netlist_reset, "abstract-pin": abstract_pin}[options.fault]
+            text = making(options.source, options.target)
     except (NetlistError, OSError) as error:
         print(f"{options.fault}: {error}")
         return 1

@@ -243,6 +243,8 @@ with a line that counts the passed and failed steps. Other targets:
 | `make all` | `make signoff`, then `make handoff` |
 | `make grid-doc` | prints the tables of the grid description and draws the IR map into `build/docs/`, naming the run from `runs/` |
 | `make grid-doc-bad` | shows both generators of `make grid-doc` refusing another level's name and another level's verdict lines |
+| `make compare-grades` | compares the hand-off abstracts of the two speed grades (`COMPARE_FIRST`, `COMPARE_SECOND`): it fails where the outline, the pin list or a pin's direction, use, layer or shapes differ, and reports obstructions by layer and other statements |
+| `make compare-grades-bad` | shows the comparison failing on copies of the first abstract with one pin shape moved by a track and one pin removed |
 | `make layout-correlation` | times sign-off's worst setup and hold ends as the ECO does and compares the slack end by end with a sign-off run of the same layout |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
 | `make synth-eco` | applies an ECO's RTL patch (`ECO_PATCH`, by default the trial's) to a copy of the RTL and synthesizes it as the ECO's reference |
