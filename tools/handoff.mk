@@ -134,9 +134,11 @@ $(HANDOFF_IR_STEPS): handoff-ir.%: handoff-copy.def
 	  -- $(PYTHON) flow/handoff_ir.py --signoff $(HANDOFF_SIGNOFF) --net $* --def $(HANDOFF_DIR)/bislig_sce.def \
 	  --out $(HANDOFF_DIR)/bislig_sce_ir_$*.csv
 
-# Read the abstract and the timing views back in OpenROAD, and time one arc of the block at each corner
+# Read the abstract and the timing views back in OpenROAD, and time one arc of the block at each corner, with the
+# clock periods of the grade's hand-off constraints
 HANDOFF_CHECK = $(HANDOFF_FLOW) run OPENROAD_EXE=$(HANDOFF_OPENROAD) RUN_SCRIPT=$(abspath flow/handoff_check.tcl) \
-  RUN_LOG_NAME_STEM=check HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+  RUN_LOG_NAME_STEM=check HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  HANDOFF_SDC=$(abspath $(CONSTRAINTS)/handoff.sdc)
 handoff-check:
 	$(HANDOFF_CHECK)
 
