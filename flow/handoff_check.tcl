@@ -109,10 +109,22 @@ close $handle
 read_verilog $probe
 link_design bislig_sce_probe
 
+# Read the grade's clock periods from its hand-off constraints
+set handle [open $::env(HANDOFF_SDC)]
+set constraints [read $handle]
+close $handle
+foreach name {core_period register_period} {
+  if {![regexp -line "^set $name (\\S+)\$" $constraints -> period($name)] || ![string is double -strict $period($name)]} {
+    puts "handoff_check: FAIL $::env(HANDOFF_SDC) sets no $name"
+    exit 1
+  }
+}
+puts "handoff_check: clk at $period(core_period) ps, reg_clk at $period(register_period) ps, from $::env(HANDOFF_SDC)"
+
 # Time the clock-to-output arcs of two outputs at each corner
 # The clocks are propagated, so the block's own insertion delay stays in the arcs as the view gives it.
-create_clock -name clk -period 680 [get_ports clk]
-create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+create_clock -name clk -period $period(core_period) [get_ports clk]
+create_clock -name reg_clk -period $period(register_period) [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_output_delay 0 -clock clk [get_ports result_valid]
 set_output_delay 0 -clock reg_clk [get_ports reg_ack]
