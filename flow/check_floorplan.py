@@ -584,7 +584,8 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="the placed DEF")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--outline", required=True, help="the outline settings")
-    parser.add_argument("--config", required=True, help="the flow settings")
+    parser.add_argument("--config", required=True, nargs="+",
+                        help="the flow settings, and a speed grade's settings file, whose definitions replace them")
     parser.add_argument("--sources", default="signoff/bumps.toml", help="the sign-off feed points")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's cells and the SRAMs")
     args = parser.parse_args()
@@ -595,7 +596,7 @@ def main():
                                 for name in ("fakeram_256x128", "fakeram_256x64", "fakeram7_64x256")])
     print(f"check_floorplan: reading {args.placed}")
     lefs = read_lefs(lef_files)
-    settings = read_settings([args.config, args.outline])
+    settings = read_settings([*args.config, args.outline])
     design = read_def(args.placed)
 
     report = Report()

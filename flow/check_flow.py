@@ -115,7 +115,7 @@ def check_macros(args, report):
     design = check_floorplan.read_def(args.def_file)
     dbu = design["dbu"]
     die = tuple(value / dbu for value in design["die"])
-    settings = check_floorplan.read_settings([args.config, args.outline])
+    settings = check_floorplan.read_settings([*args.config, args.outline])
     core = [float(value) for value in settings["CORE_AREA"].split()]
     macros = {name: component for name, component in design["components"].items()
               if lefs.get(component["master"], {}).get("class", "").startswith("BLOCK")}
@@ -163,7 +163,7 @@ def check_routing(args, counts, items, pending, report):
             found = len(re.findall(r"^violation type:", open(path).read(), re.M))
             if found:
                 markers.append(f"{found} in {name}")
-    covered = pending_covers(pending, "bislig_sce:routing")
+    covered = pending_covers(pending, f"{args.level}:routing")
     report.expect(not markers or covered, "drc", "no router DRC violation" + (" open" if markers else ""),
                   ", ".join(markers) + " and signoff/pending lists none")
 
@@ -191,7 +191,7 @@ def check_slack(args, pending, report):
         found = VIOLATION.match(line)
         if found and side is not None:
             side.append((float(found.group(2)), found.group(1)))
-    covered = pending_covers(pending, "bislig_sce:slack")
+    covered = pending_covers(pending, f"{args.level}:slack")
     for name, found in (("setup", setup), ("hold", hold)):
         worst, end = min(found) if found else (0.0, "")
         if found and args.slack_after_eco:
@@ -210,9 +210,11 @@ def main():
     parser.add_argument("--setup-logs", required=True, help="the logs of the stages up to detailed routing")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
     parser.add_argument("--stage", default="5_route", help="the stem of the route checks' reports")
-    parser.add_argument("--config", required=True, help="the flow settings")
+    parser.add_argument("--config", required=True, nargs="+",
+                        help="the flow settings, and a speed grade's settings file, whose definitions replace them")
     parser.add_argument("--outline", required=True, help="the outline settings")
     parser.add_argument("--pending", default="signoff/pending", help="sign-off's list of open items")
+    parser.add_argument("--level", default="bislig_sce", help="the sign-off level, whose rows of --pending count")
     parser.add_argument("--signoff-config", default="signoff/bislig_sce.toml", help="the sign-off configuration, for its allowed unread inputs")
     parser.add_argument("--slack-after-eco", action="store_true",
                         help="report negative slack without failing, for the routed design that the ECO mends")
