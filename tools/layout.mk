@@ -182,7 +182,7 @@ layout-eco-run:
 CORRELATION_LAYOUT  ?= $(LAYOUT_FINAL)
 CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/timing
 CORRELATION_DIR     ?= $(LAYOUT_DIR)/correlation
-CORRELATION_MARGIN  := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+CORRELATION_MARGIN  := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' flow/config.mk $(GRADE_SETTINGS) | tail -1)
 CORRELATION_COMPARE  = $(PYTHON) flow/correlation.py compare --signoff $(CORRELATION_SIGNOFF) \
   --hold-margin $(CORRELATION_MARGIN)
 layout-correlation:
@@ -259,7 +259,8 @@ CHECK_STAGE   := $(if $(filter eco,$(CHECK_VARIANT)),6_final,5_route)
 CHECK_FLOW_ARGS = --reports $(LAYOUT_DIR)/reports/asap7/bislig_sce/$(CHECK_VARIANT) \
   --logs $(LAYOUT_DIR)/logs/asap7/bislig_sce/$(CHECK_VARIANT) --setup-logs $(LAYOUT_LOGS) \
   --def $(LAYOUT_DIR)/results/asap7/bislig_sce/$(CHECK_VARIANT)/$(CHECK_STAGE).def --stage $(CHECK_STAGE) \
-  --config flow/config.mk --outline $(LAYOUT_OUTLINE) --pending signoff/pending
+  --config flow/config.mk $(GRADE_SETTINGS) --outline $(LAYOUT_OUTLINE) --pending signoff/pending \
+  --level $(SIGNOFF_NAME) --signoff-config $(SIGNOFF_CONFIG)
 layout-check-flow:
 	$(PYTHON) flow/check_flow.py $(CHECK_FLOW_ARGS) $(CHECK_FLOW_EXTRA)
 
@@ -282,7 +283,8 @@ layout-congestion:
 
 # Hold the placement to the floorplan and scan targets
 layout-check:
-	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_PLACED) --netlist $(LAYOUT_NETLIST) --outline $(LAYOUT_OUTLINE) --config flow/config.mk
+	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_PLACED) --netlist $(LAYOUT_NETLIST) --outline $(LAYOUT_OUTLINE) \
+	  --config flow/config.mk $(GRADE_SETTINGS)
 
 # Show the check failing on a copy of the placement with one macro turned R180 and the clock pin moved
 PLACED_BAD_DIR := $(LAYOUT_DIR)/check_bad
@@ -351,8 +353,8 @@ layout-metal-eco:
 	$(METAL_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/route_checks.tcl) RUN_LOG_NAME_STEM=6_checks \
 	  CHECKS_STAGE=6_final WIRING_CHECK="$(LAYOUT_WIRING_CHECK)"
 	$(PYTHON) flow/check_flow.py --reports $(METAL_ECO_REPORTS) --logs $(METAL_ECO_LOGS) --setup-logs $(METAL_ECO_LOGS) \
-	  --def $(METAL_ECO_RESULTS)/6_final.def --stage 6_final --config flow/config.mk --outline $(LAYOUT_OUTLINE) \
-	  --pending signoff/pending
+	  --def $(METAL_ECO_RESULTS)/6_final.def --stage 6_final --config flow/config.mk $(GRADE_SETTINGS) \
+	  --outline $(LAYOUT_OUTLINE) --pending signoff/pending --level $(SIGNOFF_NAME) --signoff-config $(SIGNOFF_CONFIG)
 	$(PYTHON) flow/metal_eco_compare.py --base $(METAL_ECO_BASE)/6_final.def --final $(METAL_ECO_RESULTS)/6_final.def \
 	  --changed $(METAL_ECO_RESULTS)/changed_nets.txt
 
