@@ -134,9 +134,11 @@ checks-faults:
 	  $(PYTHON) tests/faults/make_fault.py netlist-reset $(FINAL_NETLIST) $(FAULTS_DIR)/netlist_reset.v && \
 	  $(CHECKS_MAKE) check-xcheck-netlist FINAL_NETLIST=$(FAULTS_DIR)/netlist_reset.v XCHECK_DIR=$(FAULTS_DIR)/xcheck_netlist" \
 	  || missed=$$((missed + 1)); \
-	$(PYTHON) tests/faults/expect_failure.py --name "clock skew" --expect "^FAIL clock tree .*skew [0-9.]+ ps over" -- \
-	  $(CHECKS_MAKE) check-clock-corner CORNER=$(FAULT_CORNER) CLOCK_SDC=tests/faults/clock_skew.sdc \
-	  CLOCK_DIR=$(FAULTS_DIR)/clock || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "clock skew" --expect "^FAIL clock tree .*skew [0-9.]+ ps over" -- sh -c "\
+	  mkdir -p $(FAULTS_DIR) && \
+	  printf 'source %s\nsource %s\n' $(abspath $(FUNC_SDC)) $(abspath tests/faults/clock_load.sdc) > $(FAULTS_DIR)/clock_skew.sdc && \
+	  $(CHECKS_MAKE) check-clock-corner CORNER=$(FAULT_CORNER) CLOCK_SDC=$(FAULTS_DIR)/clock_skew.sdc \
+	  CLOCK_DIR=$(FAULTS_DIR)/clock" || missed=$$((missed + 1)); \
 	$(PYTHON) tests/faults/expect_failure.py --name "SLVT share" --expect "^FAIL slvt share: .*SLVT" -- sh -c "\
 	  $(PYTHON) tests/faults/make_fault.py slvt $(FINAL_NETLIST) $(FAULTS_DIR)/slvt.v && \
 	  $(CHECKS_MAKE) check-slvt FINAL_NETLIST=$(FAULTS_DIR)/slvt.v" \
