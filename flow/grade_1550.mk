@@ -6,6 +6,18 @@ GRADE_SIGNOFF     = signoff/bislig_sce_1550.toml
 GRADE_CONSTRAINTS = constraints/1550
 
 # Constraints
-export SDC_FILE   = $(PROJECT_DIR)/constraints/1550/flow.sdc
-export LAYOUT_SDC = $(SDC_FILE)
+export SDC_FILE       = $(PROJECT_DIR)/constraints/1550/flow.sdc
+export LAYOUT_SDC     = $(SDC_FILE)
 export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/1550/func.sdc $(PROJECT_DIR)/constraints/1550/scan_shift.sdc
+
+# Timing repair
+# Setup is repaired to 5 ps beyond the 20 ps of uncertainty behind the tree, the global routes and in the ECO, so
+# that the grade keeps that much at sign-off.
+export SETUP_SLACK_MARGIN     = 5
+export ECO_SETUP_SLACK_MARGIN = 5
+
+# Clock tree
+# The RTL's RVT clock gates take 70 ps of enable setup at SS. load_valid reaches the beat gate of the loader 300 ps
+# after the mean clock arrival, and the gate's own clock arrives about 150 ps before that mean, so its enable missed by
+# 4 ps at sign-off. LVT gates, the tree's own flavour, take their enable later.
+export CLOCK_GATE_VT = L
