@@ -21,3 +21,9 @@ export ECO_SETUP_SLACK_MARGIN = 5
 # after the mean clock arrival, and the gate's own clock arrives about 150 ps before that mean, so its enable missed by
 # 4 ps at sign-off. LVT gates, the tree's own flavour, take their enable later.
 export CLOCK_GATE_VT = L
+
+# Global route
+# The grade's repair upsizes the accumulator's bank-select registers to SDFHx4 among the bypass logic, and with the
+# 1.47 GHz grade's adjustment of 0.25 the last global route kept one M2 gcell edge at (274, 111) um one track over its
+# derated capacity, though detailed routing there was clean. 0.22 leaves M2, M3, M5 and M7 that track.
+export ROUTE_ADJUSTMENT = 0.22
