@@ -461,6 +461,60 @@ wrapper, with SE on ``scan_en``, so every gate is open while shifting. They
 gate the weight registers, the lane pipelines, the probe, the accumulator
 stages, the loader and the drain.
 
+Speed grades
+------------
+
+The block has two speed grades, which differ only in the period of clk in
+func. Both are the same design: the RTL frozen at 548d82c with LANES = 8, the
+25 macros in their places, the outline of 325.62 x 217.08 um, the pins in
+their places and order, the power grid and its bumps, and the spare plan and
+its reach. Either grade therefore drops into the same place in the SoC.
+
+=========  ===========  ===================  ==============================  ==================
+Grade      clk (func)   Sign-off level       Constraints                     Build
+=========  ===========  ===================  ==============================  ==================
+1.47 GHz   0.680 ns     ``bislig_sce``       ``constraints/``                ``make ...``
+1.55 GHz   0.645 ns     ``bislig_sce_1550``  ``constraints/1550/``           ``make ... GRADE=1550``
+=========  ===========  ===================  ==============================  ==================
+
+The 1.47 GHz grade is the base. The 1.55 GHz grade keeps every other figure
+of this specification: reg_clk at 4.000 ns, scan shift at 5.000 ns on both
+clocks, the modes, corners, derates and uncertainties of `Clocks, modes and
+test`_, and the port budgets of `Port budgets`_, whose 300 ps outside the
+block do not change with the grade. The scan budgets are 20% of the period,
+so 129 ps in func at 0.645 ns, and the crossing and reset bounds of
+`Crossings`_ are one core period of the grade, 0.645 ns.
+
+The 1.55 GHz grade may differ from the base in its synthesis target and
+mapping, its VT mix, sizing, the placement of standard cells, the clock tree
+and the flavour, placement, copies and subtree of each clock gate, and
+repair. A macro moves only with a reason from a report, and the grid
+description is then redone. The grade's settings are in ``flow/grade_1550.mk``
+and nowhere else. It synthesizes at 0.645 ns, swaps the RTL's RVT clock gates
+for LVT gates before the tree is built, and repairs setup to 5 ps beyond the
+uncertainty.
+
+The SRAM power scales with the clock, by 1.55 / 1.47, rounded up:
+
+==================  ======  ===========  ===========
+Macro               Count   Each (mW)    Total (mW)
+==================  ======  ===========  ===========
+fakeram_256x128     17      2.64         44.88
+fakeram7_64x256     4       2.64         10.56
+fakeram_256x64      4       1.59         6.36
+All                 25                   61.80
+==================  ======  ===========  ===========
+
+The grade's power is that of the peak workload run at 0.645 ns, and its IR
+drop is measured at that power, against the same limits as the base (2.4%
+per rail, 3% at 1.25 times the power). Every other target of the base holds
+for the grade in both modes: setup at SS, hold at SS and FF, insertion delay
+at most 380 ps and skew at most 60 ps over every leaf sink of clk at every
+corner, SLVT at most 28% of the cells, at most 6,300 hold cells, the spare
+reach, signals on M1 to M7, and the function, scan, known-state and
+equivalence checks. The flow aims at 5 ps of setup slack at SS beyond the
+uncertainty.
+
 Floorplan
 ---------
 
