@@ -22,7 +22,8 @@ SIGNOFF_FINAL  ?= runs/signoff_final$(addprefix _,$(GRADE)).txt
 SIGNOFF_CORES  ?= 4
 SIGNOFF_ARGS   ?=
 
-.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades compare-grades-bad clean
+.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
+        compare-grades-bad slack-classes clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -150,6 +151,12 @@ compare-grades-bad:
 	  --expect "^compare_abstracts: FAIL .* in pin list; obstructions and other statements equal$$" -- \
 	  $(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_BAD)/pin.lef || missed=$$((missed + 1)); \
 	test $$missed -eq 0 && echo "compare-grades-bad: both bad abstracts failed, as they must"
+
+# Report the setup slack of the worst path classes of the lanes, stream enables and accumulator at SS in func, from
+# the sign-off run
+SLACK_TABLE ?= $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
+slack-classes:
+	$(PYTHON) checks/slack_classes.py $(SLACK_TABLE)
 
 clean:
 	rm -rf $(BUILD)/*
