@@ -190,18 +190,36 @@ failed with the raised reading named:
    PASS fault correlation, func_fast raised: the check failed as it must, with: correlation: FAIL func: the ECO's hold margin of 2.50 ps falls short of the +50.81 ps by which the flow reads a worst hold end better than sign-off (the mode's own constraints +50.81 ps, the layout's +2.65 ps)
    layout-correlation-bad: 0 of 3 raised tables were not refused
 
+Run R, the ECO's constraints behind the routed trees
+----------------------------------------------------
+
+The ECO now reads the layout's constraints again once the routed design's
+wires are extracted, with the tree built, so the port budgets count from the
+reference pins nearest the mean arrival on those wires, and writes them as
+the final views' constraints. Run R is the 1.47 GHz grade built with that
+change by ``make layout THREADS=8``. The routed design is run N's, and the
+ECO again inserted 9 hold buffers, but not all the same ones, so the final
+DEF differs (sha256 ``f7bf8b48b1724411``). Sign-off's slack and corners
+groups on it gave +21.8 ps of setup at SS and +2.89 ps of hold at FF, as on
+run N. The correlation, against those sign-off tables, now passes in both
+modes:
+
+::
+
+   hold func FF (layout's constraints): mean -0.03 ps, from -0.24 to +0.81 ps; worst sign-off 2.89 ps, flow 2.70 ps
+   hold func SS (layout's constraints): mean +0.03 ps, from -0.13 to +0.23 ps; worst sign-off 12.17 ps, flow 12.39 ps
+
+The loader's input ends, which read up to 2.65 ps better than sign-off on
+run N, now agree within 0.23 ps. The largest optimism left is the SRAM
+clock leaf of ``u_acc_2_1`` at FF (+0.81 ps), under the 2.5 ps margin.
+Because the layout moved, release 1.3 signs off run R in place of run N.
+
 What was not done
 -----------------
 
-The ECO's hold margin stays at 2.5 ps and the ECO still reads the layout's
-own constraints, because changing either would move the layout. The margin's
-derivation in the specification counts 0.16 ps of flow optimism. On run N it
-is 1.06 ps at FF, so an end that the ECO left at exactly 2.5 ps could keep
-2.5 - 1.06 - 0.12 = 1.32 ps at sign-off instead of 2 ps. Sign-off's worst
-hold on run N is 2.89 ps at FF, on ``u_loader.beat[117]``, which the layout's
-constraints read as 3.88 ps, so the ECO left it alone. Reading the
-constraints again behind the routed trees in the ECO would remove the port
-offsets, and needs a layout run of its own.
+The ECO's hold margin stays at 2.5 ps. The ECO's session loads both corners,
+so the reference pin of each clock is chosen once for both, where sign-off
+chooses one at each corner; the correlation above measures what that leaves.
 
 The flow's stock final report still extracts with the layout tool for its
 own IR drop figure, which no check reads (sign-off's IR check uses the peak
