@@ -29,8 +29,8 @@ proc expand {path} {
   set lines {}
   set handle [open $path]
   foreach line [split [string trimright [read $handle] \n] \n] {
-    if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
-      lappend lines {*}[expand [file join [file dirname $path] $name]]
+    if {[regexp {^source \[file join \[file dirname \[info script\]\] ([^]]+)\]\s*$} $line -> names]} {
+      lappend lines {*}[expand [file join [file dirname $path] {*}$names]]
     } else {
       lappend lines $line
     }
