@@ -11,8 +11,8 @@ the settings in ``flow/config.mk``.
 
 All coordinates are in um from the die's SW corner. The die is
 325.62 x 217.08 um, and the core runs from (3.24, 2.16) to (322.38, 214.92).
-Every measured figure below comes from run N, the layout of release 1.2, and
-its release sign-off run, unless its table names another run, and the drop
+Every measured figure below comes from run R, the 1.47 GHz grade of release
+1.3, and its release sign-off run, unless its table names another run, and the drop
 budget under `Sizing`_ is a design estimate. `Regenerating the tables`_ tells you how to print the tables again
 from a later layout.
 
@@ -23,7 +23,7 @@ Each layer carries VDD and VSS straps in turn, and the straps of one net lie
 halfway between those of the other. The table gives the pitch between two
 straps of one net and the centre of the first strap of each net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run N: straps
+.. Printed by flow/grid_tracks.py from the final layout of run R: straps
 
 =====  ==========  ==========  ================  ==============  ==============
 Layer  Direction   Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -52,7 +52,7 @@ strap layer up, and the M1 and M2 rails are joined along their whole length.
 M5 reaches M2 through stacks of small via arrays on M3 and M4, where it
 crosses a rail of its net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run N: vias
+.. Printed by flow/grid_tracks.py from the final layout of run R: vias
 
 ========  ===  =============  ==============  ================  =====================  ======
 Layers    Cut  Cut size (um)  Cut pitch (um)  Least pitch (um)  Cuts (rows x columns)  Count
@@ -86,7 +86,7 @@ rails with V4 vias and meets the core's M6 straps with the V5 bar vias of the
 table above. The offsets are counted from the macro's west edge and are the
 same in both orientations (R0 and MY).
 
-.. Printed by flow/grid_tracks.py from the final layout of run N: SRAM grids
+.. Printed by flow/grid_tracks.py from the final layout of run R: SRAM grids
 
 =====  ===============  =====  ==========  ================  ==============  ==============
 Layer  Macro            Count  Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -113,7 +113,7 @@ Only the bumps whose centre lies inside the die feed the block, 14 a rail.
 The east column (x = 325 um) lies 0.62 um inside the east edge, so only one
 M9 strap of each net under those pads lies inside the die.
 
-.. Printed by flow/grid_tracks.py from the final layout of run N: bumps
+.. Printed by flow/grid_tracks.py from the final layout of run R: bumps
 
 ====  ============  ===  ======================  ======================  ===========
 Bump  Centre (um)   Net  M9 straps, x (um)       M8 straps, y (um)       Feed points
@@ -185,8 +185,8 @@ All                                                                    3.1
 
 The mesh row spreads about 14 mA from each pad over its 50 x 50 um. The sum
 is what an even load drops, and it is close to the mean drop over every
-supply pin in the release sign-off run of run N (4.5 mV on VDD and 3.9 mV on
-VSS, as on run L; run K: 4.4 and 3.8 mV).
+supply pin in the release sign-off run of run N, release 1.2's layout (4.5 mV
+on VDD and 3.9 mV on VSS, as on run L; run K: 4.4 and 3.8 mV).
 
 The worst pins are set by row ends instead. A cell row that ends at a
 macro's halo is fed from one side only, by the last M5 strap before the
@@ -219,7 +219,7 @@ clock buffers. Its VDD worst, the leaf buffer ``clkbuf_leaf_271_clk`` at
 (72.68, 213.03), stands at the north end of the 6.4 um channel between
 ``u_feature_1`` and ``u_feature_3``, and its VSS worst, the branch buffer
 ``clkbuf_7_2__f_clk`` at (135.27, 35.10), at the row ends beside the east
-edge of ``u_weight_0``. In run N, which adds the spare clusters, the VDD
+edge of ``u_weight_0``. In run N and run R, which add the spare clusters, the VDD
 worst is the clock buffer ``clkbuf_6_17_0_clk`` at (257.58, 186.57), in an
 accumulator channel of the north bank, and the VSS worst the leaf buffer
 ``clkbuf_leaf_347_clk`` at (211.03, 212.22), at the north end of another.
@@ -245,7 +245,7 @@ free run in x or in y is shorter than 15 um. The rest are rows, which
 include the centre corridor between the south and north macros. Over the
 SRAMs, M4 belongs to the macro's own obstruction.
 
-.. Printed by flow/grid_tracks.py from the final layout of run N: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
+.. Printed by flow/grid_tracks.py from the final layout of run R: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
 
 ======================================  ==========  ======  ======  ======  ======
 Region                                  Area (um2)  M4 (%)  M5 (%)  M6 (%)  M7 (%)
@@ -273,12 +273,12 @@ Static IR drop
 --------------
 
 Sign-off solves the static drop of each rail at the power of the peak
-workload's activity. In the release run, run N drew 131.8 mW at TT, with
+workload's activity. In the release run, run R drew 131.8 mW at TT, with
 each SRAM at the specification's estimate and only typical SRAM views, so its
 drop figures are estimates too.
 
 
-.. Printed by flow/ir_map.py from the sign-off run of run N
+.. Printed by flow/ir_map.py from the sign-off run of run R
 
 ====  ================  ================  =======================  ================
 Rail  Worst drop        At 1.25x power    Worst pin                Place (um)
@@ -294,6 +294,28 @@ the dots its feed points, the grey boxes the SRAMs and the magenta ring the
 worst pin.
 
 .. image:: images/bislig_sce_ir.png
+   :width: 100%
+
+The 1.55 GHz grade has the same grid: ``make GRADE=1550 grid-doc`` on run S
+prints every table above but the drop's with run S's name and otherwise the
+same. Run S drew 139.7 mW at TT in its release run, at the SRAM estimates
+scaled by 1.55 / 1.47 (2.64, 2.64 and 1.59 mW):
+
+.. Printed by flow/ir_map.py from the sign-off run of run S
+
+====  ================  ================  ======================  ===============
+Rail  Worst drop        At 1.25x power    Worst pin               Place (um)
+====  ================  ================  ======================  ===============
+VDD   11.39 mV (1.63%)  14.24 mV (2.03%)  ``clkbuf_7_27__f_clk``  72.306, 210.330
+VSS   12.58 mV (1.80%)  15.72 mV (2.25%)  ``FILLER_66_1761``      98.712, 19.980
+====  ================  ================  ======================  ===============
+
+The VSS worst is a filler cell near the south edge, beside the clock buffer
+that sign-off's power check names (``clkbuf_0__021756_`` at (98.55, 19.98)),
+and the cause of the 4.2 mV rise over run R was not traced. Both rails meet
+3% at 1.25 times the power.
+
+.. image:: images/bislig_sce_1550_ir.png
    :width: 100%
 
 Regenerating the tables

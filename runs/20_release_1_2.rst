@@ -49,7 +49,8 @@ shift over 17 chains, known state on the RTL and the final netlist, the
 clock tree over all 18,136 sinks of clk at SS, TT and FF, the SLVT share,
 the spare reach and the floorplan check. The whole ``make signoff`` took
 53 minutes, beside the release run. Its verdict lines are in
-``make_signoff_1_2.txt`` and ``checks_final.txt``.
+``make_signoff_1_2.txt``, and those of the checks in ``checks_final.txt`` as
+of commit a685586 (release 1.3 holds its own there).
 
 Release run
 -----------
@@ -81,7 +82,7 @@ VSS   8.35 mV (1.19%)   10.43 mV (1.49%)  ``clkbuf_leaf_347_clk``  211.032, 212.
 The power is 131.8 mW at TT, 60.5 mW of it in the SRAMs at the
 specification's estimate and 11.5 mW in the clock tree, on typical-only SRAM
 views, so both rows are estimates. The verdict lines are in
-``release_final.txt``.
+``release_final_1_2.txt``.
 
 Hand-off
 --------
