@@ -23,7 +23,7 @@ SIGNOFF_CORES  ?= 4
 SIGNOFF_ARGS   ?=
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
-        compare-grades-bad slack-classes clean
+        compare-grades-bad pin-plan slack-classes clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -151,6 +151,12 @@ compare-grades-bad:
 	  --expect "^compare_abstracts: FAIL .* in pin list; obstructions and other statements equal$$" -- \
 	  $(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_BAD)/pin.lef || missed=$$((missed + 1)); \
 	test $$missed -eq 0 && echo "compare-grades-bad: both bad abstracts failed, as they must"
+
+# Write the pin plan that the 1.55 GHz grade keeps, from the final layout of the 1.47 GHz grade (run PIN_PLAN_RUN)
+PIN_PLAN_DEF ?= build/layout/results/asap7/bislig_sce/eco/6_final.def
+PIN_PLAN_RUN ?= R
+pin-plan:
+	$(PYTHON) flow/pin_plan.py --def $(PIN_PLAN_DEF) --run $(PIN_PLAN_RUN) --out flow/pin_plan.txt
 
 # Report the setup slack of the worst path classes of the lanes, stream enables and accumulator at SS in func, from
 # the sign-off run

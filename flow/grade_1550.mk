@@ -27,3 +27,9 @@ export CLOCK_GATE_VT = L
 # 1.47 GHz grade's adjustment of 0.25 the last global route kept one M2 gcell edge at (274, 111) um one track over its
 # derated capacity, though detailed routing there was clean. 0.22 leaves M2, M3, M5 and M7 that track.
 export ROUTE_ADJUSTMENT = 0.22
+
+# Pins
+# The grade keeps the 1.47 GHz grade's pins: flow/pin_plan.txt, written by make pin-plan from run R's final DEF,
+# fixes each on its layer and rectangle before the pin placer runs, which would otherwise follow this grade's own
+# placement.
+export PIN_PLAN = $(FLOW_DIR)/pin_plan.txt

@@ -38,6 +38,33 @@ namespace eval pins {
   }
 }
 
+# Put every signal pin where the pin plan has it, when a grade must keep another layout's pins
+# The pins are fixed, so the pin placer leaves them where they are.
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+  set tech [ord::get_db_tech]
+  set planned 0
+  set handle [open $::env(PIN_PLAN)]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] name layer_name x1 y1 x2 y2
+    set bterm [$pins::block findBTerm $name]
+    if {$bterm eq "NULL"} { utl::error FLW 713 "pins: the plan names $name, which the design lacks" }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { utl::error FLW 715 "pins: the plan puts $name on $layer_name, which the kit lacks" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    dict set pins::taken $name 1
+    incr planned
+  }
+  close $handle
+  set left [pins::named {*}]
+  if {[llength $left] > 0} { utl::error FLW 714 "pins: the plan places no [join $left {, }]" }
+  puts "pins: $planned pins placed as [file tail $::env(PIN_PLAN)] has them"
+  return
+}
+
 set die [$pins::block getDieArea]
 set die_x0 [expr {[$die xMin] / double($pins::dbu)}]
 set die_y0 [expr {[$die yMin] / double($pins::dbu)}]
