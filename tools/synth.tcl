@@ -39,7 +39,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff $constraints
+# A grade's mode file sources the shared constraints from the folder above its own, which read_sdc must be let read
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file join [file dirname $constraints] ..]] $constraints
 
 # Count the port budgets from the registers' clock edge, as the constraints do once the tree is built
 set_clock_latency 0 [all_clocks]
