@@ -25,17 +25,17 @@ bislig_sce_1550,bench_cycles,44797
 bislig_sce_1550,bench_pair_cycles,2
 bislig_sce_1550,bench_pair_rate_ratio,1.006
 bislig_sce_1550,bench_pairs,22264
-bislig_sce_1550,cell_area_um2,12444.6
+bislig_sce_1550,cell_area_um2,12410.4
 bislig_sce_1550,core_area_um2,67900.2
 bislig_sce_1550,die_area_um2,70685.6
 bislig_sce_1550,excepted_endpoints,55518
 bislig_sce_1550,exceptions,8
-bislig_sce_1550,hold_slack_ns,0.00278
+bislig_sce_1550,hold_slack_ns,0.002704
 bislig_sce_1550,max_delays_ns,5.645
 bislig_sce_1550,pair_rate_ratio,1.00604
 bislig_sce_1550,period_ns,0.645
-bislig_sce_1550,power_mw,139.69
-bislig_sce_1550,setup_slack_ns,0.020502
-bislig_sce_1550,synth_cells,60785
+bislig_sce_1550,power_mw,138.998
+bislig_sce_1550,setup_slack_ns,0.018222
+bislig_sce_1550,synth_cells,61696
 bislig_sce_1550,timed_endpoints,99150
-bislig_sce_1550,wire_length_um,908828
+bislig_sce_1550,wire_length_um,915296
