@@ -491,8 +491,11 @@ and the flavour, placement, copies and subtree of each clock gate, and
 repair. A macro moves only with a reason from a report, and the grid
 description is then redone. The grade's settings are in ``flow/grade_1550.mk``
 and nowhere else. It synthesizes at 0.645 ns, swaps the RTL's RVT clock gates
-for LVT gates before the tree is built, and repairs setup to 5 ps beyond the
-uncertainty.
+for LVT gates before the tree is built, repairs setup to 5 ps beyond the
+uncertainty, and globally routes with an adjustment of 0.22 in place of
+0.25. Its pins are not placed by the pin placer, which would follow the
+grade's own placement, but created from ``flow/pin_plan.txt``, each signal
+pin's layer and rectangle in the base's final layout.
 
 The SRAM power scales with the clock, by 1.55 / 1.47, rounded up:
 

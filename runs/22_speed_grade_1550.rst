@@ -44,6 +44,7 @@ O         the 1.47 GHz flow at 0.645 ns                   sign-off slack     -4.
 P         clock gate copies and skew on purpose           clock tree         n/a              n/a
 Q         LVT clock gates, setup repaired to +5 ps        final, ECO         +20.2            +2.8
 S         Q with a global-route adjustment of 0.22        sign-off PASS      +20.5 (SO)       +2.8 (SO)
+T         S with the base's pins and whole constraints    sign-off PASS      +18.2 (SO)       +2.7 (SO)
 ========  ==============================================  =================  ===============  ==============
 
 Run O is the 1.47 GHz flow unchanged but for the grade's constraints. Repair
@@ -83,57 +84,92 @@ routing there was clean.
 
 Run S keeps Q and lowers the grade's global-route adjustment on M2, M3, M5
 and M7 from 0.25 to 0.22, one track more in the tightest gcell. Its last
-global route ends without overflow, and every flow check passed. Sign-off on
-its final views passed equiv, structure, electrical, slack and corners, and
-the project's checks passed:
+global route ends without overflow, and every flow check passed. Its
+``make GRADE=1550 signoff`` on a fresh clone, with ``--record``, and its
+release run both ended ``SIGNOFF PASS bislig_sce_1550``, with +20.5 ps of
+setup at SS and +2.8 ps of hold at FF, an insertion delay of 324.3 ps at SS
+with 35.2 ps of skew, 24.2% SLVT and 4,368 hold cells.
+
+Run S passed every sign-off check, with the record and the release, but the
+hand-off abstracts of the two grades did not match. ``make compare-grades``
+found 375 of the 383 signal pins elsewhere, 221 of them on another layer
+(M4 for M6 or the other way), because the pin placer places the pins within
+their edge regions by the grade's own global placement. Run S also showed
+that the grade's synthesis had read only the clock of its mode file:
+``constraints/1550/func.sdc`` sources the shared constraints from the folder
+above its own, which synthesis was not allowed to read (``SDC-002 couldn't
+read "constraints/1550/../common.sdc"``), so it ran without the port
+budgets, uncertainty and derates. Run S is therefore not released.
+
+Run T fixes both. ``make pin-plan`` writes ``flow/pin_plan.txt``, each signal
+pin's layer and rectangle from run R's final DEF, and the grade's pin script
+creates every pin from it, fixed, before the pin placer runs. Synthesis now
+may read the folder above the mode file, and with the whole constraints it
+wrote 61,696 cells (9,860 um2) in place of 60,785 (9,754 um2). The pins of
+run T's final DEF equal the plan, and ``make compare-grades`` passes (see
+``23_release_1_3.rst``). The 1.47 GHz grade's synthesis and layout, rebuilt
+with both changes, gave run R's netlist and final DEF byte for byte.
+
+Run T's figures come from its ``make GRADE=1550 signoff`` on a fresh clone
+(see ``23_release_1_3.rst``). The project's checks on it:
 
 ::
 
-   PASS clock tree: insertion delay 324.3 ps at SS, skew 35.2 ps at SS over every sink of clk, limits 380 ps and 60 ps
-   PASS slvt share: 17848 of 73634 standard cells are SLVT, 24.24% against 28%
+   PASS scan shift: chains=17 failed=0 mismatches=0 cycles=1260 longest=1132
+   PASS clock tree: insertion delay 343.9 ps at SS, skew 27.5 ps at SS over every sink of clk, limits 380 ps and 60 ps
+   PASS slvt share: 15453 of 73362 standard cells are SLVT, 21.06% against 28%
+   spare reach: flip-flops to the nearest spare flip-flop: worst 22.50 um (g_lane\[6\].u_lane.weight_now\[45\]$_DFF_P_ at 88.1 128.4), 99th percentile 20.82 um, mean 11.03 um, 0 over 40 um
+   spare reach: logic cells to the nearest spare gate: worst 21.69 um (rebuffer2538 at 66.6 128.4), 99th percentile 19.74 um, mean 9.43 um, 0 over 30 um
    PASS spare reach: every flip-flop within 40 um of a spare flip-flop and every logic cell within 30 um of a spare gate
+   check_floorplan: all checks passed
 
-The classes on run S's sign-off table:
+The classes on run T's sign-off table:
 
 ::
 
    class    ends  worst (ps)    < 0    < 5  worst end
-   F1       2784        20.5      0      0  g_lane[6].u_lane.weight_now[106]$_DFF_P_/QN -> g_lane[6].u_lane.product[223]$_DFF_P_/D
-   F2          2        26.6      0      0  load_valid -> u_loader.u_beat_gate.u_cell/ENA
-   F3        728        42.5      0      0  u_accumulator.g_bypass.bypass_select[2]$_SDFF_PP0_/QN -> u_acc_2_0.wdata_q[71]$_DFF_P_/D
+   F1       2784        18.2      0      0  g_lane[7].u_lane.weight_now[16]$_DFF_P_/QN -> g_lane[7].u_lane.product[46]$_DFF_P_/D
+   F2          2        46.7      0      0  load_valid -> u_loader.u_beat_gate.u_cell/ENA
+   F3        207        62.3      0      0  u_accumulator.bank_select[56]$_SDFF_PP0_/QN -> u_acc_0_2.wdata_q[98]$_DFF_P_/D
 
-F1 was closed by repair at the grade's clock, not at the clock gates: the
-tree builder kept its balanced tree at -max_skew 35 ps, and the LVT gates
-shortened every gated branch, which took the insertion delay at SS from
-345.7 ps (run N) to 324.3 ps and with it the derated part of the unshared
-clock paths. F2 gained 30.6 ps from the LVT gate's shorter enable setup and
-later clock. The clock-gate structure itself (gate places, copies and
-subtrees) was left as the tree builder made it.
+F1 was closed by synthesis and repair at the grade's clock, not at the
+clock gates: the stock flow at 0.645 ns (run O) already left it at +3.0 ps,
+repair to 5 ps beyond the uncertainty took it to +18.2 ps, and the tree
+builder kept its balanced tree at -max_skew 35 ps. Run T's insertion delay
+at SS, 343.9 ps with 27.5 ps of skew, is about run N's (345.7 ps and
+30.1 ps), so the derate on the unshared clock paths that the F1 paths see is
+about as large as before. Run S's tree, on the other netlist, was 324.3 ps.
+F2 gained 57 ps over run N at 0.645 ns from the LVT gate's shorter enable
+setup. The clock gates' places, copies and subtrees were left as the tree
+builder made them, and the SLVT share rose to 21.1% of the cells.
 
 Correlation
 -----------
 
-``make GRADE=1550 layout-correlation`` on run S against the sign-off tables
-of the run above (flow minus sign-off over the 100 worst ends of each mode):
+``make GRADE=1550 layout-correlation`` on run T against the sign-off tables
+of its ``make signoff`` run (flow minus sign-off over the 100 worst ends of
+each mode):
 
 ::
 
-   setup func SS: mean -0.71 ps, from -6.07 to +0.05 ps; worst sign-off 20.50 ps, flow 20.45 ps
-   hold func FF: mean +0.07 ps, from -0.06 to +0.75 ps; worst sign-off 2.78 ps, flow 2.81 ps
-   hold func FF (layout's constraints): mean +0.01 ps, from -0.06 to +0.22 ps
-   hold func SS: mean -0.02 ps, from -1.19 to +0.16 ps; worst sign-off 13.08 ps, flow 12.99 ps
-   setup scan_shift SS: mean -1.06 ps, from -9.87 to +0.02 ps; worst sign-off 270.62 ps, flow 269.53 ps
-   setup scan_shift FF: mean -0.12 ps, from -4.55 to +0.69 ps
-   hold scan_shift FF: mean +0.07 ps, from -0.06 to +0.75 ps
-   hold scan_shift SS: mean -0.02 ps, from -1.19 to +0.16 ps
+   setup func SS: mean -0.33 ps, from -5.90 to +0.08 ps; worst sign-off 18.22 ps, flow 17.93 ps
+   setup func FF: mean -0.86 ps, from -17.85 to -0.46 ps
+   hold func FF: mean -0.03 ps, from -0.52 to +0.11 ps; worst sign-off 2.70 ps, flow 2.75 ps
+   hold func FF (layout's constraints): mean -0.07 ps, from -1.05 to +0.11 ps
+   hold func SS: mean -0.05 ps, from -2.32 to +0.04 ps; worst sign-off 14.78 ps, flow 14.61 ps
+   hold func SS (layout's constraints): mean -0.03 ps, from -1.73 to +0.04 ps
+   setup scan_shift SS: mean -2.10 ps, from -14.76 to +0.01 ps; worst sign-off 242.93 ps, flow 240.50 ps
+   setup scan_shift FF: mean -0.86 ps, from -6.69 to +0.02 ps
 
-No hold end reads more than 0.75 ps better in the flow than at sign-off,
-against the ECO's margin of 2.5 ps, so the check passes in both modes.
+The worst hold ends of scan_shift are those of func, with the same figures.
+No hold end reads more than 0.11 ps better in the flow than at sign-off,
+against the ECO's margin of 2.5 ps, so the check passes in both modes. On
+run S it passed too, with at most 0.75 ps.
 
 Not done
 --------
 
 Clock gate copies, useful skew and gate placement were not judged, since
 the stage stopped in run P before the tree could be timed. The SLVT share
-rose from 17.0% to 24.2% of the cells, within the limit of 28%. Only SS and
-FF were correlated, and TT was not.
+rose from 17.0% (run N) to 21.1% (run T) of the cells, within the limit of
+28%. Only SS and FF were correlated, and TT was not.
