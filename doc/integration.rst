@@ -7,6 +7,44 @@ it. Each copy has one core clock, one register-port clock, two resets, two
 are specified in the Bislig-SCE interface, and its timing and layout in the
 Bislig-SCE specification.
 
+Speed grades
+------------
+
+The block comes in two speed grades, 1.47 GHz (clk at 0.680 ns) and
+1.55 GHz (0.645 ns). Both are the same RTL with the same LEF abstract
+(outline, pins, layers and obstructions), the same bumps and power grid, the
+same scan ports and 17 chains, and the same port budgets, so either grade
+drops into the same place in the SoC. ``make handoff`` writes the 1.47 GHz
+grade's views into ``build/handoff/`` and ``make GRADE=1550 handoff`` the
+1.55 GHz grade's into ``build/1550/handoff/``, and ``make compare-grades``
+fails if the two abstracts differ in outline or pins. Take every other view
+from the grade that you integrate, because its netlist, parasitics, timing
+views, constraints, scan order, clock arrivals and power are its own:
+
+==========================================  =========================  =========================
+Release 1.3, SS / TT / FF where three       1.47 GHz grade (run R)     1.55 GHz grade (run T)
+==========================================  =========================  =========================
+clk in func                                 0.680 ns                   0.645 ns
+Hand-off folder                             ``build/handoff/``         ``build/1550/handoff/``
+clk insertion delay                         345.7 / 259.9 / 212.0 ps   343.9 / 263.0 / 217.9 ps
+Mean clk arrival at the port registers      321.0 / 240.1 / 194.9 ps   322.3 / 244.2 / 200.4 ps
+clk to ``result_valid``, late               530.8 / 399.0 / 324.6 ps   530.2 / 388.3 / 307.8 ps
+Power at the peak workload (TT)             131.8 mW                   139.0 mW
+Static IR drop, VDD / VSS                   1.55% / 1.19%              1.55% / 1.72%
+SRAM power estimate, each                   2.5, 2.5 and 1.5 mW        2.64, 2.64 and 1.59 mW
+==========================================  =========================  =========================
+
+In the 1.55 GHz grade (run T) the hand-off SDC files' reference pin of clk
+is ``u_accumulator.g_collect[0].g_lane[6].g_channel.stored[6]$_DFF_P_/CLK``
+(322.4 ps at SS, 200.3 ps at FF) and that of reg_clk
+``u_reg_port.reg_rdata[10]$_DFFE_PP_/CLK`` (54.8 ps and 32.0 ps). Its
+hand-off check also ended with all 68 paths within 0.1 ps of sign-off. The
+register port (4.000 ns), the scan shift (5.000 ns) and the 300 ps outside
+the block on each stream port are the same in both grades. In the
+1.55 GHz grade the crossing and reset bounds are 0.645 ns and the scan
+budgets in func 129 ps, a fifth of the period. The figures in the rest of
+these notes are the 1.47 GHz grade's unless a row names the grade.
+
 Views
 -----
 
@@ -64,7 +102,8 @@ give as clock tree paths (about 346 ps at SS). Time the block with
 propagated clocks, because with ideal clocks the timer takes that insertion
 delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
 derates apply to them. ``make handoff`` prints the clock to output of
-``result_valid`` into 5 fF, on run N (release 1.2) for example:
+``result_valid`` into 5 fF, on run R (the 1.47 GHz grade of release 1.3) for
+example:
 
 ======  ==========  ===========
 Corner  Late (ps)   Early (ps)
@@ -94,11 +133,11 @@ written in, and they need nothing outside themselves. Each port budget counts
 from the mean clock arrival at the block's registers. On the final layout
 that is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
 register nearest the mean arrival at SS and at FF together, and a comment in
-each file names that pin and its arrivals. On run N the pin of clk is
+each file names that pin and its arrivals. On run R the pin of clk is
 ``g_lane[6].u_lane.weight_now[69]$_DFF_P_/CLK`` (321.0 ps at SS, 194.9 ps
 at FF) and that of reg_clk ``u_reg_port.reg_rdata[5]$_DFFE_PP_/CLK``
 (55.9 ps and 33.0 ps). Each lies within 0.8 ps of sign-off's mean arrival at
-SS, TT and FF, by the hand-off check on run N. The files keep every reason of the
+SS, TT and FF, by the hand-off check on run R. The files keep every reason of the
 block's own constraints. The hand-off check reads both files in a session
 where the sign-off installation is hidden, times the routed netlist with its
 SPEF at SS, TT and FF, and holds one input and one output budget of each
@@ -146,8 +185,8 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 
 The insertion delay of clk inside the block, from the clock pin to the
 registers, is at most 380 ps at every corner, with at most 60 ps of skew over
-every leaf sink of clk, the 25 SRAM clock pins included. The layout of
-release 1.2 (run N) measures as follows, from the project's clock check on
+every leaf sink of clk, the 25 SRAM clock pins included. The 1.47 GHz
+grade of release 1.3 (run R) measures as follows, from the project's clock check on
 sign-off's parasitics, with the spread of the port registers around their
 mean arrival from sign-off's clocks check. The SRAM clock pins arrive 8.5 ps
 before to 7.3 ps after the register mean at SS, and 3.9 ps before to 12.6 ps
@@ -224,8 +263,8 @@ and the pattern tool must be given the chain lengths and order of the
 hand-off scan chain file, which is traced from the routed netlist. No chain mixes clocks, so the block has no lockup latch.
 The chains are ordered behind the clock tree, with the flip-flops of each
 leaf buffer in a row, so the order of release 1.1 differs from that of
-release 1.0 in every chain. Take it from the hand-off file of the release
-that you integrate.
+release 1.0 in every chain, and the two grades of release 1.3 differ too.
+Take it from the hand-off file of the release and grade that you integrate.
 
 Supply and IR drop
 ------------------
@@ -245,7 +284,7 @@ drops of the levels add. Its share is 3% per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload's own power (16.8 mV at
 0.70 V), counted from the bump to the cells. The drop in the package and the
 bumps comes on top of it and belongs to the SoC's share. At its peak workload the
-release layout draws 131.8 mW at TT (sign-off's power check on run N), with
+1.47 GHz grade draws 131.8 mW at TT (sign-off's power check on run R), with
 60.5 mW of it in the SRAMs at the specification's estimate and 11.5 mW in the
 clock tree. Its static drop is then 10.9 mV (1.55%) on VDD and 8.3 mV
 (1.19%) on VSS, and 1.25 times that power would give 1.9% at most,

@@ -296,24 +296,23 @@ worst pin.
 .. image:: images/bislig_sce_ir.png
    :width: 100%
 
-The 1.55 GHz grade has the same grid: ``make GRADE=1550 grid-doc`` on run S
-prints every table above but the drop's with run S's name and otherwise the
-same. Run S drew 139.7 mW at TT in its release run, at the SRAM estimates
+The 1.55 GHz grade has the same grid: ``make GRADE=1550 grid-doc`` on run T
+prints every table above but the drop's with run T's name and otherwise the
+same. Run T drew 139.0 mW at TT in its release run, at the SRAM estimates
 scaled by 1.55 / 1.47 (2.64, 2.64 and 1.59 mW):
 
-.. Printed by flow/ir_map.py from the sign-off run of run S
+.. Printed by flow/ir_map.py from the sign-off run of run T
 
-====  ================  ================  ======================  ===============
-Rail  Worst drop        At 1.25x power    Worst pin               Place (um)
-====  ================  ================  ======================  ===============
-VDD   11.39 mV (1.63%)  14.24 mV (2.03%)  ``clkbuf_7_27__f_clk``  72.306, 210.330
-VSS   12.58 mV (1.80%)  15.72 mV (2.25%)  ``FILLER_66_1761``      98.712, 19.980
-====  ================  ================  ======================  ===============
+====  ================  ================  =======================  ================
+Rail  Worst drop        At 1.25x power    Worst pin                Place (um)
+====  ================  ================  =======================  ================
+VDD   10.84 mV (1.55%)  13.55 mV (1.94%)  ``FILLER_776_1271``      72.252, 211.950
+VSS   12.06 mV (1.72%)  15.08 mV (2.15%)  ``clkbuf_leaf_223_clk``  135.432, 166.320
+====  ================  ================  =======================  ================
 
-The VSS worst is a filler cell near the south edge, beside the clock buffer
-that sign-off's power check names (``clkbuf_0__021756_`` at (98.55, 19.98)),
-and the cause of the 4.2 mV rise over run R was not traced. Both rails meet
-3% at 1.25 times the power.
+The VSS worst is the leaf buffer ``clkbuf_leaf_223_clk`` at (135.43, 166.32)
+um, 3.7 mV above run R's VSS worst; its cause was not traced. Both rails
+meet 3% at 1.25 times the power.
 
 .. image:: images/bislig_sce_1550_ir.png
    :width: 100%

@@ -42,10 +42,12 @@ run R, ECO constraints behind the trees  sign-off PASS    +21.8 (SO)  0         
 run O, 1.55 GHz with the 1.47 GHz flow   sign-off slack   -4.0 (SO)   -4.0 (SO)    +2.5 (SO)   0         0      n/a           ``22_speed_grade_1550.rst``
 run P, clock gate copies, useful skew    clock tree       n/a         n/a          n/a         n/a       n/a    n/a           ``22_speed_grade_1550.rst``
 run Q, LVT clock gates, +5 ps aim        final, ECO       +20.2       0            +2.8        1         0      n/a           ``22_speed_grade_1550.rst``
-run S, route adjustment 0.22             sign-off PASS    +20.5 (SO)  0            +2.8 (SO)   0         0      12,445        ``22_speed_grade_1550.rst``
+run S, route adjustment 0.22             release PASS     +20.5 (SO)  0            +2.8 (SO)   0         0      12,445        ``22_speed_grade_1550.rst``
+run T, base's pins, whole constraints    sign-off PASS    +18.2 (SO)  0            +2.7 (SO)   0         0      12,410        ``22_speed_grade_1550.rst``
 run R rebuilt from a clean clone         sign-off PASS    +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``23_release_1_3.rst``
-run S rebuilt from a clean clone         sign-off PASS    +20.5 (SO)  0            +2.8 (SO)   0         0      12,445        ``23_release_1_3.rst``
-release runs on run R and run S          release PASS     see record  0            see record  0         0      see record    ``23_release_1_3.rst``
+run T rebuilt from a clean clone         sign-off PASS    +18.2 (SO)  0            +2.7 (SO)   0         0      12,410        ``23_release_1_3.rst``
+release run on run R's layout            release PASS     +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``23_release_1_3.rst``
+release run on run T's layout            release PASS     +18.2 (SO)  0            +2.7 (SO)   0         0      12,410        ``23_release_1_3.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -53,20 +55,21 @@ parasitics. Run I failed on the crossings and record checks, and run J on
 clock slew and IR drop, as their records say. Run M and run N share every
 stage up to the routed design, and differ in the ECO's extraction and hold
 margin, and run R shares them with run N and differs in the ECO's
-constraints. Runs O to S are the 1.55 GHz grade, and the others the
-1.47 GHz grade. ``signoff.csv`` holds the figures of the last whole sign-off
+constraints. Runs O to T are the 1.55 GHz grade, and the others the
+1.47 GHz grade. Run S was signed off and released too, but its pins differed
+from run R's, so run T replaces it. ``signoff.csv`` holds the figures of the last whole sign-off
 run with ``--record`` of each grade, which the command's record check
 compares against, and ``signoff_final.txt`` and ``signoff_final_1550.txt``
-their verdict lines (run R and run S, each a ``make signoff`` on a fresh
+their verdict lines (run R and run T, each a ``make signoff`` on a fresh
 clone with an empty build folder). ``checks_final.txt`` and
 ``checks_final_1550.txt`` hold the project's own checks of those runs, and
 ``release_final.txt`` and ``release_final_1550.txt`` the verdict lines of
-the release runs on run R and run S (release 1.3). ``make_signoff_1_2.txt``
+the release runs on run R and run T (release 1.3). ``make_signoff_1_2.txt``
 and ``release_final_1_2.txt`` are release 1.2's ``make signoff`` and release
 run on run N, ``make_signoff_1_1.txt`` release 1.1's ``make signoff`` and
 ``closing_make_signoff.txt`` release 1.0's. ``hold_cells_1_0.txt`` to
 ``hold_cells_1_3.txt`` count the hold cells of run K, run L, run N and
-run R, and ``hold_cells_1_3_1550.txt`` those of run S. ``faults_1_1.txt``
+run R, and ``hold_cells_1_3_1550.txt`` those of run T. ``faults_1_1.txt``
 holds the verdict lines of the faults check on run L's layout. The row of
 the final checks gives the flow's own slack check of run N's final views on
 the flow's extraction, within 0.01 ps of sign-off's figures.

@@ -3,81 +3,140 @@
 Bislig-SCE is the sparse 3D convolution engine of a lidar perception SoC. It
 runs one 3x3x3 submanifold convolution over a tile of up to 1,024 occupied
 voxels, with 16 INT8 channels in and 16 out, and returns the 16 partial sums
-of 24 bits of every voxel. It is one flat block, `bislig_sce`, in ASAP7 at
-1.47 GHz: eight MAC lanes, 25 SRAM macros and 73,182 standard cells as
-placed, 1,860 of them spare cells for a metal-only fix, with full scan, clock
-gating and its own power grid under the SoC's bumps.
+of 24 bits of every voxel. It is one flat block, `bislig_sce`, in ASAP7:
+eight MAC lanes, 25 SRAM macros and about 73,000 standard cells as placed,
+1,860 of them spare cells for a metal-only fix, with full scan, clock gating
+and its own power grid under the SoC's bumps. It comes in two speed grades of
+the same RTL, outline, pins, grid and bumps: the base at 1.47 GHz and a
+faster grade at 1.55 GHz.
 
-![Routed layout of run N: SRAM macros in light green, the spare clusters as dark green squares, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
+![Routed layout of run R, the 1.47 GHz grade: SRAM macros in light green, the spare clusters as dark green squares, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the layout of run N, built by `make layout` from commit
-d772d84 and every later commit up to the release, with its documents and
-records at the release commit a685586. It adds 60 clusters of spare
-cells to the base layout and a scripted metal-only ECO stage that wires
-them in, proved on a trial change that is not released. The flow's final
-views and ECO now extract their wires as sign-off does, and the ECO's hold
-margin comes from the measured correlation with sign-off. The RTL is
-unchanged (frozen at 548d82c), and so is the function.
+Release 1.3 adds the 1.55 GHz grade (run T) beside the 1.47 GHz grade (run
+R). Run R is built by `make layout` from commit f16ac53 and every later
+commit up to the release, and run T by `make layout GRADE=1550` from commit
+dd86abb and every later one. The documents and records are at the release
+commit that this file names once it is made. The RTL is unchanged (frozen at 548d82c). The grade differs
+from the base only in the period of clk in func, 0.645 ns for 0.680 ns, and
+in what its implementation may choose: synthesis at its own clock, LVT clock
+gates in place of the RTL's RVT ones, setup repaired to 5 ps beyond the
+uncertainty, and a global-route adjustment of 0.22. Its pins are fixed where
+run R has them, from a pin plan written from run R's final DEF. Its settings are in
+[flow/grade_1550.mk](flow/grade_1550.mk), and the specification's section
+on speed grades says what may change.
 
-- `make signoff THREADS=8` on a fresh clone of commit 4744a8f with an empty
-  build folder rebuilt run N's final DEF byte for byte (sha256
-  a90a898d5ef2afaa) and ended `SIGNOFF PASS bislig_sce: 30 passed; not
-  applicable: frozen, antenna, rebuilt, levels`, with `record 22 of 22 items
-  passed` and `faults 10 of 10 items passed`, and every one of the project's
-  own checks passed ([runs/make_signoff_1_2.txt](runs/make_signoff_1_2.txt),
-  [runs/checks_final.txt](runs/checks_final.txt)); it took 53 minutes.
-- The figures of `runs/signoff.csv` come from the whole sign-off run with
-  `--record` on run N in the working build
-  ([runs/signoff_final.txt](runs/signoff_final.txt)), which ended
-  `SIGNOFF PASS bislig_sce: 29 passed`. It ran before `make signoff`,
-  because the record check of that run compares with the committed file.
-- The release run, `signoff run signoff/bislig_sce.toml -j 6 --release`, on
-  run N's layout with `signoff/pending` empty, ended `SIGNOFF PASS
-  bislig_sce: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
-  ([runs/release_final.txt](runs/release_final.txt)). Its faults check
-  planted all fifteen fault cases, the five of the tile protocol model among
-  them, and each failed as it must.
-- `make handoff` on the release run wrote and read back every view, and its
-  constraint check ended `68 paths agree with sign-off within 0.1 ps once the reference pin is counted`.
+The 1.47 GHz grade's layout moved too, because the ECO now reads the
+constraints again behind the routed trees (run R, see
+[runs/21_final_checks_extraction.rst](runs/21_final_checks_extraction.rst)).
+Its routed design is run N's, the ECO inserted a different set of 9 hold
+buffers, and every recorded figure is run N's to six digits. Both grades were
+signed off again:
 
-The layout picture above is drawn from run N's final DEF by `make layout`,
-and the IR map and the tables of [doc/power_grid.rst](doc/power_grid.rst)
-come from the release run on it.
-The record [runs/20_release_1_2.rst](runs/20_release_1_2.rst) gives the
-release runs, and the records 16 to 19 in [runs/](runs/README.rst) give the
-spare cells, the extraction, the ECO trial and the fault cases.
+- `make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` on a fresh
+  clone of commit f16ac53 with an empty build folder rebuilt run R's final
+  DEF (sha256 f7bf8b48b1724411) and ended `SIGNOFF PASS bislig_sce: 29
+  passed` (not applicable: frozen, antenna, rebuilt, levels, and the record,
+  which the run wrote), with `faults 10 of 10 items passed`, and every one of
+  the project's own checks passed ([runs/signoff_final.txt](runs/signoff_final.txt),
+  [runs/checks_final.txt](runs/checks_final.txt)). It took 52 minutes. At
+  commit dd86abb, after the grade's pin plan and the synthesis fix, `make
+  layout` rebuilt run R's netlist and final DEF byte for byte.
+- `make GRADE=1550 signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record`
+  on a fresh clone of commit dd86abb rebuilt run T's final DEF (sha256
+  3f716dc7fafd8e13, as in the working build) and ended `SIGNOFF PASS bislig_sce_1550: 29 passed` (the same four not applicable and the record) with `faults 10 of 10 items passed`, and
+  every one of the project's own checks passed
+  ([runs/signoff_final_1550.txt](runs/signoff_final_1550.txt),
+  [runs/checks_final_1550.txt](runs/checks_final_1550.txt)). It took
+  53 minutes. `runs/signoff.csv` holds both grades' figures from
+  these two runs.
+- The release runs, `signoff run signoff/bislig_sce.toml -j 6 --release` on
+  run R (clone at 204eeec) and `signoff run signoff/bislig_sce_1550.toml -j 6
+  --release` on run T (clone at ece6001), with `signoff/pending`
+  empty, ended `SIGNOFF PASS bislig_sce: 30 passed; not applicable: frozen,
+  antenna, rebuilt, levels` and `SIGNOFF PASS bislig_sce_1550: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, each with `faults 15 of 15 items
+  passed` and `record 22 of 22 items passed`
+  ([runs/release_final.txt](runs/release_final.txt),
+  [runs/release_final_1550.txt](runs/release_final_1550.txt)).
+- `make handoff` on run R's release run and `make GRADE=1550 handoff` on run
+  T's wrote and read back every view into `build/handoff/` and
+  `build/1550/handoff/`, and their constraint checks ended `68 paths agree
+  with sign-off within 0.1 ps once the reference pin is counted` and
+  `68 paths agree with sign-off within 0.1 ps once the reference pin is counted` as well.
+- `make compare-grades` on the two abstracts: `PASS outline and 385 pins equal; obstructions and other statements equal`
+  ([runs/compare_grades_1_3.txt](runs/compare_grades_1_3.txt)). The two
+  abstracts are the same in class, size, every pin's direction, use, layer
+  and shapes, and in the obstructions.
 
-| Figure (sign-off runs) | Release 1.1 (run L) | Release 1.2 (run N) |
+Run S, the grade's layout before it kept the base's pins, also passed its
+`make signoff`, release and hand-off, but `make compare-grades` found 375
+of its 383 signal pins elsewhere than run R's, and its synthesis had read
+only the clock of its constraints, so run T replaces it (see
+[runs/22_speed_grade_1550.rst](runs/22_speed_grade_1550.rst)).
+
+The layout pictures, the IR maps and the tables of
+[doc/power_grid.rst](doc/power_grid.rst) come from these runs. The records
+[runs/22_speed_grade_1550.rst](runs/22_speed_grade_1550.rst) and
+[runs/23_release_1_3.rst](runs/23_release_1_3.rst) give the grade's
+deciding runs and the release runs.
+
+| Figure (sign-off runs) | 1.47 GHz grade (run R) | 1.55 GHz grade (run T) |
 | --- | --- | --- |
-| Cells as placed | 71,751 | 73,182 |
-| Spare cells | none | 1,860 in 60 clusters (242.3 um2) |
-| Hold cells | 5,160 (423.2 um2) | 4,717 (403.4 um2) |
-| Standard-cell area | 12,211 um2 | 12,452 um2 |
-| Wire length | 911,676 um | 912,090 um |
-| Power at the peak workload (TT) | 131.8 mW | 131.8 mW |
-| Static IR drop, VDD | 1.60% (11.2 mV) | 1.55% (10.9 mV) |
-| Static IR drop, VSS | 1.32% (9.2 mV) | 1.19% (8.3 mV) |
-| Setup slack at SS | +15.3 ps | +21.8 ps |
-| Hold slack at FF / SS | +5.1 / +13.2 ps | +2.9 / +12.2 ps |
-| clk insertion delay over every sink, SS / TT / FF | 333.9 / 256.3 / 214.2 ps | 345.7 / 259.9 / 212.0 ps |
-| clk skew over every sink, SS / TT / FF | 28.8 / 26.9 / 28.8 ps | 30.1 / 26.2 / 25.1 ps |
-| SLVT share | 17.8% | 17.0% |
-| Worst distance to a spare flip-flop / spare gate | none | 22.6 / 21.8 um (limits 40 / 30 um) |
+| Core clock in func | 0.680 ns | 0.645 ns |
+| Cells as placed | 73,182 | 73,362 |
+| SLVT share | 17.0% (12,413 cells) | 21.1% (15,453 cells) |
+| Standard-cell area | 12,452 um2 | 12,410 um2 |
+| Hold cells | 4,717 (403.4 um2) | 3,752 (293.9 um2) |
+| Wire length | 912,090 um | 915,296 um |
+| Power at the peak workload (TT) | 131.8 mW | 139.0 mW |
+| Static IR drop, VDD | 1.55% (10.9 mV) | 1.55% (10.8 mV) |
+| Static IR drop, VSS | 1.19% (8.3 mV) | 1.72% (12.1 mV) |
+| Setup slack, SS / TT / FF | +21.8 / +119.7 / +172.3 ps | +18.2 / +120.1 / +159.3 ps |
+| Hold slack, SS / TT / FF | +12.2 / +10.5 / +2.9 ps | +14.8 / +10.3 / +2.7 ps |
+| clk insertion delay over every sink, SS / TT / FF | 345.7 / 259.9 / 212.0 ps | 343.9 / 263.0 / 217.9 ps |
+| clk skew over every sink, SS / TT / FF | 30.1 / 26.2 / 25.1 ps | 27.5 / 27.2 / 27.0 ps |
+| Worst distance to a spare flip-flop / spare gate | 22.6 / 21.8 um | 22.5 / 21.7 um |
+| Pair rate (cycles / pairs x 2) | 1.006 | 1.006 |
 
-Hold margin at FF fell by 2.2 ps, to +2.9 ps, because the ECO now aims at
-2.5 ps on sign-off's own extraction in place of 10 ps on the layout tool's,
-which read the worst hold ends up to 6.1 ps better than sign-off (see
-[runs/17_flow_extraction.rst](runs/17_flow_extraction.rst)). It therefore
-inserted 9 hold buffers on run N where release 1.1's ECO inserted 167.
-Setup gained 6.5 ps, because resizing, detailed placement and repair work
-around the fixed clusters and the worst path moved to a lane sum register.
-Insertion delay at SS rose by 11.8 ps and stays 34 ps under the limit. The
-hold cells are counted by `make hold-report` on the netlist that each
-sign-off run read ([runs/hold_cells_1_1.txt](runs/hold_cells_1_1.txt),
-[runs/hold_cells_1_2.txt](runs/hold_cells_1_2.txt)), and stay under the aim
-of 6,300.
+The slack is the worst of func and scan_shift at each corner. The grade
+keeps +18.2 ps of setup at SS beyond the 20 ps of uncertainty, against the
+aim of +5 ps, and +2.7 ps of hold at FF, where the ECO aims at 2.5 ps. The
+hold cells are counted by `make hold-report` on each release run's netlist
+([runs/hold_cells_1_3.txt](runs/hold_cells_1_3.txt),
+[runs/hold_cells_1_3_1550.txt](runs/hold_cells_1_3_1550.txt)), under the
+aim of 6,300.
+
+### The worst path classes at 0.645 ns
+
+`make slack-classes` reads a sign-off run's setup slack of func at SS by
+class. Before is release 1.2's layout (run N) read at 0.645 ns, which moves
+every slack on clk by -35 ps. After is run T's sign-off run:
+
+| Class | Paths | Before, worst (ends < 0) | After, worst (ends < 0) |
+| --- | --- | --- | --- |
+| F1 | lane stages: weight_now or feature_local to product, product to quad_sum, quad_sum to lane_sum | -13.2 ps (131) | +18.2 ps (0) |
+| F2 | load_valid and result_ready into the beat and data gates' enables | -10.4 ps (1) | +46.7 ps (0) |
+| F3 | bank and bypass selects into the banks' write data and the bypass sums | +0.4 ps (0) | +62.3 ps (0) |
+
+Synthesis and repair at the grade's clock closed F1 and F3: the stock flow
+at 0.645 ns (run O) already left F1 at +3.0 ps and F3 at +12.8 ps, with
+only the beat gate's enable at -4.0 ps, and setup repaired to 5 ps beyond
+the uncertainty took F1 to +18.2 ps. The LVT clock gates closed F2, since
+their enable setup is shorter. The clock gates' places, copies and subtrees
+are the tree builder's, as in the base, and the tree's insertion delay and
+skew are about the base's, so the clock gating structure, which F1's launch
+and capture paths part under, was not changed: a trial of gate copies and
+skew on purpose (run P) stopped before the tree could be judged.
+
+F4, the flow's own sign-off timing: the routed design's slack check, the
+ECO and the final report now time the flow's extraction, which equals
+sign-off's, and the ECO reads the constraints again behind the routed trees.
+`make layout-correlation` on both layouts, in func and scan_shift, setup and
+hold, at SS and FF, against a sign-off run of the same layout, reads no worst
+hold end more than 0.81 ps (run R) or 0.11 ps (run T) better than sign-off,
+under the ECO's margin of 2.5 ps, and passes. Before, on run N, it read the loader's input ends up to 2.65 ps
+better and failed.
 
 ### Spare cells
 
@@ -115,104 +174,117 @@ routing, lvs, drc, electrical and slack in both modes at every corner
 (`SIGNOFF PARTIAL`, as every run with `--only` ends), and the clock check
 counted the new sink among 18,137 (see
 [runs/18_metal_eco_trial.rst](runs/18_metal_eco_trial.rst)). `make
-eco-trial` repeats all of it. The trial's RTL is not merged.
+eco-trial` repeats all of it, and on run R it gave the same result (27
+nets rerouted and no other, the same seven groups passing). The trial's RTL
+is not merged.
 
 ### Earlier releases
 
-Release 1.1 is the layout of run L (built from commit a5e68fa, documents and
-records at afab712). It ordered the scan chains behind the clock tree, leaf
-by leaf, clocked the 25 SRAMs as sinks of the register tree, and repaired
-hold only where it missed, which took the hold cells from 12,591 to 5,160
+Release 1.2 is the layout of run N (built from d772d84, documents and
+records at a685586). It added the 60 clusters of spare cells and the
+scripted metal-only ECO, and made the final views and the ECO extract as
+sign-off does ([runs/20_release_1_2.rst](runs/20_release_1_2.rst)). Release
+1.1 is the layout of run L (built from commit a5e68fa, documents and records
+at afab712). It ordered the scan chains behind the clock tree, leaf by leaf,
+clocked the 25 SRAMs as sinks of the register tree, and repaired hold only
+where it missed, which took the hold cells from 12,591 to 5,160
 ([runs/15_release_1_1.rst](runs/15_release_1_1.rst)). Release 1.0 is the
 layout of run K (commit 0369f65, documents and records at 0ea36e9). Judged
 over every leaf sink of clk, as the project's clock check now does, release
 1.0 misses the skew limit of 60 ps (90.0 ps at SS), which release 1.1
-closed. `make layout` still builds each of them from its own commit.
+closed. `make layout` builds each of them from its own commit; release 1.2's
+was not built again for release 1.3.
 
 ## Targets and results
 
-The figures come from the whole sign-off run on run N and from the project's
-own checks on the same layout (`make signoff-checks`), unless the row names
-another check.
+The figures come from the release runs on run R and run T and from the
+project's own checks on the same layouts (`make signoff-checks`), unless the
+row names another check.
 
-| Target | Limit | Result | Status |
-| --- | --- | --- | --- |
-| Clock | 1.47 GHz (0.680 ns) core, 250 MHz register port, 200 MHz shift | met in func and scan_shift at SS, TT and FF | closed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +21.8 ps | closed |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.9 ps at FF, +12.2 ps at SS | closed |
-| Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met; port registers within 12.1 ps of the mean arrival | closed |
-| scan_en at the shift clock | 1.0 ns budget, 5.0 ns period | met in scan_shift at every corner | closed |
-| Core clock insertion delay, every sink | at most 380 ps | 345.7 ps at SS, 259.9 ps at TT, 212.0 ps at FF | closed |
-| Core clock skew, every sink | at most 60 ps | 30.1 ps at SS, 26.2 ps at TT, 25.1 ps at FF | closed |
-| SLVT share | at most 28% of cells | 17.0% (12,413 of 73,182) | closed |
-| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.55% on VDD (10.9 mV), 1.19% on VSS (8.3 mV) at 131.8 mW, estimate | closed |
-| Outline | 325.62 x 217.08 um (70,680 to 70,690 um2) | 70,685.6 um2, 67.4% utilization as routed | closed |
-| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.6 um and 21.8 um; 1,860 spares, 1.98% of the cell area | closed |
-| Pair rate | cycles / (pairs x P) at most 1.05 | 1.006 (44,798 cycles, 22,264 pairs, P = 2) | closed |
-| Routing | M1 to M7 signals, M8 and M9 power | no overflow, no router violation, DRC and LVS pass | closed |
-| Scan | full scan, 17 chains | 18,184 scan flip-flops, 16 chains of 1,131 to 1,132 on clk and 73 on reg_clk, ordered by leaf; shift simulation passes | closed |
-| Testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.6% branches; 29 of 30 and 17 of 20 | closed |
-| Equivalence and gate simulation | final netlist equal to the RTL | proved with scan_en at 0; the bench passes on both netlists | closed |
-| Known state after reset | no control output unknown | passes on the RTL and on the final netlist | closed |
+| Target | Limit | 1.47 GHz grade (run R) | 1.55 GHz grade (run T) | Status |
+| --- | --- | --- | --- | --- |
+| Clock | core 0.680 ns or 0.645 ns, 250 MHz register port, 200 MHz shift | met in func and scan_shift at SS, TT and FF | met in func and scan_shift at SS, TT and FF | closed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +21.8 ps | +18.2 ps | closed |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.9 ps at FF, +12.2 ps at SS | +2.7 ps at FF, +14.8 ps at SS | closed |
+| Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met | met | closed |
+| Core clock insertion delay, every sink | at most 380 ps | 345.7 / 259.9 / 212.0 ps at SS / TT / FF | 343.9 / 263.0 / 217.9 ps | closed |
+| Core clock skew, every sink | at most 60 ps | 30.1 / 26.2 / 25.1 ps | 27.5 / 27.2 / 27.0 ps | closed |
+| SLVT share | at most 28% of cells | 17.0% (12,413 of 73,182) | 21.1% (15,453 of 73,362) | closed |
+| Hold cells | at most 6,300 | 4,717 | 3,752 | closed |
+| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.55% on VDD (10.9 mV), 1.19% on VSS (8.3 mV) at 131.8 mW, estimate | 1.55% on VDD (10.8 mV), 1.72% on VSS (12.1 mV) at 139.0 mW, estimate | closed |
+| Outline | 325.62 x 217.08 um (70,680 to 70,690 um2) | 70,685.6 um2 | 70,685.6 um2 | closed |
+| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.6 um and 21.8 um | 22.5 um and 21.7 um | closed |
+| Pair rate | cycles / (pairs x P) at most 1.05 | 1.006 (44,798 cycles, 22,264 pairs, P = 2) | 1.006 (44,797 cycles) | closed |
+| Routing | M1 to M7 signals, M8 and M9 power | no overflow, no router violation, DRC and LVS pass | the same | closed |
+| Scan | full scan, 17 chains | 18,184 scan flip-flops, 16 chains of 1,131 to 1,132 on clk and 73 on reg_clk; shift simulation passes | the same | closed |
+| Testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | passes (bench, coverage and mutants groups) | passes | closed |
+| Equivalence and gate simulation | final netlist equal to the RTL | proved with scan_en at 0; the bench passes on both netlists | the same | closed |
+| Known state after reset | no control output unknown | passes on the RTL and on the final netlist | the same | closed |
 
-The IR map of the peak workload is [doc/images/bislig_sce_ir.png](doc/images/bislig_sce_ir.png),
-drawn from the release run on run N (1.94% on VDD and 1.49% on VSS at 1.25 times the power,
-against 3%), and the grid is described in
-[doc/power_grid.rst](doc/power_grid.rst).
+The IR maps of the peak workload are
+[doc/images/bislig_sce_ir.png](doc/images/bislig_sce_ir.png) and
+[doc/images/bislig_sce_1550_ir.png](doc/images/bislig_sce_1550_ir.png),
+drawn from the release runs, and the grid is described in
+[doc/power_grid.rst](doc/power_grid.rst). The 1.55 GHz grade's layout is
+[doc/images/bislig_sce_1550_layout.png](doc/images/bislig_sce_1550_layout.png).
 
 ## Hand-off
 
 `make handoff`, run after `make signoff`, writes the views of the final
-layout into `build/handoff/`: the GDS, the LEF abstract, Liberty at SS, TT
-and FF, the routed scan-inserted netlist, the DEF, SPEF of each corner, the
-standalone SDC of func and of scan_shift, the scan chain file, the bump table
-and the IR drop of every supply pin. The SPEF files are sign-off's own
-extraction from the sign-off run of the same layout, and every view is keyed
-on the content of its inputs. It reads every timing and abstract view back,
-and times both SDC files, with the sign-off installation hidden, against the
-sign-off run's slack on one input and one output path of each interface. The integration notes in [doc/integration.rst](doc/integration.rst)
-say what the SoC must do with them.
+layout into `build/handoff/`, and `make GRADE=1550 handoff` those of the
+1.55 GHz grade into `build/1550/handoff/`: the GDS, the LEF abstract,
+Liberty at SS, TT and FF, the routed scan-inserted netlist, the DEF, SPEF of
+each corner, the standalone SDC of func and of scan_shift, the scan chain
+file, the bump table and the IR drop of every supply pin. The SPEF files are
+sign-off's own extraction from the sign-off run of the same layout, and
+every view is keyed on the content of its inputs. It reads every timing and
+abstract view back, and times both SDC files, with the sign-off installation
+hidden, against the sign-off run's slack on one input and one output path of
+each interface. `make compare-grades` holds the two abstracts to the same
+outline and pins. The integration notes in
+[doc/integration.rst](doc/integration.rst) say what the SoC must do with
+them, and what it takes from each grade.
 
 ## What is open
 
-Nothing stands in `signoff/pending`, and release 1.2 is released. These
-limits of the evidence remain:
+Nothing stands in `signoff/pending`, and both grades of release 1.3 are
+released. These limits of the evidence remain:
 
-- Power and IR drop rest on the specification's SRAM power estimates and on
-  the typical-only SRAM views, so they are estimates, and paths through the
-  SRAMs are timed on those views with a 10% derate.
-- Hold has 2.9 ps of margin at FF. The ECO keeps 2.5 ps on an extraction
-  that equals sign-off's byte for byte apart from the date line, and 2 ps of
-  that is a choice, not a measurement. The flow's slack checks and its final
-  report time the same extraction, and the final report's worst slack of
-  func and scan_shift is within 0.16 ps of sign-off's. But the ECO reads the
-  layout's own constraints, whose port budgets keep the reference pin of the
-  clock tree stage, and these read the loader's input hold ends up to
-  1.06 ps better than sign-off at FF and 2.65 ps at SS.
-  `make layout-correlation` therefore fails on run N by 0.15 ps, and an end
-  that the ECO left at 2.5 ps could keep 1.32 ps at sign-off rather than
-  2 ps (see
-  [runs/21_final_checks_extraction.rst](runs/21_final_checks_extraction.rst)).
+- Power and IR drop rest on the specification's SRAM power estimates (scaled
+  by 1.55 / 1.47 for the fast grade) and on the typical-only SRAM views, so
+  they are estimates, and paths through the SRAMs are timed on those views
+  with a 10% derate.
+- Hold has 2.9 ps of margin at FF in the 1.47 GHz grade and 2.7 ps in
+  the 1.55 GHz grade. The ECO keeps 2.5 ps on an extraction that equals
+  sign-off's apart from the date line, and 2 ps of that is a choice, not a
+  measurement. `make layout-correlation` reads no worst hold end more than
+  0.81 ps (run R) or 0.11 ps (run T) better than sign-off. The ECO loads both
+  corners in one session, so each clock's reference pin is chosen once for
+  both, where sign-off chooses one a corner.
+- The 1.55 GHz grade closed the worst path classes by repair at its clock
+  and LVT clock gates. The clock gates' places, copies and subtrees are the
+  tree builder's, as in the base: a trial of gate copies and skew on purpose
+  stopped before the tree could be judged, and the builder declined skew on
+  purpose because hold at a clock gate is not checked. The grade's SLVT share
+  is 21.1% of the cells against the limit of 28%.
+- The grade's pins are fixed from a pin plan written from run R's final DEF
+  (`make pin-plan`). A later change of the base's pins needs the plan written
+  again, and the grade rebuilt.
 - Most remaining hold cells sit on the SRAM write data, about one an input,
-  because the SRAM's hold outlasts its flip-flop's clock to output at FF. An
-  earlier SRAM clock would spare them only at about 50 ps at SS, over the
-  skew limit (see the run record of release 1.1).
+  because the SRAM's hold outlasts its flip-flop's clock to output at FF.
 - The spare flip-flops stand outside the scan chains, so a spare taken into
   service is not shifted. If one of clusters 0, 40, 50 or 58 were lost,
-  cells would lie 41 to 52 um from a spare; every other single cluster is
-  covered by its neighbours. The trial's change file is written in run N's
-  net names (such as `clknet_leaf_279_clk`) and holds only for this base.
-  Its function is proved by equivalence alone: the frozen testbench has no
-  test of the trial's STATUS bit, and coverage, mutants, the rtl check,
-  crossings, power and IR were not run on it.
+  cells would lie 41 to 52 um from a spare. The trial's change file is
+  written in the 1.47 GHz grade's net names and was run again on run R; the
+  1.55 GHz grade has no trial of its own. The trial's function is proved by
+  equivalence alone.
 - The rtl check rests 2,192 of 58,439 compare points (the lane sums) on
   20,000 random cycles, and the DRC deck ran on 146 of the die's 726 windows.
 - `make handoff` needs a sign-off run of the same layout, and its constraint
   check needs user namespaces (`unshare`). The reference pin of the hand-off
-  SDC files is one pin for all corners, up to 0.8 ps from sign-off's mean at
-  a corner. A new sign-off run of the same layout writes the same parasitics
-  with a new date line, so `make handoff` then writes the SPEF files and the
-  views timed on them again.
+  SDC files is one pin for all corners. A new sign-off run of the same layout
+  writes the same parasitics with a new date line, so `make handoff` then
+  writes the SPEF files and the views timed on them again.
 - The clock tree is the tree builder's own, with its first branch west of the
   die centre where the plan had a root at the centre.
 - Four mutant survivors change nothing at the pins (see the run records).
@@ -221,6 +293,7 @@ limits of the evidence remain:
   check and of the slack correlation, and the two faulty configurations of
   the accumulate loop model, are not listed as faults
   ([checks/README.rst](checks/README.rst) gives the reasons).
+- Release 1.2's commit was not built again for this release.
 
 The run records in [runs/](runs/README.rst) give the deciding runs, and the
 specification in [doc/](doc/specification.rst) derives the main sizes and
@@ -235,8 +308,16 @@ The test command, which CI runs, is
 It runs the testbench, coverage and mutants through the sign-off command,
 synthesis, the layout from the netlist through detailed routing to the final
 views with the floorplan and flow checks, the equivalence of the final
-netlist to the RTL, and the early sign-off run on the placed design. It ends
-with a line that counts the passed and failed steps. Other targets:
+netlist to the RTL, and the early sign-off run on the placed design, all of
+the 1.47 GHz grade. It ends with a line that counts the passed and failed
+steps. The landing checks (`.ci/run`) on a clean clone of commit dd86abb
+with an empty home folder printed `6 passed, 0 failed` in 21 minutes. Other
+targets:
+
+Every target builds the 1.47 GHz grade in `build/`, and with `GRADE=1550`
+the 1.55 GHz grade in `build/1550/`, from its settings in
+`flow/grade_1550.mk`; `make GRADE=1550 signoff` signs it off with
+`signoff/bislig_sce_1550.toml`.
 
 | Command | What it does |
 | --- | --- |
@@ -253,6 +334,8 @@ with a line that counts the passed and failed steps. Other targets:
 | `make compare-grades` | compares the hand-off abstracts of the two speed grades (`COMPARE_FIRST`, `COMPARE_SECOND`): it fails where the outline, the pin list or a pin's direction, use, layer or shapes differ, and reports obstructions by layer and other statements |
 | `make compare-grades-bad` | shows the comparison failing on copies of the first abstract with one pin shape moved by a track and one pin removed |
 | `make layout-correlation` | times sign-off's worst setup and hold ends of func and scan_shift in the flow, with each mode's own constraints and with the layout's, and compares the slack end by end with a sign-off run of the same layout |
+| `make slack-classes` | prints the setup slack of the lane, stream-enable and accumulator path classes at SS from the sign-off run |
+| `make pin-plan` | writes `flow/pin_plan.txt`, the 1.47 GHz grade's signal pins, which the 1.55 GHz grade keeps |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
 | `make synth-eco` | applies an ECO's RTL patch (`ECO_PATCH`, by default the trial's) to a copy of the RTL and synthesizes it as the ECO's reference |
 | `make layout-metal-eco` | wires a change file (`ECO_CHANGE`) into the spare cells of a routed base (`METAL_ECO_BASE`) with metal and vias alone, see the integration notes |
@@ -264,8 +347,8 @@ with a line that counts the passed and failed steps. Other targets:
 
 The sign-off configuration lists the bad inputs of the project's own checks
 as faults, so the faults check of every sign-off run plants each one in a
-copy of the project and its build and sees its check fail. On run N's
-layout the fifteen cases failed as they must in the release run, ten of
+copy of the project and its build and sees its check fail. On run R's and
+run T's layouts the fifteen cases failed as they must in the release runs, ten of
 them in every run and the five of the tile protocol model only with
 `--release`. The list and the line that
 each check must print are in [checks/README.rst](checks/README.rst), and the
@@ -291,10 +374,10 @@ which also gives their versions and the step that each one runs.
 | `rtl/` | the RTL, one module per file; `sim/` holds the models of the three SRAM shapes |
 | `tb/`, `model/`, `tests/` | the testbench, the Python reference model and the cases it writes, the benches and bad inputs of the project's own checks, and the metal-only ECO's trial (`tests/eco/`) |
 | `murphi/` | the protocol models of the accumulate loop and the tile protocol |
-| `constraints/` | the SDC of each mode (func, scan_shift) and of the flow and hand-off |
-| `flow/` | the layout's settings and scripts: floorplan, macros, pins, power grid, bumps, spare cells, scan, clock tree, routing, extraction, ECO, metal-only ECO and checks |
+| `constraints/` | the SDC of each mode (func, scan_shift) and of the flow and hand-off, and in `constraints/1550/` those of the 1.55 GHz grade |
+| `flow/` | the layout's settings and scripts: floorplan, macros, pins, power grid, bumps, spare cells, scan, clock tree, routing, extraction, ECO, metal-only ECO and checks; `grade_1550.mk` holds the 1.55 GHz grade's settings and `pin_plan.txt` its pins |
 | `checks/` | the project's own checks beside sign-off |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `signoff/`, `designs/` | the sign-off configuration and locked limits of each grade, the list of open items, and the 1.55 GHz grade's design file |
 | `doc/` | the specification, the interface, the design review, the protocol models and the integration notes |
 | `runs/` | the table of deciding runs, their records, and the figures of the last whole sign-off run |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
