@@ -18,7 +18,7 @@ Release 1.3 adds the 1.55 GHz grade (run T) beside the 1.47 GHz grade (run
 R). Run R is built by `make layout` from commit f16ac53 and every later
 commit up to the release, and run T by `make layout GRADE=1550` from commit
 dd86abb and every later one. The documents and records are at the release
-commit that this file names once it is made. The RTL is unchanged (frozen at 548d82c). The grade differs
+commit 02bf5f3. The RTL is unchanged (frozen at 548d82c). The grade differs
 from the base only in the period of clk in func, 0.645 ns for 0.680 ns, and
 in what its implementation may choose: synthesis at its own clock, LVT clock
 gates in place of the RTL's RVT ones, setup repaired to 5 ps beyond the
