@@ -1,8 +1,10 @@
 # Bislig-SCE build
 
-# Speed grade
+# Level
 # With no GRADE the build is the 1.47 GHz grade's. GRADE=1550 reads flow/grade_1550.mk, whose settings give the
 # grade its own constraints, sign-off configuration and build folder, and replace layout settings of flow/config.mk.
+# GRADE=compact reads flow/grade_compact.mk, the compact derivative's, which also gives it its own outline, bumps,
+# pin plan and spare plan.
 GRADE          ?=
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk)
 PROJECT_DIR    := $(CURDIR)
@@ -21,6 +23,12 @@ SIGNOFF_OUT    := $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FINAL  ?= runs/signoff_final$(addprefix _,$(GRADE)).txt
 SIGNOFF_CORES  ?= 4
 SIGNOFF_ARGS   ?=
+
+# Files of the floorplan that a level replaces
+LAYOUT_OUTLINE ?= $(or $(GRADE_OUTLINE),flow/outline.mk)
+BUMP_TABLE     ?= $(or $(GRADE_BUMP_TABLE),flow/bumps.csv)
+BUMP_SOURCES   ?= $(or $(GRADE_BUMP_SOURCES),signoff/bumps.toml)
+SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
         compare-grades-bad pin-plan slack-classes clean
@@ -101,10 +109,10 @@ grid-doc:
 	mkdir -p $(DOC_DIR)
 	$(PYTHON) flow/grid_tracks.py $(DOC_RECORDS) --layout $(ECO_RESULTS) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
-	  --bumps flow/bumps.csv --sources signoff/bumps.toml > $(DOC_DIR)/power_grid_tables.rst.partial
+	  --bumps $(BUMP_TABLE) --sources $(BUMP_SOURCES) > $(DOC_DIR)/power_grid_tables.rst.partial
 	mv $(DOC_DIR)/power_grid_tables.rst.partial $(DOC_DIR)/power_grid_tables.rst
 	$(PYTHON) flow/ir_map.py $(DOC_RECORDS) --layout $(ECO_RESULTS) \
-	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(DOC_DIR)/$(SIGNOFF_NAME)_ir.png \
+	  --lef $(MACRO_LEFS) --bumps $(BUMP_TABLE) --sources $(BUMP_SOURCES) --out $(DOC_DIR)/$(SIGNOFF_NAME)_ir.png \
 	  > $(DOC_DIR)/power_grid_ir.rst.partial
 	mv $(DOC_DIR)/power_grid_ir.rst.partial $(DOC_DIR)/power_grid_ir.rst
 
@@ -117,11 +125,11 @@ grid-doc-bad:
 	$(PYTHON) tests/faults/expect_failure.py --name "grid tables, another level" \
 	  --expect "^grid_tracks: the sign-off run in .* is of the level $(SIGNOFF_NAME), not $(SIGNOFF_NAME)_other$$" -- \
 	  $(PYTHON) flow/grid_tracks.py $(DOC_RECORDS) --level $(SIGNOFF_NAME)_other --layout $(ECO_RESULTS) \
-	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml || missed=$$((missed + 1)); \
+	  --lef $(MACRO_LEFS) --bumps $(BUMP_TABLE) --sources $(BUMP_SOURCES) || missed=$$((missed + 1)); \
 	$(PYTHON) tests/faults/expect_failure.py --name "IR map, another level's verdict lines" \
 	  --expect "^grid_tracks: the title of .* names no run of signoff/$(SIGNOFF_NAME)\.toml" -- \
 	  $(PYTHON) flow/ir_map.py $(DOC_RECORDS) --verdicts $(GRID_DOC_BAD)/verdicts.txt --layout $(ECO_RESULTS) \
-	  --lef $(MACRO_LEFS) --bumps flow/bumps.csv --sources signoff/bumps.toml --out $(GRID_DOC_BAD)/ir.png \
+	  --lef $(MACRO_LEFS) --bumps $(BUMP_TABLE) --sources $(BUMP_SOURCES) --out $(GRID_DOC_BAD)/ir.png \
 	  || missed=$$((missed + 1)); \
 	test $$missed -eq 0 && echo "grid-doc-bad: both scripts refused, as they must"
 
@@ -153,10 +161,15 @@ compare-grades-bad:
 	test $$missed -eq 0 && echo "compare-grades-bad: both bad abstracts failed, as they must"
 
 # Write the pin plan that the 1.55 GHz grade keeps, from the final layout of the 1.47 GHz grade (run PIN_PLAN_RUN)
+# With GRADE=compact, write the compact derivative's: the same pins fitted to its outline, the west pins between
+# 4 um and the coordinate list's keep-out, the east pins between the keep-outs of the accumulator rows.
 PIN_PLAN_DEF ?= build/layout/results/asap7/bislig_sce/eco/6_final.def
 PIN_PLAN_RUN ?= R
+PIN_PLAN_FIT_compact := --die 309420 206280 --west 4.0 119.04 --east 87.24 119.04
+PIN_PLAN_OUT_compact := flow/pin_plan_compact.txt
 pin-plan:
-	$(PYTHON) flow/pin_plan.py --def $(PIN_PLAN_DEF) --run $(PIN_PLAN_RUN) --out flow/pin_plan.txt
+	$(PYTHON) flow/pin_plan.py --def $(PIN_PLAN_DEF) --run $(PIN_PLAN_RUN) $(PIN_PLAN_FIT_$(GRADE)) \
+	  --out $(or $(PIN_PLAN_OUT_$(GRADE)),flow/pin_plan.txt)
 
 # Report the setup slack of the worst path classes of the lanes, stream enables and accumulator at SS in func, from
 # the sign-off run

@@ -105,9 +105,9 @@ def main():
     print(f"size_outline: {sum(counts.values()) - macro_count} cells of {cell_area:.1f} um2, "
           f"{macro_count} macros of {macro_area:.1f} um2")
 
-    # Size the core, an even number of rows so that the width lands on the site grid
+    # Size the core, rounded up to an even number of rows so that the width lands on the site grid
     core_area = (cell_area + macro_area) / (args.utilization / 100.0)
-    rows = 2 * round(math.sqrt(core_area / args.aspect) / ROW_HEIGHT / 2)
+    rows = 2 * math.ceil(math.sqrt(core_area / args.aspect) / ROW_HEIGHT / 2)
     core_height = rows * ROW_HEIGHT
     sites = round(args.aspect * core_height / SITE_WIDTH)
     core_width = sites * SITE_WIDTH
