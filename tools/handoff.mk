@@ -121,10 +121,10 @@ handoff-scan: handoff-copy.v
 # Write the bump assignment with the M9 straps under each pad
 handoff-bumps: handoff-layout
 	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_STAGE) handoff_bumps --input flow/bumps.csv $(HANDOFF_FINAL).odb flow/handoff_bumps.tcl \
+	$(HANDOFF_STAGE) handoff_bumps --input $(BUMP_TABLE) $(HANDOFF_FINAL).odb flow/handoff_bumps.tcl \
 	  --config-setting BUMP_PAD --output $(HANDOFF_DIR)/bislig_sce_bumps.csv \
 	  -- $(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath flow/handoff_bumps.tcl) RUN_LOG_NAME_STEM=bumps \
-	  HANDOFF_BUMPS=$(abspath flow/bumps.csv) HANDOFF_BUMP_TABLE=$(abspath $(HANDOFF_DIR)/bislig_sce_bumps.csv)
+	  HANDOFF_BUMPS=$(abspath $(BUMP_TABLE)) HANDOFF_BUMP_TABLE=$(abspath $(HANDOFF_DIR)/bislig_sce_bumps.csv)
 
 # Write the static IR drop of each rail from the sign-off run of the same layout
 $(HANDOFF_IR_STEPS): handoff-ir.%: handoff-copy.def

@@ -78,9 +78,10 @@ layout:
 	$(MAKE) --no-print-directory layout-check-spares || status=1; \
 	exit $$status
 
-# Size the outline from the synthesized netlist
+# Size the outline from the synthesized netlist, at the level's starting utilization
+LAYOUT_UTILIZATION := $(shell sed -n 's/^export TARGET_UTILIZATION *= *//p' flow/config.mk $(GRADE_SETTINGS) | tail -1)
 layout-outline:
-	$(PYTHON) flow/size_outline.py --netlist $(LAYOUT_NETLIST) --output $(LAYOUT_OUTLINE) \
+	$(PYTHON) flow/size_outline.py --netlist $(LAYOUT_NETLIST) --output $(LAYOUT_OUTLINE) --utilization $(LAYOUT_UTILIZATION) \
 	  --lib "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" \
 	  --lef $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
@@ -303,7 +304,7 @@ layout-congestion:
 # Hold the placement to the floorplan and scan targets
 layout-check:
 	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_PLACED) --netlist $(LAYOUT_NETLIST) --outline $(LAYOUT_OUTLINE) \
-	  --config flow/config.mk $(GRADE_SETTINGS)
+	  --config flow/config.mk $(GRADE_SETTINGS) --sources $(BUMP_SOURCES)
 
 # Show the check failing on a copy of the placement with one macro turned R180 and the clock pin moved
 PLACED_BAD_DIR := $(LAYOUT_DIR)/check_bad
@@ -322,7 +323,7 @@ layout-early:
 # Bump table and sign-off feed points from the die size
 bumps:
 	$(PYTHON) flow/bumps.py --outline $(LAYOUT_OUTLINE) --config flow/config.mk \
-	  --table flow/bumps.csv --sources signoff/bumps.toml
+	  $(addprefix --config ,$(GRADE_SETTINGS)) --table $(BUMP_TABLE) --sources $(BUMP_SOURCES)
 
 # Report the buffer tree of scan_en on a saved stage, by default the final views of the ECO
 TREE_VARIANT ?= eco
@@ -333,7 +334,7 @@ layout-scan-en:
 
 # Hold the final layout to the spare plan: every spare in the DEF and the netlist, where the spare stage put it,
 # fixed, with its inputs on its cluster's tie nets and its outputs open
-SPARE_CHECK_ARGS = --plan flow/spare_plan.txt --placed $(LAYOUT_RESULTS)/3_3_spares.txt --def $(LAYOUT_FINAL).def \
+SPARE_CHECK_ARGS = --plan $(SPARE_PLAN_FILE) --placed $(LAYOUT_RESULTS)/3_3_spares.txt --def $(LAYOUT_FINAL).def \
   --netlist $(LAYOUT_FINAL).v --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 layout-check-spares:
 	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_ARGS)
@@ -344,12 +345,14 @@ layout-check-spares-bad:
 
 # Derive the spare clusters from the floorplan, with the logic of each region counted on a placement
 SPARE_PLAN_PLACED ?= $(LAYOUT_PLACED)
+SPARE_PLAN_SOURCE ?= run L
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 layout-spare-plan:
 	$(PYTHON) flow/spare_plan.py --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(SPARE_PLAN_PLACED) \
 	  --lef $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  --lib-tt "$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*" \
-	  --lib-ss "$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*" --out flow/spare_plan.txt
+	  --lib-ss "$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*" --out $(SPARE_PLAN_FILE) \
+	  --source "$(SPARE_PLAN_SOURCE)"
 
 # Metal-only ECO: join spare cells of a routed base to the nets that a committed change file names, route only the
 # changed nets, and write the final views into a variant of their own. The base is the layout's own final views
