@@ -16,6 +16,23 @@ GRADE_SPARE_PLAN   = flow/spare_plan_compact.txt
 export TARGET_UTILIZATION = 70
 export MACRO_WEST_ROWS    = 10.80
 
+# The four weight SRAMs fill 187.2 um of the 201.96 um core, and all that the lanes exchange with the west crosses
+# their column in the gap between the two stacks. With 1.08 um between stacked macros, rounded up to the pin grid,
+# that gap was 7.2 um, and the global routes of run C3 kept two gcell edges over capacity in it. Stacked without a
+# gap, it is 11.52 um. Macros back to back keep 1.08 um, since the M4 shapes along the edges of the map and feature
+# macros broke the spacing rule where they touched (run C4).
+export MACRO_STACK_GAP    = 0
+export MACRO_BACK_GAP     = 1.08
+
+# Drain
+# The enable of the drain's data gate comes from result_ready through the drain's control registers. Global placement
+# put those near the register port in the west, 270 um from the gate and the result pins, and the enable missed by
+# 8.5 ps after the ECO of run C2. A region in the band at the east edge keeps them beside the result registers, where
+# the specification places the drain. Its box is x0 y0 x1 y1 in um.
+export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macro_place_compact.tcl
+export MACRO_PLACEMENT_BASE_TCL = $(FLOW_DIR)/macro_place.tcl
+export DRAIN_REGION             = 262.0 88.0 299.0 118.0
+
 # Pins
 # The derivative keeps the 1.47 GHz grade's pins in name, layer, edge and order: flow/pin_plan_compact.txt, written
 # by make pin-plan GRADE=compact from run R's final DEF, moves the west pins into the span below the coordinate list
@@ -24,3 +41,25 @@ export PIN_PLAN = $(FLOW_DIR)/pin_plan_compact.txt
 
 # Spare cells
 export SPARE_PLAN = $(FLOW_DIR)/spare_plan_compact.txt
+
+# Clock tree
+# In run C1 the enable of the drain's data gate missed by 102 ps behind the tree and stopped the repair there. The
+# LVT gates of the 1.55 GHz grade take their enable about 30 ps later than the RTL's RVT gates.
+export CLOCK_GATE_VT = L
+
+
+# Timing repair
+# Run C5 ended at +8.8 ps of setup slack at SS, under the aim of 10 ps. Setup is repaired to 5 ps beyond the
+# uncertainty behind the tree, the global routes and in the ECO, as for the 1.55 GHz grade.
+export SETUP_SLACK_MARGIN     = 5
+export ECO_SETUP_SLACK_MARGIN = 5
+
+# Global route
+# The band between the macro rows is a quarter narrower than the 1.47 GHz grade's, and the last global route of run
+# C5 kept four gcell edges one track over their derated capacity, in the band beside the accumulator channels and
+# at the east mouth of the weight column's gap. Detailed routing there was clean. 0.22, the 1.55 GHz grade's
+# adjustment, leaves those tracks. With the gap kept for routing (run C7), one M4 edge stayed one track over, in the
+# band beside the channel of u_acc_0_1, where the accumulator SRAMs bring out their pins on M4 and the grid's via
+# stacks under each M5 strap take M4 tracks. M4 takes M6's adjustment of 0.10.
+export ROUTE_ADJUSTMENT    = 0.22
+export ROUTE_ADJUSTMENT_M4 = 0.10

@@ -11,6 +11,7 @@ namespace eval macro_place {
   variable halo $::env(MACRO_HALO)
   variable pin_grid 2.16
   variable gap $::env(MACRO_STACK_GAP)
+  variable back_gap [expr {[info exists ::env(MACRO_BACK_GAP)] ? $::env(MACRO_BACK_GAP) : $gap}]
 
   # Find the memory of a wrapper
   proc find {wrapper} {
@@ -135,7 +136,7 @@ macro_place::south {u_map_0 u_map_1} $map_x R0
 macro_place::north {u_map_2 u_map_3} $map_x R0
 
 # Centre west: features and weights facing east toward the lanes, the first column back to back with the maps
-set feature_x [expr {$map_x + $narrow + $macro_place::gap}]
+set feature_x [expr {$map_x + $narrow + $macro_place::back_gap}]
 macro_place::south {u_feature_0} $feature_x MY
 macro_place::north {u_feature_1} $feature_x MY
 set feature_x [expr {$feature_x + $narrow + $channel}]
