@@ -31,7 +31,7 @@ BUMP_SOURCES   ?= $(or $(GRADE_BUMP_SOURCES),signoff/bumps.toml)
 SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
-        compare-grades-bad pin-plan slack-classes clean
+        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -159,6 +159,29 @@ compare-grades-bad:
 	  --expect "^compare_abstracts: FAIL .* in pin list; obstructions and other statements equal$$" -- \
 	  $(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_BAD)/pin.lef || missed=$$((missed + 1)); \
 	test $$missed -eq 0 && echo "compare-grades-bad: both bad abstracts failed, as they must"
+
+# Compare the compact derivative's abstract with the 1.47 GHz grade's: a smaller outline, and the same pins with the
+# same directions, uses, layers and shape sizes, on the same edges in the same order
+COMPACT_ABSTRACT ?= build/compact/handoff/bislig_sce.lef
+compare-compact:
+	$(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPACT_ABSTRACT) --derivative
+
+# Show the comparison failing on a copy of the derivative's abstract with two west pins exchanged, and on the base's
+# own abstract, whose outline is not smaller, after it has passed the unchanged abstract
+COMPACT_BAD := $(BUILD)/compare_compact_bad
+compare-compact-bad:
+	@rm -rf $(COMPACT_BAD)
+	@mkdir -p $(COMPACT_BAD)
+	$(PYTHON) tests/faults/make_fault.py abstract-swap $(COMPACT_ABSTRACT) $(COMPACT_BAD)/swap.lef
+	$(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPACT_ABSTRACT) --derivative
+	@missed=0; \
+	$(PYTHON) tests/faults/expect_failure.py --name "derivative abstract, two west pins exchanged" \
+	  --expect "^compare_abstracts: FAIL .* in order along the west edge$$" -- \
+	  $(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPACT_BAD)/swap.lef --derivative || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "derivative abstract, outline not smaller" \
+	  --expect "^compare_abstracts: FAIL .* in outline size$$" -- \
+	  $(PYTHON) flow/compare_abstracts.py $(COMPARE_FIRST) $(COMPARE_FIRST) --derivative || missed=$$((missed + 1)); \
+	test $$missed -eq 0 && echo "compare-compact-bad: both bad abstracts failed, as they must"
 
 # Write the pin plan that the 1.55 GHz grade keeps, from the final layout of the 1.47 GHz grade (run PIN_PLAN_RUN)
 # With GRADE=compact, write the compact derivative's: the same pins fitted to its outline, the west pins between

@@ -349,6 +349,97 @@ def compare(first, second, details):
     return rows, failing, reported
 
 
+def pin_edge(pin, size):
+    """Edge of a pin's shapes, and their place along it, in the outline of the given size"""
+    width, height = size
+    boxes = [shape[3] for port in pin["ports"] for shape in port if shape[1] == "RECT" and len(shape[3]) == 4]
+    if not boxes:
+        return None, None
+    x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+    x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+    gaps = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+    edge = min(gaps, key=gaps.get)
+    along = (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+    return edge, along
+
+
+def pin_sizes(pin):
+    return tuple(sorted((shape[0], shape[3][2] - shape[3][0], shape[3][3] - shape[3][1])
+                        for port in pin["ports"] for shape in port if shape[1] == "RECT" and len(shape[3]) == 4))
+
+
+def compare_derivative(first, second, details):
+    """Table rows and the failing items, for an abstract on a smaller outline with the same pins in the same order"""
+    rows, failing = [], []
+
+    # Outline: smaller, and otherwise the same
+    size_a, size_b = first["outline"]["SIZE"], second["outline"]["SIZE"]
+    for key in OUTLINE:
+        a, b = first["outline"][key], second["outline"][key]
+        if key == "SIZE":
+            smaller = a is not None and b is not None and b[0] <= a[0] and b[1] <= a[1] and b != a
+            rows.append((key, show(a), show(b), "smaller" if smaller else "FAIL, not smaller"))
+            if not smaller:
+                failing.append("outline size")
+            continue
+        rows.append((key, show(a), show(b), "same" if a == b else "FAIL"))
+        if a != b:
+            failing.append(key)
+    if "outline size" in failing:
+        return rows, failing
+
+    # Pin list, directions, uses, layers and shape sizes
+    names_a, names_b = set(first["pins"]), set(second["pins"])
+    missing, added = sorted(names_a - names_b), sorted(names_b - names_a)
+    rows.append(("Pins", len(names_a), len(names_b),
+                 "same" if not missing and not added else f"FAIL, {len(missing)} missing, {len(added)} added"))
+    if missing or added:
+        failing.append("pin list")
+        details += [f"pin {name} is missing from the second abstract" for name in missing]
+        details += [f"pin {name} is only in the second abstract" for name in added]
+    common = sorted(names_a & names_b)
+    attributes = [("Pin directions", "direction", lambda pin: pin["direction"]),
+                  ("Pin uses", "use", lambda pin: pin["use"]),
+                  ("Pins by layer", "layers", pin_layers),
+                  ("Pin shape sizes", "shape sizes", pin_sizes)]
+    for label, word, key in attributes:
+        differing = [name for name in common if key(first["pins"][name]) != key(second["pins"][name])]
+        shown = (tally(first["pins"], key), tally(second["pins"], key)) if word != "shape sizes" else \
+            (sum(len(key(pin)) for pin in first["pins"].values()), sum(len(key(pin)) for pin in second["pins"].values()))
+        rows.append((label, *shown, "same" if not differing else pins_differ(len(differing))))
+        if differing:
+            failing.append(f"pin {word}")
+            details += [f"pin {name}: {word} {show(key(first['pins'][name]))} against "
+                        f"{show(key(second['pins'][name]))}" for name in differing]
+
+    # Edges and the order along each edge, of the signal pins that both hold
+    signal = [name for name in common if first["pins"][name]["use"] not in ("POWER", "GROUND")]
+    places_a = {name: pin_edge(first["pins"][name], size_a) for name in signal}
+    places_b = {name: pin_edge(second["pins"][name], size_b) for name in signal}
+    differing = [name for name in signal if places_a[name][0] != places_b[name][0]]
+    edges_a = Counter(edge for edge, _ in places_a.values())
+    rows.append(("Signal pins by edge", ", ".join(f"{edge} {count}" for edge, count in sorted(edges_a.items())),
+                 ", ".join(f"{edge} {count}" for edge, count in sorted(Counter(e for e, _ in places_b.values()).items())),
+                 "same" if not differing else pins_differ(len(differing))))
+    if differing:
+        failing.append("pin edges")
+        details += [f"pin {name}: edge {places_a[name][0]} against {places_b[name][0]}" for name in differing]
+    for edge in sorted(edges_a):
+        order_a = [name for name in sorted(signal, key=lambda name: places_a[name][1]) if places_a[name][0] == edge]
+        order_b = [name for name in sorted(signal, key=lambda name: places_b[name][1]) if places_b[name][0] == edge]
+        ties = sum(1 for one, two in zip(order_b, order_b[1:]) if places_b[one][1] == places_b[two][1])
+        same = order_a == order_b and ties == 0
+        rows.append((f"Order along the {edge} edge", len(order_a), len(order_b),
+                     "same" if same else "FAIL, differs" if order_a != order_b else f"FAIL, {ties} ties"))
+        if not same:
+            failing.append(f"order along the {edge} edge")
+            first_change = next((index for index, (one, two) in enumerate(zip(order_a, order_b)) if one != two), None)
+            if first_change is not None:
+                details.append(f"{edge} edge: position {first_change} holds {order_a[first_change]} against "
+                               f"{order_b[first_change]}")
+    return rows, failing
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare two LEF abstracts of a block: outline and pins must be "
                                                  "equal, obstructions and other statements are reported")
@@ -356,6 +447,9 @@ def main():
     parser.add_argument("second", help="the abstract held to it")
     parser.add_argument("--cell", default="bislig_sce", help="the macro to compare")
     parser.add_argument("--details", type=int, default=20, help="most detail lines to print")
+    parser.add_argument("--derivative", action="store_true",
+                        help="hold the second to a smaller outline with the same pins on the same edges in the same "
+                             "order; obstructions and other statements are not compared")
     args = parser.parse_args()
 
     abstracts = []
@@ -370,6 +464,19 @@ def main():
     print(f"compare_abstracts: {len(first['pins'])} and {len(second['pins'])} pins")
 
     details = []
+    if args.derivative:
+        rows, failing = compare_derivative(first, second, details)
+        print()
+        print(rst_table(("Item", "First", "Second", "Result"), rows))
+        print()
+        for line in details[:args.details]:
+            print(f"compare_abstracts: {line}")
+        if failing:
+            print(f"compare_abstracts: FAIL {args.second} differs from {args.first} in {', '.join(failing)}")
+            return 1
+        print(f"compare_abstracts: PASS smaller outline; {len(first['pins'])} pins with the same names, directions, "
+              f"uses, layers and shape sizes, on the same edges in the same order")
+        return 0
     rows, failing, reported = compare(first, second, details)
     print()
     print(rst_table(("Item", "First", "Second", "Result"), rows))

@@ -247,6 +247,27 @@ def abstract_shape(source, target, tech_lef):
     raise NetlistError(f"{source} has no signal pin with one shape on a routing layer")
 
 
+def abstract_swap(source, target):
+    # Swap the shapes of the first two signal pins of one layer on the west edge, so that their order along it changes
+    with open(source) as handle:
+        text = handle.read()
+    west = {}
+    for name, start, end in lef_pins(text):
+        block = text[start:end]
+        rects = list(re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", block))
+        layers = re.findall(r"LAYER\s+(\S+)\s*;", block)
+        if "USE SIGNAL" in block and len(rects) == 1 and len(layers) == 1 and Decimal(rects[0].group(1)) == 0:
+            west.setdefault(layers[0], []).append((name, start, end, rects[0]))
+    pair = next((pins[:2] for pins in west.values() if len(pins) >= 2), None)
+    if pair is None:
+        raise NetlistError(f"{source} has no two signal pins on one layer of the west edge")
+    (name_a, start_a, end_a, rect_a), (name_b, start_b, end_b, rect_b) = sorted(pair, key=lambda pin: pin[1])
+    block_a = text[start_a:end_a].replace(rect_a.group(0), rect_b.group(0))
+    block_b = text[start_b:end_b].replace(rect_b.group(0), rect_a.group(0))
+    print(f"abstract swap: pins {name_a} and {name_b} exchanged their places on the west edge")
+    return text[:start_a] + block_a + text[end_a:start_b] + block_b + text[end_b:]
+
+
 def abstract_pin(source, target):
     # Remove the last signal pin of the abstract
     with open(source) as handle:
@@ -262,7 +283,7 @@ def abstract_pin(source, target):
 def main():
     parser = argparse.ArgumentParser(description="Write a bad input for one of the project's checks")
     parser.add_argument("fault", choices=["broken-chain", "scan-enable", "slvt", "netlist-reset", "rtl-reset", "edits",
-                                          "abstract-shape", "abstract-pin"])
+                                          "abstract-shape", "abstract-pin", "abstract-swap"])
     parser.add_argument("source", help="netlist, the RTL file list for rtl-reset, an edit file, or a LEF abstract")
     parser.add_argument("target", help="netlist or LEF to write, a folder for rtl-reset, or the folder that the edits "
                                        "name files in")
@@ -281,7 +302,8 @@ def main():
             text = abstract_shape(options.source, options.target, options.tech)
         else:
             making = {"broken-chain": broken_chain, "scan-enable": scan_enable, "slvt": slvt,
-                      "netlist-reset": netlist_reset, "abstract-pin": abstract_pin}[options.fault]
+                      "netlist-reset": netlist_reset, "abstract-pin": abstract_pin,
+                      "abstract-swap": abstract_swap}[options.fault]
             text = making(options.source, options.target)
     except (NetlistError, OSError) as error:
         print(f"{options.fault}: {error}")
