@@ -33,6 +33,13 @@ export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macro_place_compact.tcl
 export MACRO_PLACEMENT_BASE_TCL = $(FLOW_DIR)/macro_place.tcl
 export DRAIN_REGION             = 262.0 88.0 299.0 118.0
 
+# Placement
+# At the 1.47 GHz grade's target density of 0.55, 3.8 to 3.9% of the die stayed over what detailed routing can fill
+# at the last global routes of runs C7 and C8 (0.2% in run R), in the band and along the weight SRAMs' pin edges,
+# and each run kept one or two gcell edges a track over, each in another place. The cells take 44% of the free core
+# here, so a target of 0.50 still leaves room, and spreads the crowded regions.
+export PLACE_DENSITY = 0.50
+
 # Pins
 # The derivative keeps the 1.47 GHz grade's pins in name, layer, edge and order: flow/pin_plan_compact.txt, written
 # by make pin-plan GRADE=compact from run R's final DEF, moves the west pins into the span below the coordinate list

@@ -85,6 +85,20 @@ def grid(region, count, reach):
     return [(x0 + (i + 0.5) * width / nx, y0 + (j + 0.5) * height / ny) for j in range(ny) for i in range(nx)]
 
 
+def clear_of_blockages(point, blockages, region, margin=2.5):
+    """The point, moved along x out of any placement blockage that holds it, to the nearer side in the region"""
+    x, y = point
+    _, x0, x1, _, _ = region
+    for bx0, by0, bx1, by1 in blockages:
+        if bx0 < x < bx1 and by0 < y < by1:
+            sides = [side for side in (bx0 - margin, bx1 + margin) if x0 + margin <= side <= x1 - margin]
+            if not sides:
+                sys.exit(f"spare_plan: the cluster point {x:.3f} {y:.3f} lies in a placement blockage with no "
+                         f"room beside it in its region")
+            x = min(sides, key=lambda side: abs(side - x))
+    return x, y
+
+
 def read_cells(path, lefs):
     design = check_floorplan.read_def(path)
     dbu = design["dbu"]
@@ -180,6 +194,9 @@ def main():
         logic = sum(1 for kind, x, y in cells if kind == "logic" and x0 <= x <= x1 and y0 <= y <= y1)
         flops = sum(1 for kind, x, y in cells if kind == "flop" and x0 <= x <= x1 and y0 <= y <= y1)
         points = grid(region, math.ceil(logic / LOGIC_SHARE), reach)
+        dbu = floorplan["dbu"]
+        blockages = [tuple(value / dbu for value in box) for box in floorplan["blockages"]]
+        points = [clear_of_blockages(point, blockages, region) for point in points]
         table.append((name, x1 - x0, y1 - y0, logic, flops, len(points)))
         clusters.extend((x, y, name) for x, y in points)
     clusters.sort(key=lambda point: (round(point[1], 1), point[0]))
