@@ -36,6 +36,29 @@ report_tns -min
 # Take out the fillers, so that new and larger cells find room
 remove_fillers
 
+# Buffer each input port that reaches a cell other than a buffer or an inverter
+# Repairs may take a port's buffer out where it does not pay for timing, which left reg_rst_n of the compact
+# derivative on its two synchronisers alone, and sign-off wants a buffer on every port.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
+      lappend port_buffers [$bterm getName]
+      break
+    }
+  }
+}
+puts "eco: [llength $port_buffers] input ports buffered: [join $port_buffers {, }]"
+
 # Repair setup, then hold, on the extracted wires
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -verbose

@@ -37,7 +37,8 @@ export DRAIN_REGION             = 262.0 88.0 299.0 118.0
 # At the 1.47 GHz grade's target density of 0.55, 3.8 to 3.9% of the die stayed over what detailed routing can fill
 # at the last global routes of runs C7 and C8 (0.2% in run R), in the band and along the weight SRAMs' pin edges,
 # and each run kept one or two gcell edges a track over, each in another place. The cells take 44% of the free core
-# here, so a target of 0.50 still leaves room, and spreads the crowded regions.
+# here, so a target of 0.50 still leaves room. In run C9 it left that share at 3.8% and one edge over, so it was not
+# the cure, but runs C11 and C13 were built with it and keep it.
 export PLACE_DENSITY = 0.50
 
 # Pins
