@@ -400,20 +400,28 @@ def compare_derivative(first, second, details):
     common = sorted(names_a & names_b)
     attributes = [("Pin directions", "direction", lambda pin: pin["direction"]),
                   ("Pin uses", "use", lambda pin: pin["use"]),
-                  ("Pins by layer", "layers", pin_layers),
-                  ("Pin shape sizes", "shape sizes", pin_sizes)]
+                  ("Pins by layer", "layers", pin_layers)]
     for label, word, key in attributes:
         differing = [name for name in common if key(first["pins"][name]) != key(second["pins"][name])]
-        shown = (tally(first["pins"], key), tally(second["pins"], key)) if word != "shape sizes" else \
-            (sum(len(key(pin)) for pin in first["pins"].values()), sum(len(key(pin)) for pin in second["pins"].values()))
-        rows.append((label, *shown, "same" if not differing else pins_differ(len(differing))))
+        rows.append((label, tally(first["pins"], key), tally(second["pins"], key),
+                     "same" if not differing else pins_differ(len(differing))))
         if differing:
             failing.append(f"pin {word}")
             details += [f"pin {name}: {word} {show(key(first['pins'][name]))} against "
                         f"{show(key(second['pins'][name]))}" for name in differing]
 
-    # Edges and the order along each edge, of the signal pins that both hold
+    # Shape sizes of the signal pins; the supply pins follow the mesh of each outline
     signal = [name for name in common if first["pins"][name]["use"] not in ("POWER", "GROUND")]
+    differing = [name for name in signal if pin_sizes(first["pins"][name]) != pin_sizes(second["pins"][name])]
+    rows.append(("Signal pin shape sizes", sum(len(pin_sizes(first["pins"][name])) for name in signal),
+                 sum(len(pin_sizes(second["pins"][name])) for name in signal),
+                 "same" if not differing else pins_differ(len(differing))))
+    if differing:
+        failing.append("pin shape sizes")
+        details += [f"pin {name}: shape sizes {pin_sizes(first['pins'][name])} against "
+                    f"{pin_sizes(second['pins'][name])}" for name in differing]
+
+    # Edges and the order along each edge, of the signal pins that both hold
     places_a = {name: pin_edge(first["pins"][name], size_a) for name in signal}
     places_b = {name: pin_edge(second["pins"][name], size_b) for name in signal}
     differing = [name for name in signal if places_a[name][0] != places_b[name][0]]
@@ -475,7 +483,7 @@ def main():
             print(f"compare_abstracts: FAIL {args.second} differs from {args.first} in {', '.join(failing)}")
             return 1
         print(f"compare_abstracts: PASS smaller outline; {len(first['pins'])} pins with the same names, directions, "
-              f"uses, layers and shape sizes, on the same edges in the same order")
+              f"uses and layers, the signal pins with the same shape sizes on the same edges in the same order")
         return 0
     rows, failing, reported = compare(first, second, details)
     print()
