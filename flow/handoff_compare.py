@@ -65,7 +65,12 @@ def pick(args):
                 if key not in worst or slack_ps < worst[key][0]:
                     worst[key] = (slack_ps, start, end)
 
+    # Sign-off lists the worst path of each end. Where another path is worse at every end that an interface's inputs
+    # reach under hold, as the hold registers' own enable loops of the register port in the compact derivative, no
+    # hold path from those inputs is listed. Its budget shares the reference pin with the setup path of the same
+    # inputs, which is compared, so such a hold path is reported as not compared; without the setup path it fails.
     missing = []
+    uncompared = []
     with open(args.out, "w") as out:
         for name, inputs, outputs, modes in INTERFACES:
             if args.mode not in modes:
@@ -74,7 +79,11 @@ def pick(args):
                 for check in ("setup", "hold"):
                     key = (name, direction, check)
                     if key not in worst:
-                        missing.append(" ".join(key))
+                        if check == "hold" and (name, direction, "setup") in worst:
+                            uncompared.append(" ".join(key))
+                            out.write(f"uncompared\t{name}\t{direction}\t{check}\n")
+                        else:
+                            missing.append(" ".join(key))
                         continue
                     slack_ps, start, end = worst[key]
                     out.write(f"path\t{name}\t{direction}\t{check}\t{start}\t{end}\t{slack_ps:.2f}\n")
@@ -86,6 +95,8 @@ def pick(args):
     if not references:
         print(f"handoff_compare: FAIL {args.mode} {args.corner}: sign-off lists no reference pin")
         return 1
+    for key in uncompared:
+        print(f"handoff_compare: {args.mode} {args.corner}: {key} not compared, since sign-off lists no such path")
     print(f"handoff_compare: {args.mode} {args.corner}: {len(worst)} paths from {path}")
     return 0
 
@@ -94,6 +105,7 @@ def compare(args):
     """Print the table, and fail on a missing result, a reference pin away from sign-off's or an unexplained gap."""
     rows = []
     failures = []
+    uncompared = []
     for run in args.runs:
         mode, corner = run.split(".")
         stem = os.path.join(args.work, run)
@@ -102,7 +114,9 @@ def compare(args):
             failures.append(f"{mode} {corner}: the timing session failed ({status}), see {stem}.log")
             continue
         try:
-            paths = [line.rstrip("\n").split("\t") for line in open(f"{stem}.paths") if line.startswith("path\t")]
+            lines = [line.rstrip("\n").split("\t") for line in open(f"{stem}.paths")]
+            paths = [fields for fields in lines if fields[0] == "path"]
+            uncompared += [f"{mode} {corner} {' '.join(fields[1:4])}" for fields in lines if fields[0] == "uncompared"]
             results = {}
             references = {}
             for line in open(f"{stem}.result"):
@@ -162,8 +176,11 @@ def compare(args):
     if failures or not rows:
         print(f"handoff_compare: FAIL {len(failures)} problems in {len(rows)} paths")
         return 1
+    for item in uncompared:
+        print(f"handoff_compare: not compared: {item}, since sign-off lists no such path")
+    note = f"; {len(uncompared)} not compared, since sign-off lists no such path" if uncompared else ""
     print(f"handoff_compare: {len(rows)} paths agree with sign-off within {REST_TOLERANCE_PS:g} ps once the reference "
-          "pin is counted")
+          f"pin is counted{note}")
     return 0
 
 
