@@ -108,7 +108,10 @@ foreach path $paths {
     refuse "no $check path from $start to $end"
   }
   set found [lindex $ends 0]
-  set clock [get_property $found [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
+  # A path from an input port to an output counts its budget from the input's clock, since set_max_delay fixes its
+  # required time, and scan_en has a delay on each clock.
+  set budget [expr {$direction eq "in" || [llength [get_ports -quiet $start]] ? "startpoint_clock" : "endpoint_clock"}]
+  set clock [get_property $found $budget]
   lappend clocks [get_name $clock]
   lappend slacks [format %.2f [get_property $found slack]]
 }
