@@ -45,6 +45,56 @@ the block on each stream port are the same in both grades. In the
 budgets in func 129 ps, a fifth of the period. The figures in the rest of
 these notes are the 1.47 GHz grade's unless a row names the grade.
 
+Compact derivative
+------------------
+
+The compact derivative is the 1.47 GHz grade's RTL, function, clocks and
+port budgets on a smaller outline, for an SoC floorplan that places six
+engines. ``make GRADE=compact handoff`` writes its views into
+``build/compact/handoff/``, with the same files as the table under
+`Views`_, and ``make compare-compact`` holds its abstract to the 1.47 GHz
+grade's. Take all of its views from that folder. Only the pin names,
+directions, layers, edges and their order along each edge are the 1.47 GHz
+grade's. Its outline, pin places, bumps, netlist, parasitics, timing views,
+constraints, scan order, clock arrivals and power are its own:
+
+==========================================  =============================================
+Release 1.4, SS / TT / FF where three       Compact derivative (run C14)
+==========================================  =============================================
+Outline                                     309.42 x 206.28 um (63,827.2 um2)
+Hand-off folder                             ``build/compact/handoff/``
+West pins, lowest to highest                y = 4.03 to 119.01 um
+East pins, lowest to highest                y = 90.05 to 116.19 um
+Bumps                                       24, 12 VDD and 12 VSS
+clk insertion delay                         333.9 / 253.4 / 209.1 ps
+clk skew over every sink                    30.3 / 30.0 / 29.8 ps
+Reference pin arrival, clk                  310.2 ps at SS, 192.6 ps at FF
+Reference pin arrival, reg_clk              127.8 ps at SS, 83.6 ps at FF
+clk to ``result_valid``, late               497.1 / 360.5 / 284.4 ps
+reg_clk to ``reg_ack``, late                421.4 / 297.6 / 229.2 ps
+Power at the peak workload (TT)             132.1 mW
+Static IR drop, VDD / VSS                   1.69% / 2.06%
+==========================================  =============================================
+
+The derivative has 24 bumps where the 1.47 GHz grade has 28, because the
+column at x = 325 um falls outside its die, and its east end takes its
+supply from the column at x = 275 um. Place it as the other grades, in R0
+with its SW die corner 25 um west and 25 um south of a VDD bump. The clock
+pin keeps its place on the south edge, 4 um from the SW corner. The west
+pins keep their order but lie between 4 and 119 um, below the coordinate
+list, at 92.4% of their pitch in the 1.47 GHz grade, and the east pins keep
+their pitch between the accumulator rows. The hand-off SDC files' reference
+pins are ``g_lane[1].u_lane.weight_now[57]$_DFF_P_/CLK`` for clk and
+``u_reg_port.reg_rdata[11]$_DFFE_PP_/CLK`` for reg_clk. The register port's
+tree is longer here than in the grades (127.8 ps against 55.9 ps at SS), so
+``reg_ack`` and ``reg_rdata`` leave later, well within the register port's
+budget of 1.6 ns. The hand-off check ended with 63 paths within 0.1 ps of
+sign-off; the hold path from the register port's inputs was not compared in
+any of the five sessions, because sign-off lists none (at every end that
+those inputs reach, the hold register's own enable loop is the worst path),
+and the setup path from the same inputs, with the same reference pin, was
+compared.
+
 Views
 -----
 

@@ -311,11 +311,127 @@ VSS   12.06 mV (1.72%)  15.08 mV (2.15%)  ``clkbuf_leaf_223_clk``  135.432, 166.
 ====  ================  ================  =======================  ================
 
 The VSS worst is the leaf buffer ``clkbuf_leaf_223_clk`` at (135.43, 166.32)
-um, 3.7 mV above run R's VSS worst; its cause was not traced. Both rails
-meet 3% at 1.25 times the power.
+um, 3.7 mV above run R's VSS worst. It stands at the west end of a lane row,
+beside the south-east corner of ``u_weight_3``. The rows along that edge start
+at the weight column's halo (x = 134.68 um) and take VSS from the east only,
+through the M5 strap at x = 138.18 um, 3.5 um away, because the VSS strap at
+x = 132.78 um would lie over the SRAM. Their VDD strap is 0.8 um from the
+row ends, so the same rows drop little on VDD. The grid and this geometry
+are run R's. The load is not: in run T about a quarter of the registers of
+lanes 0 and 6 lie west of the lane region, and the tree builder put five of
+lane 6's clock gates and their larger root buffers on this edge. Within
+10 x 10 um of the pin, 11 clock buffers draw 307 uA in run T against 72 uA
+in run R, and the rail at y = 166.32 um carries 107 uA and drops 6.1 mV of
+the 12.1 mV along its one-sided end. The nearest VSS feed point, of bump
+B2_3, is 4.3 um away, so the drop is the rail's and not the bumps'. These
+figures come from the voltage and current files of both release runs, read
+with their final DEFs. Both rails meet 3% at 1.25 times the power.
 
 .. image:: images/bislig_sce_1550_ir.png
    :width: 100%
+
+The compact derivative
+----------------------
+
+The compact derivative (run C14) has the same grid as the 1.47 GHz grade:
+the same straps, widths and pitches from M1 to M9, the same via rules and
+SRAM grids, and the mesh in the same phase to the bumps, since
+``flow/pdn.tcl`` lays it out from the core's corner and the bump pitch. Its
+die is 309.42 x 206.28 um and its core runs from (3.24, 2.16) to
+(306.18, 204.12). The bump rule leaves 6 columns of 4, 24 bumps, 12 a rail;
+the column at x = 325 um, which fed the east edge of the 1.47 GHz grade
+through the one M9 strap of each net inside its die, lies outside, and the
+accumulator banks and the drain take their supply from the column at
+x = 275 um.
+
+.. Printed by flow/grid_tracks.py from the final layout of run C14: bumps
+
+====  ============  ===  ======================  ======================  ===========
+Bump  Centre (um)   Net  M9 straps, x (um)       M8 straps, y (um)       Feed points
+====  ============  ===  ======================  ======================  ===========
+B0_0  25.0, 25.0    VDD  17.19, 23.44, 29.69     17.19, 23.44, 29.69     9
+B0_1  25.0, 75.0    VSS  20.31, 26.56, 32.81     70.31, 76.56, 82.81     9
+B0_2  25.0, 125.0   VDD  17.19, 23.44, 29.69     117.19, 123.44, 129.69  9
+B0_3  25.0, 175.0   VSS  20.31, 26.56, 32.81     170.31, 176.56, 182.81  9
+B1_0  75.0, 25.0    VSS  70.31, 76.56, 82.81     20.31, 26.56, 32.81     9
+B1_1  75.0, 75.0    VDD  67.19, 73.44, 79.69     67.19, 73.44, 79.69     9
+B1_2  75.0, 125.0   VSS  70.31, 76.56, 82.81     120.31, 126.56, 132.81  9
+B1_3  75.0, 175.0   VDD  67.19, 73.44, 79.69     167.19, 173.44, 179.69  9
+B2_0  125.0, 25.0   VDD  117.19, 123.44, 129.69  17.19, 23.44, 29.69     9
+B2_1  125.0, 75.0   VSS  120.31, 126.56, 132.81  70.31, 76.56, 82.81     9
+B2_2  125.0, 125.0  VDD  117.19, 123.44, 129.69  117.19, 123.44, 129.69  9
+B2_3  125.0, 175.0  VSS  120.31, 126.56, 132.81  170.31, 176.56, 182.81  9
+B3_0  175.0, 25.0   VSS  170.31, 176.56, 182.81  20.31, 26.56, 32.81     9
+B3_1  175.0, 75.0   VDD  167.19, 173.44, 179.69  67.19, 73.44, 79.69     9
+B3_2  175.0, 125.0  VSS  170.31, 176.56, 182.81  120.31, 126.56, 132.81  9
+B3_3  175.0, 175.0  VDD  167.19, 173.44, 179.69  167.19, 173.44, 179.69  9
+B4_0  225.0, 25.0   VDD  217.19, 223.44, 229.69  17.19, 23.44, 29.69     9
+B4_1  225.0, 75.0   VSS  220.31, 226.56, 232.81  70.31, 76.56, 82.81     9
+B4_2  225.0, 125.0  VDD  217.19, 223.44, 229.69  117.19, 123.44, 129.69  9
+B4_3  225.0, 175.0  VSS  220.31, 226.56, 232.81  170.31, 176.56, 182.81  9
+B5_0  275.0, 25.0   VSS  270.31, 276.56, 282.81  20.31, 26.56, 32.81     9
+B5_1  275.0, 75.0   VDD  267.19, 273.44, 279.69  67.19, 73.44, 79.69     9
+B5_2  275.0, 125.0  VSS  270.31, 276.56, 282.81  120.31, 126.56, 132.81  9
+B5_3  275.0, 175.0  VDD  267.19, 273.44, 279.69  167.19, 173.44, 179.69  9
+====  ============  ===  ======================  ======================  ===========
+
+.. feed points: VDD 108, VSS 108
+
+No strap was changed. At the peak workload's power, about 16 mA a bump
+against 14 mA, the release run measured the drop below:
+
+.. Printed by flow/ir_map.py from the sign-off run of run C14
+
+====  ================  ================  =====================  ==============
+Rail  Worst drop        At 1.25x power    Worst pin              Place (um)
+====  ================  ================  =====================  ==============
+VDD   11.80 mV (1.69%)  14.75 mV (2.11%)  ``clkbuf_6_0__f_clk``  31.050, 74.790
+VSS   14.41 mV (2.06%)  18.01 mV (2.57%)  ``clkbuf_0_clk``       3.834, 2.160
+====  ================  ================  =====================  ==============
+
+Both rails meet 3% at 1.25 times the power (14.75 mV and 18.01 mV, 2.11%
+and 2.57%). The VSS worst is the clock root buffer ``clkbuf_0_clk`` at the
+west end of the first row, in the core's SW corner, 4.7 um west of the first
+VSS strap of M5. It stands in the same place in all three levels and drops
+7.6 mV in run R. Here the rows around it hold registers and gated clock
+buffers of lane 0, which global placement put in the SW corner beside the
+narrower lane region: the cells within 15 x 15 um of the corner draw about
+1.5 mA, against 30 uA in run R, where that corner holds idle compactor
+registers. The VDD worst is the branch buffer ``clkbuf_6_0__f_clk`` at the
+east end of a row in the channel between the west rows and ``u_map_1``. The
+four bumps that the derivative lacks stood at x = 325 um, over 190 um from
+both, and the SW corner has the same nearest bumps in every level.
+
+The cause of run T's VSS hotspot, rows along the weight column fed from one
+side, is in this layout too, but with the rails the other way round: the lane
+rows start at x = 131.44 um, 1.3 um from their first VSS strap and 4.0 um
+from their first VDD strap. The clock buffers at that edge drop 6.3 mV on
+VSS and 9.4 mV on VDD (``clkbuf_leaf_150_clk`` at (132.14, 156.33)), under
+both worst pins above.
+
+.. image:: images/bislig_sce_compact_ir.png
+   :width: 100%
+
+The share of each layer's tracks that the grid takes is the 1.47 GHz grade's
+in every region, since the straps are the same, and the regions are smaller:
+
+.. Printed by flow/grid_tracks.py from the final layout of run C14: tracks, bands at x = 3.24, 50.71, 130.34, 173.45, 306.18 um
+
+======================================  ==========  ======  ======  ======  ======
+Region                                  Area (um2)  M4 (%)  M5 (%)  M6 (%)  M7 (%)
+======================================  ==========  ======  ======  ======  ======
+West band, over SRAMs                   4,208       macro   10.3    15.9    12.3
+West band, channels                     1,318       0.9     7.0     16.9    9.1
+West band, rows                         4,056       1.2     9.5     15.2    11.7
+Feature and weight columns, over SRAMs  11,852      macro   10.1    17.0    12.4
+Feature and weight columns, channels    2,689       1.0     8.5     16.3    15.2
+Feature and weight columns, rows        1,544       1.2     9.9     16.5    13.7
+Lane region                             8,704       1.2     9.8     16.9    12.8
+Accumulator columns, over SRAMs         16,850      macro   10.1    16.8    12.6
+Accumulator columns, channels           5,582       1.0     9.5     16.6    14.1
+Accumulator columns, rows               4,376       1.2     9.8     16.5    13.3
+Whole core                              61,181      1.0     9.8     16.6    12.8
+======================================  ==========  ======  ======  ======  ======
 
 Regenerating the tables
 -----------------------
@@ -346,10 +462,12 @@ must be of the level ``--level``, must have read the layout's DEF and must hold
 that level's figures of ``runs/signoff.csv``, and the title of the level's
 verdict lines (``--verdicts``) names the level's configuration and that
 layout's run. The verdict lines of the 1.47 GHz grade are
-``runs/signoff_final.txt``, and those of the 1.55 GHz grade
-``runs/signoff_final_1550.txt``. ``make GRADE=1550 grid-doc`` passes the
-grade's level, verdict lines and sign-off run, and writes into
-``build/1550/docs/``. Both scripts stop with an error on a file that they
+``runs/signoff_final.txt``, those of the 1.55 GHz grade
+``runs/signoff_final_1550.txt`` and those of the compact derivative
+``runs/signoff_final_compact.txt``. ``make GRADE=1550 grid-doc`` and ``make
+GRADE=compact grid-doc`` pass the level's name, verdict lines, bumps and
+sign-off run, and write into ``build/1550/docs/`` and
+``build/compact/docs/``. Both scripts stop with an error on a file that they
 cannot read in full, and when the sign-off run is not the recorded one.
 ``make grid-doc-bad`` shows them refusing another level's name and another
 level's verdict lines.

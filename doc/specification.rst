@@ -518,6 +518,160 @@ reach, signals on M1 to M7, and the function, scan, known-state and
 equivalence checks. The flow aims at 5 ps of setup slack at SS beyond the
 uncertainty.
 
+Compact derivative
+------------------
+
+The compact derivative is the 1.47 GHz block on a smaller outline, for the
+cost-down SoC that places six engines. It is sized at 70% starting
+utilization in place of 63%, and has a floorplan, pins, bumps and grid of its
+own. Its sign-off level is ``bislig_sce_compact`` and its settings are in
+``flow/grade_compact.mk`` and ``flow/macro_place_compact.tcl``.
+``make ... GRADE=compact`` builds it into ``build/compact``.
+
+=====================================  ===================================  ===================================
+Item                                   Shared with the 1.47 GHz grade       Its own
+=====================================  ===================================  ===================================
+RTL and function                       frozen at 548d82c, LANES = 8
+Macros                                 the 25 SRAMs and their wrappers      their places
+Clocks, modes, corners and derates     all of `Clocks, modes and test`_
+Port budgets and constraints           ``constraints/``
+Spare plan                             the cluster mix and its reach        cluster places (``flow/spare_plan_compact.txt``)
+Scan                                   17 chains, the same stitching rules
+Pins                                   names, layers, edges and order       places along each edge
+Outline, bumps, grid                                                        all
+Clock tree, placement and repair                                            all
+=====================================  ===================================  ===================================
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+With the first synthesis's A = 42,702 um2 (see `Outline`_), 70% gives a
+core of 42,702 / 0.70 = 61,002 um2. At 3:2 that is 746.9 rows of 0.27 um,
+rounded up to an even 748, so the core is 201.96 um tall and
+1.5 x 201.96 = 302.94 um wide (5,610 sites). With the same margins from die
+to core, the die is 309.42 x 206.28 um, 63,827 um2 against 70,685.6 um2, or
+9.7% less, at 69.79% starting utilization. ``flow/size_outline.py`` writes
+it to ``flow/outline_compact.mk``.
+
+=========================  ===================  ===================
+Figure                     1.47 GHz grade       Compact
+=========================  ===================  ===================
+Die (um)                   325.62 x 217.08      309.42 x 206.28
+Core (um)                  319.14 x 212.76      302.94 x 201.96
+Rows                       788                  748
+Bumps (VDD / VSS)          14 / 14              12 / 12
+Free core beside macros    34,990 um2           28,272 um2
+Cell density there         36% (12,450 um2)     44% (12,450 um2)
+Band between macro rows    43.44 um             32.64 um
+Lane region                49.57 um             36.61 um
+Gap in the weight column   18.00 um             11.52 um
+=========================  ===================  ===================
+
+The free core is the core less the 32,910 um2 of macros, and the cell
+density takes the 1.47 GHz grade's final cell area, hold cells and spares
+included.
+
+Compact floorplan
+~~~~~~~~~~~~~~~~~
+
+The data flow, the macro columns and the pin sides are those of
+`Floorplan`_. Each macro column keeps its width and the channel on its pin
+side, since the channels follow from each macro's pins (6.48 um for the
+256x128 and 256x64 macros, 11.88 um for the weight macros, see
+``flow/config.mk``). The 16.2 um that the core loses in width come out of
+the two regions that hold logic alone:
+
+- The rows between the coordinate list and the map banks narrow from
+  14.04 um to 10.80 um. The coordinate list faces east into them and the map
+  banks face west, so with the keep-outs they are two channels back to back,
+  2 x 6.48 um, and no narrower.
+- The lane region, between the weight macros and the first accumulator
+  column, narrows from 49.57 um to 36.61 um.
+
+The two macro rows take 168 um of the 201.96 um core, and the band between
+them narrows from 43.44 um to 32.64 um (from 41.04 um to 30.24 um of rows).
+The four weight macros fill 187.2 um of the height of their column. All that
+the lanes exchange with the west crosses that column, so the weight macros
+are stacked without a gap, which leaves 11.52 um between the two stacks, at
+the height of the band. Macros back to back keep 1.08 um between them.
+
+Three kinds of logic are kept in place, because global placement put them
+far from where the data flow has them (see the run record "The compact
+derivative"):
+
+- Each weight SRAM's write registers, read registers and the inverters and
+  buffers between them and its pins stand in a region of the weight channel
+  on the SRAM's pin side, beside the channel's free strip. Placed freely,
+  they went west of the weight column, and about 1,000 wires to each SRAM
+  crossed the column.
+- The drain's control registers stand in a region of the band at the east
+  edge, beside the result registers, where `Placement`_ puts the drain. Placed
+  freely, they went to the west, and the enable of the drain's data gate
+  crossed the die twice.
+- The gap between the weight stacks and the first 4.32 um on each side of it
+  take no cells in global placement, so that its tracks serve the wires that
+  cross the column.
+
+Routing demand across the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block M1 to M4, so a signal that crosses a macro column runs on
+M6 over the macros, or on M2, M4 and M6 in the gap between them. Across the
+weight column that gives about 320 M2, 240 M4 and 180 M6 tracks in the
+11.52 um gap, and about 2,500 M6 tracks over the 187.2 um of macros once the
+M6 straps (0.288 um of each 2.7 um) are taken off, about 3,260 tracks in
+all, against about 3,670 in the 1.47 GHz grade. With the weight SRAMs'
+registers on their pin side, 1,574 nets cross the column in the placement of
+run C13, about half of that capacity, against 1,879 with the registers placed
+freely (run C9) and 1,085 in run R. The other loads on the band are the 384-bit read-modify-write
+between each accumulator bank and the lane adders, the 2,048-bit weight
+reload from the weight channel into the lanes, and the 128-bit feature
+broadcast, which now share a quarter fewer tracks along the band. The global
+routes are judged by the edges over capacity, which must be none, and by the
+share of the die that is over what detailed routing can fill, 0.2% in
+run R.
+
+Compact bumps
+~~~~~~~~~~~~~
+
+The bump rule of `Bumps`_ leaves 6 columns of 4 on the outline, 24 bumps,
+12 on each rail. The east column at x = 325 um lies outside the die, so the
+east end, with the accumulator's twelve SRAMs and the drain, is fed from the
+column at x = 275 um, 34.4 um from the east edge. ``flow/bumps.py`` writes
+``flow/bumps_compact.csv`` and ``signoff/bumps_compact.toml`` from the
+outline. At the peak workload's power of about 132 mW each rail carries
+about 190 mA, about 16 mA for each bump against 14 mA. The grid keeps the
+1.47 GHz grade's straps and mesh, and the Bislig-SCE power grid description
+gives the derivative's bumps and drop.
+
+Compact clock and pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the 1.47 GHz grade's names, layers and edges, and their order
+along each edge. ``flow/pin_plan_compact.txt``, written by ``make pin-plan
+GRADE=compact`` from run R's final DEF, puts the west pins between 4 um and
+the coordinate list's keep-out (119.04 um), with their spacing scaled by
+0.924, and the east pins between the keep-outs of the accumulator rows, with
+their spacing kept, each on its layer's tracks.
+
+The clock pin stays at the SW corner, 4 um from it on the south edge. The die
+is 16.2 um narrower and 10.8 um shorter, so the path from the pin to the
+centre of the die and on to its farthest corner is about 27 um shorter, and
+the tree's insertion delay is about 10 ps less at 0.38 ps/um. The sinks and
+the tree's structure are unchanged, so the skew target of 60 ps is met with
+the same margin.
+
+Compact targets
+~~~~~~~~~~~~~~~
+
+Every target of the 1.47 GHz grade holds, in both modes and at every corner,
+with the same aims (+10 ps of setup at SS, 2.5 ps of hold in the ECO):
+setup at SS, hold at SS and FF, the port budgets,
+insertion delay and skew over every leaf sink of clk, the SLVT share, the
+hold cells, static IR at the peak workload's power, the spare reach,
+signals on M1 to M7, the function, scan, known-state and equivalence checks,
+the pair rate and the outline, whose die area may be at most 63,830 um2.
+
 Floorplan
 ---------
 

@@ -48,6 +48,21 @@ run R rebuilt from a clean clone         sign-off PASS    +21.8 (SO)  0         
 run T rebuilt from a clean clone         sign-off PASS    +18.2 (SO)  0            +2.7 (SO)   0         0      12,410        ``23_release_1_3.rst``
 release run on run R's layout            release PASS     +21.8 (SO)  0            +2.9 (SO)   0         0      12,452        ``23_release_1_3.rst``
 release run on run T's layout            release PASS     +18.2 (SO)  0            +2.7 (SO)   0         0      12,410        ``23_release_1_3.rst``
+run C1, compact floorplan A               final, ECO       -64.1       n/a          +2.7        10        0      n/a           ``24_compact_derivative.rst``
+run C2, LVT clock gates                  final, ECO       -8.5        n/a          +3.1        1         0      n/a           ``24_compact_derivative.rst``
+run C3, drain control at the east edge   final, ECO       +4.2        0            +2.7        2         0      n/a           ``24_compact_derivative.rst``
+run C4, floorplan B, weight stacks       final, ECO       +13.6       0            +2.9        1         870    n/a           ``24_compact_derivative.rst``
+run C5, 1.08 um between macro backs      final, ECO       +8.8        0            +2.4        4         0      n/a           ``24_compact_derivative.rst``
+run C6, setup to +5 ps, adjustment 0.22  final, ECO       +21.7       0            +2.6        7         0      n/a           ``24_compact_derivative.rst``
+run C7, floorplan C, weight gap free     final, ECO       +20.7       0            +2.8        1         0      n/a           ``24_compact_derivative.rst``
+run C8, M4 adjustment 0.10               final, ECO       +14.1       0            +2.8        2         0      n/a           ``24_compact_derivative.rst``
+run C9, target density 0.50              final, ECO       +18.4       0            +2.8        1         0      n/a           ``24_compact_derivative.rst``
+run C10, hard blockage in the gap        placement        n/a         n/a          n/a         n/a       n/a    n/a           ``24_compact_derivative.rst``
+run C11, gap and both mouths free        final, ECO       +14.1       0            +3.1        2         0      n/a           ``24_compact_derivative.rst``
+run C12, M6 adjustment 0.05              route            n/a         n/a          n/a         2         n/a    n/a           ``24_compact_derivative.rst``
+run C13, weight registers in channels    final, ECO       +23.2       0            +2.7        0         0      n/a           ``24_compact_derivative.rst``
+run C14, input port buffers in the ECO   sign-off PASS    +23.5 (SO)  0            +2.7 (SO)   0         0      12,502        ``25_release_1_4.rst``
+release run on run C14's layout          release PASS     +23.5 (SO)  0            +2.7 (SO)   0         0      12,502        ``25_release_1_4.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -55,8 +70,10 @@ parasitics. Run I failed on the crossings and record checks, and run J on
 clock slew and IR drop, as their records say. Run M and run N share every
 stage up to the routed design, and differ in the ECO's extraction and hold
 margin, and run R shares them with run N and differs in the ECO's
-constraints. Runs O to T are the 1.55 GHz grade, and the others the
-1.47 GHz grade. Run S was signed off and released too, but its pins differed
+constraints. Runs O to T are the 1.55 GHz grade, runs C1 to C14 the
+compact derivative, and the others the 1.47 GHz grade. For runs C1 to C13
+overflow counts gcell edges a track over capacity at the route stage's last
+global route. Run S was signed off and released too, but its pins differed
 from run R's, so run T replaces it. ``signoff.csv`` holds the figures of the last whole sign-off
 run with ``--record`` of each grade, which the command's record check
 compares against, and ``signoff_final.txt`` and ``signoff_final_1550.txt``
@@ -64,7 +81,11 @@ their verdict lines (run R and run T, each a ``make signoff`` on a fresh
 clone with an empty build folder). ``checks_final.txt`` and
 ``checks_final_1550.txt`` hold the project's own checks of those runs, and
 ``release_final.txt`` and ``release_final_1550.txt`` the verdict lines of
-the release runs on run R and run T (release 1.3). ``make_signoff_1_2.txt``
+the release runs on run R and run T (release 1.3). ``signoff_final_compact.txt``,
+``checks_final_compact.txt`` and ``release_final_compact.txt`` are the same
+for run C14, the compact derivative of release 1.4, ``hold_cells_1_4_compact.txt``
+counts its hold cells and ``compare_compact_1_4.txt`` compares its abstract
+with run R's. ``make_signoff_1_2.txt``
 and ``release_final_1_2.txt`` are release 1.2's ``make signoff`` and release
 run on run N, ``make_signoff_1_1.txt`` release 1.1's ``make signoff`` and
 ``closing_make_signoff.txt`` release 1.0's. ``hold_cells_1_0.txt`` to
