@@ -5,12 +5,119 @@ runs one 3x3x3 submanifold convolution over a tile of up to 1,024 occupied
 voxels, with 16 INT8 channels in and 16 out, and returns the 16 partial sums
 of 24 bits of every voxel. It is one flat block, `bislig_sce`, in ASAP7:
 eight MAC lanes, 25 SRAM macros and about 73,000 standard cells as placed,
-1,860 of them spare cells for a metal-only fix, with full scan, clock gating
-and its own power grid under the SoC's bumps. It comes in two speed grades of
-the same RTL, outline, pins, grid and bumps: the base at 1.47 GHz and a
-faster grade at 1.55 GHz.
+about 1,850 of them spare cells for a metal-only fix, with full scan, clock
+gating and its own power grid under the SoC's bumps. It comes in three
+levels of the same RTL: the base at 1.47 GHz, a faster grade at 1.55 GHz on
+the same outline, pins, grid and bumps, and a compact derivative of the
+1.47 GHz block on an outline 9.7% smaller, with its own floorplan, pin
+places, bumps and grid.
 
 ![Routed layout of run R, the 1.47 GHz grade: SRAM macros in light green, the spare clusters as dark green squares, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
+
+![Routed layout of run C14, the compact derivative, drawn the same way; the grey boxes are the regions of the weight SRAMs' registers and of the drain's control](doc/images/bislig_sce_compact_layout.png)
+
+## Release 1.4
+
+Release 1.4 adds the compact derivative (run C14, sign-off level
+`bislig_sce_compact`): the 1.47 GHz block on a 309.42 x 206.28 um outline,
+3:2 at 70% starting utilization, 63,827.2 um2 against 70,685.6 um2. The RTL
+is unchanged (frozen at 548d82c), and so are the modes, clocks, corners,
+derates, port budgets, the spare mix and its reach, and the scan plan. Its
+settings are in [flow/grade_compact.mk](flow/grade_compact.mk) and
+[flow/macro_place_compact.tcl](flow/macro_place_compact.tcl), and the
+specification's section on the compact derivative derives its outline,
+bumps, channels and routing demand. `make ... GRADE=compact` builds it into
+`build/compact/`, and with no GRADE the 1.47 GHz grade is built as before.
+Run C14 is built by `make GRADE=compact layout` from commit 18d4ddc and every
+later commit up to the release. The documents and records are at the release
+commit 51a3f9b.
+
+- `make GRADE=compact signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record`
+  on a fresh clone of 18d4ddc with an empty build folder rebuilt run C14's
+  final DEF (sha256 7fdaa89e7b66bb85, as in the working build) and ended
+  `SIGNOFF PASS bislig_sce_compact: 29 passed` (not applicable: frozen,
+  antenna, rebuilt, levels, and the record, which the run wrote), with
+  `faults 10 of 10 items passed`, and every one of the project's own checks
+  passed ([runs/signoff_final_compact.txt](runs/signoff_final_compact.txt),
+  [runs/checks_final_compact.txt](runs/checks_final_compact.txt)). It took
+  50 minutes.
+- The release run, `signoff run signoff/bislig_sce_compact.toml -j 6
+  --release` in that clone at 6cf3faf, with `signoff/pending` empty, ended
+  `SIGNOFF PASS bislig_sce_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with `faults 15 of 15 items passed` and `record 22 of 22
+  items passed` ([runs/release_final_compact.txt](runs/release_final_compact.txt)).
+- `make GRADE=compact handoff` wrote and read back every view into
+  `build/compact/handoff/`, and its constraint check ended `63 paths agree with sign-off within 0.1 ps once the reference pin is counted; 5 not compared, since sign-off lists no such path`.
+- `make compare-compact` held its abstract to the 1.47 GHz grade's: `PASS
+  smaller outline; 385 pins with the same names, directions, uses and
+  layers, the signal pins with the same shape sizes on the same edges in the
+  same order` ([runs/compare_compact_1_4.txt](runs/compare_compact_1_4.txt)).
+- The two released grades stand: at commit 18d4ddc, and at every later
+  commit up to the release, `make layout` and `make GRADE=1550 layout` on a
+  fresh clone with an empty build folder rebuilt run R's final DEF (sha256
+  f7bf8b48b1724411) and run T's (3f716dc7fafd8e13) byte for byte, and no
+  input of their layout stages changed after 18d4ddc. Their sign-off and
+  release runs of release 1.3 stand for them.
+
+[runs/24_compact_derivative.rst](runs/24_compact_derivative.rst) gives the
+derivative's thirteen deciding runs over three floorplans, and
+[runs/25_release_1_4.rst](runs/25_release_1_4.rst) the rebuild, release and
+hand-off runs. The floorplan keeps the 1.47 GHz grade's data flow, macro
+columns and channels, and takes the 16.2 um of width from the west rows and
+the lane region. Three placement constraints closed it: the weight SRAMs'
+write and read registers in the channel on each SRAM's pin side (placed
+freely, they went west of the weight column and about 1,000 wires to each
+SRAM crossed it), the drain's control registers in the band at the east
+edge, beside the result registers, and the gap between the weight stacks
+kept free of cells. The grid keeps the base's straps and mesh, since the
+drop at the 24 bumps stays within the limit (see
+[doc/power_grid.rst](doc/power_grid.rst)).
+
+The finding of the review of release 1.3 on the 1.55 GHz grade's VSS hotspot
+is traced: run T's worst VSS pin stands at the west end of lane rows that
+take VSS from one M5 strap 3.5 um away, because the next one would lie over
+a weight SRAM, and run T placed lanes 0 and 6's clock gates and larger root
+buffers on that edge (307 uA of clock buffers within 10 x 10 um, against
+72 uA in run R). The compact derivative has the same kind of one-sided rows at the weight column, but there its VSS strap is 1.3 um from the row ends and its VDD strap 4.0 um, so that edge drops 6.3 mV on VSS and 9.4 mV on VDD. Its worst VSS pin is the clock root buffer in the SW corner (14.4 mV), where lane 0's registers and gated clock buffers were placed, and the four bumps that it lacks play no part in either.
+
+### The three levels
+
+| Figure (sign-off runs) | 1.47 GHz grade (run R) | 1.55 GHz grade (run T) | Compact derivative (run C14) |
+| --- | --- | --- | --- |
+| Core clock in func | 0.680 ns | 0.645 ns | 0.680 ns |
+| Outline | 325.62 x 217.08 um | 325.62 x 217.08 um | 309.42 x 206.28 um |
+| Die area | 70,685.6 um2 | 70,685.6 um2 | 63,827.2 um2 |
+| Utilization, starting / routed | 62.89% / 66.8% | 62.89% / 66.7% | 69.79% / 74.2% |
+| Bumps, VDD / VSS | 14 / 14 | 14 / 14 | 12 / 12 |
+| Cells as placed | 73,182 | 73,362 | 74,280 |
+| SLVT share | 17.0% (12,413 cells) | 21.1% (15,453 cells) | 19.1% (14,198 cells) |
+| Standard-cell area | 12,452 um2 | 12,410 um2 | 12,502 um2 |
+| Hold cells | 4,717 (403.4 um2) | 3,752 (293.9 um2) | 5,126 (423.3 um2) |
+| Wire length | 912,090 um | 915,296 um | 963,668 um |
+| Power at the peak workload (TT) | 131.8 mW | 139.0 mW | 132.1 mW |
+| Static IR drop, VDD | 1.55% (10.9 mV) | 1.55% (10.8 mV) | 1.69% (11.8 mV) |
+| Static IR drop, VSS | 1.19% (8.3 mV) | 1.72% (12.1 mV) | 2.06% (14.4 mV) |
+| Setup slack, SS / TT / FF | +21.8 / +119.7 / +172.3 ps | +18.2 / +120.1 / +159.3 ps | +23.5 / +140.3 / +186.7 ps |
+| Hold slack, SS / TT / FF | +12.2 / +10.5 / +2.9 ps | +14.8 / +10.3 / +2.7 ps | +15.8 / +8.5 / +2.7 ps |
+| clk insertion delay over every sink, SS / TT / FF | 345.7 / 259.9 / 212.0 ps | 343.9 / 263.0 / 217.9 ps | 333.9 / 253.4 / 209.1 ps |
+| clk skew over every sink, SS / TT / FF | 30.1 / 26.2 / 25.1 ps | 27.5 / 27.2 / 27.0 ps | 30.3 / 30.0 / 29.8 ps |
+| Worst distance to a spare flip-flop / spare gate | 22.6 / 21.8 um | 22.5 / 21.7 um | 21.5 / 22.3 um |
+| Global-route usage, M4 / M5 / M6 / M7 | 23.4 / 16.7 / 23.8 / 22.4% | 23.2 / 16.8 / 23.5 / 20.2% | 29.0 / 19.0 / 29.4 / 22.4% |
+| Die over what detailed routing can fill | 0.2% | 0.0% | 1.5% |
+| Pair rate (cycles / pairs x 2) | 1.006 | 1.006 | 1.006 |
+
+The slack is the worst of func and scan_shift at each corner. Routed
+utilization counts the standard cells as placed, hold cells and spares
+included, and the macros. The global-route usage is each layer's share of
+its tracks at the route stage's last global route, and the worst of M4 to M7
+is M6 on every level, the only horizontal layer over the SRAMs. The
+derivative keeps +23.5 ps of setup at SS, against the aim of +10 ps, and
++2.7 ps of hold at FF, where the ECO aims at 2.5 ps. The hold cells are
+counted by `make hold-report` on each release run's netlist
+([runs/hold_cells_1_3.txt](runs/hold_cells_1_3.txt),
+[runs/hold_cells_1_3_1550.txt](runs/hold_cells_1_3_1550.txt),
+[runs/hold_cells_1_4_compact.txt](runs/hold_cells_1_4_compact.txt)), under
+the aim of 6,300. The figures of runs R and T come from release 1.3's runs,
+whose layouts this release rebuilt byte for byte.
 
 ## Release 1.3
 
@@ -197,33 +304,35 @@ was not built again for release 1.3.
 
 ## Targets and results
 
-The figures come from the release runs on run R and run T and from the
-project's own checks on the same layouts (`make signoff-checks`), unless the
-row names another check.
+The figures come from the release runs on run R, run T and run C14 and from
+the project's own checks on the same layouts (`make signoff-checks`), unless
+the row names another check. The compact derivative's targets are the
+1.47 GHz grade's but for its outline.
 
-| Target | Limit | 1.47 GHz grade (run R) | 1.55 GHz grade (run T) | Status |
-| --- | --- | --- | --- | --- |
-| Clock | core 0.680 ns or 0.645 ns, 250 MHz register port, 200 MHz shift | met in func and scan_shift at SS, TT and FF | met in func and scan_shift at SS, TT and FF | closed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +21.8 ps | +18.2 ps | closed |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.9 ps at FF, +12.2 ps at SS | +2.7 ps at FF, +14.8 ps at SS | closed |
-| Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met | met | closed |
-| Core clock insertion delay, every sink | at most 380 ps | 345.7 / 259.9 / 212.0 ps at SS / TT / FF | 343.9 / 263.0 / 217.9 ps | closed |
-| Core clock skew, every sink | at most 60 ps | 30.1 / 26.2 / 25.1 ps | 27.5 / 27.2 / 27.0 ps | closed |
-| SLVT share | at most 28% of cells | 17.0% (12,413 of 73,182) | 21.1% (15,453 of 73,362) | closed |
-| Hold cells | at most 6,300 | 4,717 | 3,752 | closed |
-| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.55% on VDD (10.9 mV), 1.19% on VSS (8.3 mV) at 131.8 mW, estimate | 1.55% on VDD (10.8 mV), 1.72% on VSS (12.1 mV) at 139.0 mW, estimate | closed |
-| Outline | 325.62 x 217.08 um (70,680 to 70,690 um2) | 70,685.6 um2 | 70,685.6 um2 | closed |
-| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.6 um and 21.8 um | 22.5 um and 21.7 um | closed |
-| Pair rate | cycles / (pairs x P) at most 1.05 | 1.006 (44,798 cycles, 22,264 pairs, P = 2) | 1.006 (44,797 cycles) | closed |
-| Routing | M1 to M7 signals, M8 and M9 power | no overflow, no router violation, DRC and LVS pass | the same | closed |
-| Scan | full scan, 17 chains | 18,184 scan flip-flops, 16 chains of 1,131 to 1,132 on clk and 73 on reg_clk; shift simulation passes | the same | closed |
-| Testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | passes (bench, coverage and mutants groups) | passes | closed |
-| Equivalence and gate simulation | final netlist equal to the RTL | proved with scan_en at 0; the bench passes on both netlists | the same | closed |
-| Known state after reset | no control output unknown | passes on the RTL and on the final netlist | the same | closed |
+| Target | Limit | 1.47 GHz grade (run R) | 1.55 GHz grade (run T) | Compact derivative (run C14) | Status |
+| --- | --- | --- | --- | --- | --- |
+| Clock | core 0.680 ns (0.645 ns for the 1.55 GHz grade), 250 MHz register port, 200 MHz shift | met in func and scan_shift at SS, TT and FF | the same | the same | closed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +21.8 ps | +18.2 ps | +23.5 ps | closed |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.9 ps at FF, +12.2 ps at SS | +2.7 ps at FF, +14.8 ps at SS | +2.7 ps at FF, +15.8 ps at SS | closed |
+| Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met | met | met | closed |
+| Core clock insertion delay, every sink | at most 380 ps | 345.7 / 259.9 / 212.0 ps at SS / TT / FF | 343.9 / 263.0 / 217.9 ps | 333.9 / 253.4 / 209.1 ps | closed |
+| Core clock skew, every sink | at most 60 ps | 30.1 / 26.2 / 25.1 ps | 27.5 / 27.2 / 27.0 ps | 30.3 / 30.0 / 29.8 ps | closed |
+| SLVT share | at most 28% of cells | 17.0% (12,413 of 73,182) | 21.1% (15,453 of 73,362) | 19.1% (14,198 of 74,280) | closed |
+| Hold cells | at most 6,300 | 4,717 | 3,752 | 5,126 | closed |
+| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.55% on VDD (10.9 mV), 1.19% on VSS (8.3 mV) at 131.8 mW, estimate | 1.55% on VDD (10.8 mV), 1.72% on VSS (12.1 mV) at 139.0 mW, estimate | 1.69% on VDD (11.8 mV), 2.06% on VSS (14.4 mV) at 132.1 mW, estimate | closed |
+| Outline | 325.62 x 217.08 um (70,680 to 70,690 um2); the derivative at most 63,830 um2 | 70,685.6 um2 | 70,685.6 um2 | 63,827.2 um2 | closed |
+| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.6 um and 21.8 um | 22.5 um and 21.7 um | 21.5 um and 22.3 um | closed |
+| Pair rate | cycles / (pairs x P) at most 1.05 | 1.006 (44,798 cycles, 22,264 pairs, P = 2) | 1.006 (44,797 cycles) | 1.006 (44,798 cycles) | closed |
+| Routing | M1 to M7 signals, M8 and M9 power | no overflow, no router violation, DRC and LVS pass | the same | the same | closed |
+| Scan | full scan, 17 chains | 18,184 scan flip-flops, 16 chains of 1,131 to 1,132 on clk and 73 on reg_clk; shift simulation passes | the same | the same | closed |
+| Testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | passes (bench, coverage and mutants groups) | passes | passes | closed |
+| Equivalence and gate simulation | final netlist equal to the RTL | proved with scan_en at 0; the bench passes on both netlists | the same | the same | closed |
+| Known state after reset | no control output unknown | passes on the RTL and on the final netlist | the same | the same | closed |
 
 The IR maps of the peak workload are
-[doc/images/bislig_sce_ir.png](doc/images/bislig_sce_ir.png) and
-[doc/images/bislig_sce_1550_ir.png](doc/images/bislig_sce_1550_ir.png),
+[doc/images/bislig_sce_ir.png](doc/images/bislig_sce_ir.png),
+[doc/images/bislig_sce_1550_ir.png](doc/images/bislig_sce_1550_ir.png) and
+[doc/images/bislig_sce_compact_ir.png](doc/images/bislig_sce_compact_ir.png),
 drawn from the release runs, and the grid is described in
 [doc/power_grid.rst](doc/power_grid.rst). The 1.55 GHz grade's layout is
 [doc/images/bislig_sce_1550_layout.png](doc/images/bislig_sce_1550_layout.png).
@@ -231,8 +340,9 @@ drawn from the release runs, and the grid is described in
 ## Hand-off
 
 `make handoff`, run after `make signoff`, writes the views of the final
-layout into `build/handoff/`, and `make GRADE=1550 handoff` those of the
-1.55 GHz grade into `build/1550/handoff/`: the GDS, the LEF abstract,
+layout into `build/handoff/`, `make GRADE=1550 handoff` those of the
+1.55 GHz grade into `build/1550/handoff/`, and `make GRADE=compact handoff`
+those of the compact derivative into `build/compact/handoff/`: the GDS, the LEF abstract,
 Liberty at SS, TT and FF, the routed scan-inserted netlist, the DEF, SPEF of
 each corner, the standalone SDC of func and of scan_shift, the scan chain
 file, the bump table and the IR drop of every supply pin. The SPEF files are
@@ -240,15 +350,35 @@ sign-off's own extraction from the sign-off run of the same layout, and
 every view is keyed on the content of its inputs. It reads every timing and
 abstract view back, and times both SDC files, with the sign-off installation
 hidden, against the sign-off run's slack on one input and one output path of
-each interface. `make compare-grades` holds the two abstracts to the same
-outline and pins. The integration notes in
+each interface. `make compare-grades` holds the two grades' abstracts to the same
+outline and pins, and `make compare-compact` holds the derivative's to a
+smaller outline with the same pins on the same edges in the same order. The integration notes in
 [doc/integration.rst](doc/integration.rst) say what the SoC must do with
 them, and what it takes from each grade.
 
 ## What is open
 
-Nothing stands in `signoff/pending`, and both grades of release 1.3 are
-released. These limits of the evidence remain:
+Nothing stands in `signoff/pending`, and the three levels of release 1.4
+are released. These limits of the evidence remain:
+
+- The compact derivative's band and weight column are fuller than the base's:
+  1.5% of the die is over what detailed routing can fill at its last global
+  route (0.2% in run R), M6 is 29.4% used (23.8%), and 1,574 nets cross the
+  weight column (1,085). Its last global route has no edge over capacity,
+  but runs C5 to C12 ended with one to seven, each in another place, so a
+  small change to its placement may bring one back. The target density of
+  0.50 stays in its settings from run C9, where it did not help on its own;
+  the weight registers' regions, found last, were not tried without it.
+- The derivative's VSS drop, 2.06% (14.4 mV) at the clock root buffer in the SW corner, has the least margin of its figures
+  against the 2.4% limit. Its spare plan comes from the floorplan of run C11
+  and the placement of run C9, not run C14's own, and its reach was measured
+  on run C14. It has no metal-only ECO trial of its own, and its ECO now
+  buffers any input port that its repairs left bare (reg_rst_n in run C13).
+- The derivative's hand-off check compares 63 paths; the hold path from the
+  register port's inputs is not compared in any of its five sessions,
+  because sign-off lists none (the hold registers' own enable loops are the
+  worst path at every end that those inputs reach). The setup path from the
+  same inputs, with the same reference pin, is compared.
 
 - Power and IR drop rest on the specification's SRAM power estimates (scaled
   by 1.55 / 1.47 for the fast grade) and on the typical-only SRAM views, so
@@ -293,7 +423,8 @@ released. These limits of the evidence remain:
   check and of the slack correlation, and the two faulty configurations of
   the accumulate loop model, are not listed as faults
   ([checks/README.rst](checks/README.rst) gives the reasons).
-- Release 1.2's commit was not built again for this release.
+- Releases 1.2 and 1.3's commits were not built again for this release;
+  runs R and T were rebuilt at 18d4ddc.
 
 The run records in [runs/](runs/README.rst) give the deciding runs, and the
 specification in [doc/](doc/specification.rst) derives the main sizes and
@@ -314,10 +445,12 @@ steps. The landing checks (`.ci/run`) on a clean clone of commit dd86abb
 with an empty home folder printed `6 passed, 0 failed` in 21 minutes. Other
 targets:
 
-Every target builds the 1.47 GHz grade in `build/`, and with `GRADE=1550`
+Every target builds the 1.47 GHz grade in `build/`, with `GRADE=1550`
 the 1.55 GHz grade in `build/1550/`, from its settings in
-`flow/grade_1550.mk`; `make GRADE=1550 signoff` signs it off with
-`signoff/bislig_sce_1550.toml`.
+`flow/grade_1550.mk`, and with `GRADE=compact` the compact derivative in
+`build/compact/`, from `flow/grade_compact.mk`; `make GRADE=1550 signoff`
+and `make GRADE=compact signoff` sign them off with
+`signoff/bislig_sce_1550.toml` and `signoff/bislig_sce_compact.toml`.
 
 | Command | What it does |
 | --- | --- |
@@ -335,7 +468,11 @@ the 1.55 GHz grade in `build/1550/`, from its settings in
 | `make compare-grades-bad` | shows the comparison failing on copies of the first abstract with one pin shape moved by a track and one pin removed |
 | `make layout-correlation` | times sign-off's worst setup and hold ends of func and scan_shift in the flow, with each mode's own constraints and with the layout's, and compares the slack end by end with a sign-off run of the same layout |
 | `make slack-classes` | prints the setup slack of the lane, stream-enable and accumulator path classes at SS from the sign-off run |
-| `make pin-plan` | writes `flow/pin_plan.txt`, the 1.47 GHz grade's signal pins, which the 1.55 GHz grade keeps |
+| `make compare-compact` | compares the compact derivative's hand-off abstract with the 1.47 GHz grade's: it fails unless the outline is smaller and the pins have the same names, directions, uses, layers and shape sizes, on the same edges in the same order |
+| `make compare-compact-bad` | shows that comparison failing on a copy of the derivative's abstract with two west pins exchanged and on an outline that is not smaller |
+| `make pin-plan` | writes `flow/pin_plan.txt`, the 1.47 GHz grade's signal pins, which the 1.55 GHz grade keeps; with `GRADE=compact`, `flow/pin_plan_compact.txt`, the same pins fitted to the derivative's edges |
+| `make bumps` | writes the bump table and sign-off's feed points from the outline (with `GRADE=compact`, the derivative's) |
+| `make layout-spare-plan` | derives the spare clusters from a floorplan and a placement (`SPARE_PLAN_PLACED`, `SPARE_PLAN_SOURCE`) |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
 | `make synth-eco` | applies an ECO's RTL patch (`ECO_PATCH`, by default the trial's) to a copy of the RTL and synthesizes it as the ECO's reference |
 | `make layout-metal-eco` | wires a change file (`ECO_CHANGE`) into the spare cells of a routed base (`METAL_ECO_BASE`) with metal and vias alone, see the integration notes |
@@ -347,10 +484,9 @@ the 1.55 GHz grade in `build/1550/`, from its settings in
 
 The sign-off configuration lists the bad inputs of the project's own checks
 as faults, so the faults check of every sign-off run plants each one in a
-copy of the project and its build and sees its check fail. On run R's and
-run T's layouts the fifteen cases failed as they must in the release runs, ten of
-them in every run and the five of the tile protocol model only with
-`--release`. The list and the line that
+copy of the project and its build and sees its check fail. On the layouts of runs R, T and C14 the fifteen cases failed as they must
+in the release runs, ten of them in every run and the five of the tile
+protocol model only with `--release`. The list and the line that
 each check must print are in [checks/README.rst](checks/README.rst), and the
 run in [runs/19_fault_cases.rst](runs/19_fault_cases.rst).
 
@@ -374,10 +510,10 @@ which also gives their versions and the step that each one runs.
 | `rtl/` | the RTL, one module per file; `sim/` holds the models of the three SRAM shapes |
 | `tb/`, `model/`, `tests/` | the testbench, the Python reference model and the cases it writes, the benches and bad inputs of the project's own checks, and the metal-only ECO's trial (`tests/eco/`) |
 | `murphi/` | the protocol models of the accumulate loop and the tile protocol |
-| `constraints/` | the SDC of each mode (func, scan_shift) and of the flow and hand-off, and in `constraints/1550/` those of the 1.55 GHz grade |
-| `flow/` | the layout's settings and scripts: floorplan, macros, pins, power grid, bumps, spare cells, scan, clock tree, routing, extraction, ECO, metal-only ECO and checks; `grade_1550.mk` holds the 1.55 GHz grade's settings and `pin_plan.txt` its pins |
+| `constraints/` | the SDC of each mode (func, scan_shift) and of the flow and hand-off, and in `constraints/1550/` those of the 1.55 GHz grade; the compact derivative uses the 1.47 GHz grade's |
+| `flow/` | the layout's settings and scripts: floorplan, macros, pins, power grid, bumps, spare cells, scan, clock tree, routing, extraction, ECO, metal-only ECO and checks; `grade_1550.mk` holds the 1.55 GHz grade's settings and `pin_plan.txt` its pins, and `grade_compact.mk`, `macro_place_compact.tcl`, `outline_compact.mk`, `bumps_compact.csv`, `pin_plan_compact.txt` and `spare_plan_compact.txt` the compact derivative's |
 | `checks/` | the project's own checks beside sign-off |
-| `signoff/`, `designs/` | the sign-off configuration and locked limits of each grade, the list of open items, and the 1.55 GHz grade's design file |
+| `signoff/`, `designs/` | the sign-off configuration and locked limits of each level, their feed points, the list of open items, and the 1.55 GHz grade's design file |
 | `doc/` | the specification, the interface, the design review, the protocol models and the integration notes |
 | `runs/` | the table of deciding runs, their records, and the figures of the last whole sign-off run |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
