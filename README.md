@@ -441,8 +441,9 @@ synthesis, the layout from the netlist through detailed routing to the final
 views with the floorplan and flow checks, the equivalence of the final
 netlist to the RTL, and the early sign-off run on the placed design, all of
 the 1.47 GHz grade. It ends with a line that counts the passed and failed
-steps. The landing checks (`.ci/run`) on a clean clone of commit dd86abb
-with an empty home folder printed `6 passed, 0 failed` in 21 minutes. Other
+steps. The landing checks (`.ci/run`) on a clean clone of commit dea01ac
+with an empty home folder printed `6 passed, 0 failed` in 19 minutes, and
+rebuilt run R's final DEF (sha256 f7bf8b48b1724411) on the way. Other
 targets:
 
 Every target builds the 1.47 GHz grade in `build/`, with `GRADE=1550`
