@@ -31,7 +31,7 @@ BUMP_SOURCES   ?= $(or $(GRADE_BUMP_SOURCES),signoff/bumps.toml)
 SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
-        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes clean
+        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes unit-spread unit-picture clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -199,6 +199,27 @@ pin-plan:
 SLACK_TABLE ?= $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
 slack-classes:
 	$(PYTHON) checks/slack_classes.py $(SLACK_TABLE)
+
+# Report where each unit's cells stand in the final layout against its planned region in flow/unit_regions.txt
+# UNIT_RUN names the layout's run in the titles. UNIT_ARGS=--check fails on a flagged unit, once placement and plan
+# are meant to agree.
+UNIT_PLAN  ?= flow/unit_regions.txt
+UNIT_DEF   ?= $(ECO_RESULTS)/6_final.def
+UNIT_LEFS  := $(MACRO_LEFS) $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+UNIT_TABLE ?= $(BUILD)/layout/unit_spread.txt
+UNIT_RUN   ?=
+UNIT_ARGS  ?=
+unit_spread = $(PYTHON) flow/unit_spread.py --def $(1) --plan $(2) --level $(3) --lef $(UNIT_LEFS) \
+  $(if $(UNIT_RUN),--run $(UNIT_RUN))
+UNIT_SPREAD = $(call unit_spread,$(UNIT_DEF),$(UNIT_PLAN),$(SIGNOFF_NAME))
+unit-spread:
+	$(UNIT_SPREAD) --out $(UNIT_TABLE) $(UNIT_ARGS)
+
+# Draw the final layout's standard cells coloured by unit, with the regions of the units in UNIT_REGIONS outlined
+UNIT_PICTURE ?= $(DOC_DIR)/unit_placement.png
+UNIT_REGIONS ?=
+unit-picture:
+	$(UNIT_SPREAD) --out $(UNIT_TABLE) --picture $(UNIT_PICTURE) --regions "$(UNIT_REGIONS)"
 
 clean:
 	rm -rf $(BUILD)/*
