@@ -31,7 +31,8 @@ BUMP_SOURCES   ?= $(or $(GRADE_BUMP_SOURCES),signoff/bumps.toml)
 SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
-        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes unit-spread unit-picture clean
+        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes unit-spread unit-spread-bad \
+        unit-picture clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -220,6 +221,40 @@ UNIT_PICTURE ?= $(DOC_DIR)/unit_placement.png
 UNIT_REGIONS ?=
 unit-picture:
 	$(UNIT_SPREAD) --out $(UNIT_TABLE) --picture $(UNIT_PICTURE) --regions "$(UNIT_REGIONS)"
+
+# Show the report failing on a missing DEF, a garbled component, a unit without cells, a plan without the level, with
+# csr cut to one register or with a misspelt register, and --check failing on a plan whose one unit stands in a
+# corner of the core
+UNIT_BAD := $(BUILD)/unit_spread_bad
+unit-spread-bad:
+	@rm -rf $(UNIT_BAD)
+	@mkdir -p $(UNIT_BAD)
+	sed '/^ *- u_drain\.active[$$ ]/s/ ( / ( x /' $(UNIT_DEF) > $(UNIT_BAD)/garbled.def
+	printf 'unit lane_8 g_lane[8].*\n' | cat $(UNIT_PLAN) - > $(UNIT_BAD)/lane_8.txt
+	sed 's/^unit csr .*/unit csr u_csr.voxel_count*/' $(UNIT_PLAN) > $(UNIT_BAD)/csr_part.txt
+	sed 's/u_drain\.wait_count\*/u_drain.wait_cnt*/' $(UNIT_PLAN) > $(UNIT_BAD)/misspelt.txt
+	@missed=0; \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, missing DEF" --expect "^unit_spread: no DEF " -- \
+	  $(call unit_spread,$(UNIT_BAD)/missing.def,$(UNIT_PLAN),$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, garbled component" \
+	  --expect "^unit_spread: .*: unparsed COMPONENTS line: - u_drain\.active" -- \
+	  $(call unit_spread,$(UNIT_BAD)/garbled.def,$(UNIT_PLAN),$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, unit without cells" \
+	  --expect "^unit_spread: the unit lane_8 of the plan has no cells in " -- \
+	  $(call unit_spread,$(UNIT_DEF),$(UNIT_BAD)/lane_8.txt,$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, level missing from the plan" \
+	  --expect "^unit_spread: the plan has no regions of the level $(SIGNOFF_NAME)_other " -- \
+	  $(call unit_spread,$(UNIT_DEF),$(UNIT_PLAN),$(SIGNOFF_NAME)_other) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, csr cells of no unit" \
+	  --expect "^unit_spread: [0-9]+ cells with a unit name match no unit of the plan, such as u_csr\." -- \
+	  $(call unit_spread,$(UNIT_DEF),$(UNIT_BAD)/csr_part.txt,$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, misspelt register" \
+	  --expect "^unit_spread: the pattern u_drain\.wait_cnt\* of the unit drain_control matches no cell of " -- \
+	  $(call unit_spread,$(UNIT_DEF),$(UNIT_BAD)/misspelt.txt,$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, check of a unit outside its region" \
+	  --expect "^unit_spread: FAIL 1 of 1 units flagged: all$$" -- \
+	  $(call unit_spread,$(UNIT_DEF),tests/cases/unit_regions_corner.txt,$(SIGNOFF_NAME)) --check || missed=$$((missed + 1)); \
+	test $$missed -eq 0 && echo "unit-spread-bad: all seven bad inputs failed, as they must"
 
 clean:
 	rm -rf $(BUILD)/*
