@@ -472,6 +472,9 @@ and `make GRADE=compact signoff` sign them off with
 | `make compare-compact` | compares the compact derivative's hand-off abstract with the 1.47 GHz grade's: it fails unless the outline is smaller and the pins have the same names, directions, uses, layers and shape sizes, on the same edges in the same order |
 | `make compare-compact-bad` | shows that comparison failing on a copy of the derivative's abstract with two west pins exchanged and on an outline that is not smaller |
 | `make pin-plan` | writes `flow/pin_plan.txt`, the 1.47 GHz grade's signal pins, which the 1.55 GHz grade keeps; with `GRADE=compact`, `flow/pin_plan_compact.txt`, the same pins fitted to the derivative's edges |
+| `make unit-spread` | reports where each unit's cells stand in the final layout against its region in `flow/unit_regions.txt`, into `build/layout/unit_spread.txt`; `UNIT_ARGS=--check` fails on a flagged unit |
+| `make unit-picture` | draws the final layout's standard cells coloured by unit into `build/docs/unit_placement.png` |
+| `make unit-spread-bad` | shows that report failing on a missing DEF, a garbled component, plans that do not fit the DEF, and `--check` on a unit outside its region |
 | `make bumps` | writes the bump table and sign-off's feed points from the outline (with `GRADE=compact`, the derivative's) |
 | `make layout-spare-plan` | derives the spare clusters from a floorplan and a placement (`SPARE_PLAN_PLACED`, `SPARE_PLAN_SOURCE`) |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
