@@ -31,7 +31,7 @@ BUMP_SOURCES   ?= $(or $(GRADE_BUMP_SOURCES),signoff/bumps.toml)
 SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
-        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes clean
+        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes power-classes clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -199,6 +199,13 @@ pin-plan:
 SLACK_TABLE ?= $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
 slack-classes:
 	$(PYTHON) checks/slack_classes.py $(SLACK_TABLE)
+
+# Break the power of a sign-off run (by default the level's) down by cell class and by unit, into build/power/
+POWER_RUN     ?= $(SIGNOFF_OUT)
+POWER_DIR     := $(BUILD)/power
+POWER_CLASSES := env FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/power_classes.py $(POWER_RUN)
+power-classes:
+	$(POWER_CLASSES) --out $(POWER_DIR)
 
 clean:
 	rm -rf $(BUILD)/*
