@@ -31,7 +31,7 @@ BUMP_SOURCES   ?= $(or $(GRADE_BUMP_SOURCES),signoff/bumps.toml)
 SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
-        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes power-classes clean
+        compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes power-classes power-classes-bad clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -206,6 +206,38 @@ POWER_DIR     := $(BUILD)/power
 POWER_CLASSES := env FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/power_classes.py $(POWER_RUN)
 power-classes:
 	$(POWER_CLASSES) --out $(POWER_DIR)
+
+# Show the breakdown failing on bad copies of the run's files, after it has passed the run itself
+POWER_BAD      := $(POWER_DIR)/bad
+POWER_BAD_CASE := $(PYTHON) tests/faults/expect_failure.py
+power-classes-bad:
+	@rm -rf $(POWER_BAD)
+	@mkdir -p $(POWER_BAD)
+	head -1 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/empty.tsv
+	sed '1000s/\t[^\t]*$$/\t0.0x1/' $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/garbled.tsv
+	cp $(POWER_RUN)/power/instances.tsv $(POWER_BAD)/extra.tsv
+	printf 'u_probe.extra_cell\tINVx1_ASAP7_75t_R\t0.0\t0.0\t1e-10\t1e-10\n' >> $(POWER_BAD)/extra.tsv
+	sed 's/^endmodule$$/ @@ garbled\nendmodule/' $(POWER_RUN)/layout/final.v > $(POWER_BAD)/garbled.v
+	sed '0,/"power_mw": /s//"power_mw": 1/' $(POWER_RUN)/report.json > $(POWER_BAD)/report.json
+	$(POWER_CLASSES) --out $(POWER_BAD)
+	@missed=0; \
+	$(POWER_BAD_CASE) --name "power classes, missing table" --expect "^power_classes: .*missing.tsv is missing$$" -- \
+	  $(POWER_CLASSES) --table $(POWER_BAD)/missing.tsv --out $(POWER_BAD) || missed=$$((missed + 1)); \
+	$(POWER_BAD_CASE) --name "power classes, empty table" --expect "^power_classes: .*empty.tsv holds no instance$$" -- \
+	  $(POWER_CLASSES) --table $(POWER_BAD)/empty.tsv --out $(POWER_BAD) || missed=$$((missed + 1)); \
+	$(POWER_BAD_CASE) --name "power classes, garbled table line" \
+	  --expect "^power_classes: .*garbled.tsv:1000: can't read this line" -- \
+	  $(POWER_CLASSES) --table $(POWER_BAD)/garbled.tsv --out $(POWER_BAD) || missed=$$((missed + 1)); \
+	$(POWER_BAD_CASE) --name "power classes, instance that the netlist lacks" \
+	  --expect "^power_classes: the netlist lacks u_probe.extra_cell " -- \
+	  $(POWER_CLASSES) --table $(POWER_BAD)/extra.tsv --out $(POWER_BAD) || missed=$$((missed + 1)); \
+	$(POWER_BAD_CASE) --name "power classes, garbled netlist line" \
+	  --expect "^power_classes: can't read the netlist: .*garbled.v:[0-9]+: cannot read" -- \
+	  $(POWER_CLASSES) --netlist $(POWER_BAD)/garbled.v --out $(POWER_BAD) || missed=$$((missed + 1)); \
+	$(POWER_BAD_CASE) --name "power classes, power_mw 1,000 mW higher" \
+	  --expect "^power_classes: FAIL the sums do not reconcile \(.*classes: power_mw" -- \
+	  $(POWER_CLASSES) --report $(POWER_BAD)/report.json --out $(POWER_BAD) || missed=$$((missed + 1)); \
+	test $$missed -eq 0 && echo "power-classes-bad: all 6 bad inputs failed, as they must"
 
 clean:
 	rm -rf $(BUILD)/*
