@@ -469,6 +469,8 @@ and `make GRADE=compact signoff` sign them off with
 | `make compare-grades-bad` | shows the comparison failing on copies of the first abstract with one pin shape moved by a track and one pin removed |
 | `make layout-correlation` | times sign-off's worst setup and hold ends of func and scan_shift in the flow, with each mode's own constraints and with the layout's, and compares the slack end by end with a sign-off run of the same layout |
 | `make slack-classes` | prints the setup slack of the lane, stream-enable and accumulator path classes at SS from the sign-off run |
+| `make power-classes` | breaks a sign-off run's power down by cell class and by unit (`POWER_RUN`, by default the level's run) and checks the sums against its `report.json` |
+| `make power-classes-bad` | shows the power breakdown failing on a missing, empty or garbled table, a row that the netlist lacks, a garbled netlist and a total that does not reconcile |
 | `make compare-compact` | compares the compact derivative's hand-off abstract with the 1.47 GHz grade's: it fails unless the outline is smaller and the pins have the same names, directions, uses, layers and shape sizes, on the same edges in the same order |
 | `make compare-compact-bad` | shows that comparison failing on a copy of the derivative's abstract with two west pins exchanged and on an outline that is not smaller |
 | `make pin-plan` | writes `flow/pin_plan.txt`, the 1.47 GHz grade's signal pins, which the 1.55 GHz grade keeps; with `GRADE=compact`, `flow/pin_plan_compact.txt`, the same pins fitted to the derivative's edges |
