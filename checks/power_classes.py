@@ -314,6 +314,7 @@ def assign_units(design, classes, clock_nets):
     pending = {index for index, unit in enumerate(units) if unit is None}
     frontier = {other for index in voters for net in nets_of[index] for other in design.cells_on(net)} & pending
     by_nets = set()
+    close = set()
     waves = 0
 
     # Decide a whole wave on the votes before it, so that the order of the cells does not matter
@@ -325,7 +326,10 @@ def assign_units(design, classes, clock_nets):
             for net in nets_of[index]:
                 tally.update(votes.get(net, {}))
             if tally:
-                chosen[index] = min(tally, key=lambda unit: (-tally[unit], unit_rank(unit)))
+                ranked = sorted(tally, key=lambda unit: (-tally[unit], unit_rank(unit)))
+                chosen[index] = ranked[0]
+                if len(ranked) > 1 and tally[ranked[0]] - tally[ranked[1]] <= 1:
+                    close.add(index)
         frontier = set()
         for index, unit in chosen.items():
             units[index] = unit
@@ -336,7 +340,7 @@ def assign_units(design, classes, clock_nets):
                 frontier.update(other for other in design.cells_on(net) if other in pending)
     for index in pending:
         units[index] = UNREACHED
-    return units, by_nets, waves
+    return units, by_nets, close, waves
 
 
 class Sums:
@@ -417,7 +421,7 @@ def main():
         classes, flops, used_spares = classify(design, tree)
         say(f"{len(tree.buffers)} buffers and inverters, {len(tree.gates)} clock gates and {tree.sinks} sinks; "
             f"assigning units")
-        units, by_nets, waves = assign_units(design, classes, tree.nets)
+        units, by_nets, close, waves = assign_units(design, classes, tree.nets)
     except Failure as error:
         sys.exit(f"power_classes: {error}")
 
@@ -435,6 +439,7 @@ def main():
         master, power = rows[name]
         by_class.add(PHYSICAL, master, power)
         by_unit.add(PHYSICAL, master, power)
+    close_mw = sum(rows[design.names[index]][1][3] for index in close) * 1e3
     table_total = [sum(power[column] for _, power in rows.values()) * 1e3 for column in range(4)]
     macros_mw = by_class.milliwatts(MACROS)
     estimate_mw = figures["macro_power_mw"] - macros_mw
@@ -494,7 +499,8 @@ def main():
     lines += table_lines("By unit", unit_rows, by_nets=True)
     lines += ["", f"{len(by_nets)} of the {len(design.names)} cells of the netlist have no hierarchical name and took "
               f"the unit of most cells on their nets, clock nets left out, in {waves} waves from the named cells "
-              f"(column 'by nets'). {by_unit.cells[UNREACHED]} reach no named cell.", ""]
+              f"(column 'by nets'). {len(close)} of them ({close_mw:.3f} mW) were decided by a tie or by one vote, "
+              f"and {by_unit.cells[UNREACHED]} reach no named cell.", ""]
     lines.append(f"{'Check (mW)':38} {'ours':>11} {'reference':>11} {'difference':>11}")
     failed = []
     for name, ours, reference, tolerance in checks:
