@@ -33,7 +33,7 @@ Rebuild and record from a clean checkout
 ``make GRADE=compact signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record``
 ran on a fresh clone of commit 18d4ddc with an empty build folder. Synthesis
 and every layout stage ran, and the final DEF equals the working build's
-(sha256 ``7fdaa89e7b66bb85``). It took 50 minutes and ended:
+(sha256 ``6c241c1f1d8e3edf``). It took 50 minutes and ended:
 
 ::
 
@@ -57,7 +57,7 @@ Level       Layout  6_final.def (sha256)        Input ports buffered by ECO
 ==========  ======  ==========================  ============================
 1.47 GHz    run R   ``f7bf8b48b1724411``        none
 1.55 GHz    run T   ``3f716dc7fafd8e13``        none
-Compact     C14     ``7fdaa89e7b66bb85``        ``reg_rst_n``
+Compact     C14     ``6c241c1f1d8e3edf``        ``reg_rst_n``
 ==========  ======  ==========================  ============================
 
 Release run
@@ -129,3 +129,22 @@ ended as in release 1.3, with nothing left uncompared:
 abstract with two west pins exchanged (``FAIL ... in order along the west
 edge``) and on run R's abstract held to itself (``FAIL ... in outline
 size``).
+
+Correction to the final DEF's hash
+----------------------------------
+
+The compact derivative's final DEF was first given here and in the README as
+sha256 ``7fdaa89e7b66bb85``. No build wrote a file with that hash. The record
+run's own ``report.json`` lists ``6c241c1f1d8e3edf`` for
+``build/compact/layout/results/asap7/bislig_sce/eco/6_final.def``, and the
+working build, the clone of the record and release runs and later fresh
+clones of 18d4ddc and ba4d696 all hold that file, so the first figure was
+copied wrongly into the notes that these records were written from. The
+layout does not depend on the machine, and the figures of the release are
+those of ``6c241c1f1d8e3edf``.
+
+A level's hash is taken as the first 16 hexadecimal digits of the sha256 of
+its final DEF (``eco/6_final.def`` under the level's build folder), which must
+equal the entry for that file under ``inputs`` in the ``report.json`` of the
+sign-off run that the figures come from.
+
