@@ -34,7 +34,7 @@ commit 51a3f9b.
 
 - `make GRADE=compact signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record`
   on a fresh clone of 18d4ddc with an empty build folder rebuilt run C14's
-  final DEF (sha256 6c241c1f1d8e3edf, as in the working build; corrected from a hash that no build wrote, see runs/25_release_1_4.rst) and ended
+  final DEF (sha256 6c241c1f1d8e3edf, as in the working build; corrected from a hash that no build wrote, see the run record "Release 1.4") and ended
   `SIGNOFF PASS bislig_sce_compact: 29 passed` (not applicable: frozen,
   antenna, rebuilt, levels, and the record, which the run wrote), with
   `faults 10 of 10 items passed`, and every one of the project's own checks
