@@ -994,6 +994,56 @@ the cells the block draws about 2 W/mm2 (estimate), about 140 mW at
 14 bumps, and it makes the grid the hardest physical target. Every IR figure that
 rests on these SRAM estimates is an estimate too.
 
+Power at the peak workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's power is sign-off's figure at the typical corner on the locked
+peak workload, with the SRAM estimates above. Its goal in the 1.47 GHz grade
+is 126.0 mW, a ``[[goal]]`` on ``power_mw`` in ``signoff/bislig_sce.toml``.
+``make power-classes`` breaks a sign-off run's power down by cell class and by
+unit, from the run's own instance table and netlist, and checks that both
+sums equal the run's ``power_mw``. Cells without a unit name (synthesized
+logic, repair and hold cells) join the unit that most cells on their nets
+belong to.
+
+Run R, as released in 1.4, draws 131.8 mW, of which 58.5 mW are the SRAM
+estimates and 73.3 mW the cells and the SRAMs' own pins (internal 39.8,
+switching 33.3, leakage 0.18 mW):
+
+==================================  ======  ========  =========  =======  =====
+Class (run R)                       Cells   Internal  Switching  Leakage  Total
+==================================  ======  ========  =========  =======  =====
+SDFHx1 RVT                          3,865   3.49      0.68       0.00     4.17
+SDFHx1 LVT                          10,573  13.04     1.66       0.03     14.73
+SDFHx1 SLVT                         681     1.45      0.32       0.02     1.79
+SDFHx2 RVT                          1,268   2.30      0.73       0.00     3.02
+SDFHx2 LVT                          830     1.30      0.42       0.00     1.73
+SDFHx2 SLVT                         663     2.03      0.61       0.02     2.66
+SDFHx3 (RVT, LVT, SLVT)             91      0.24      0.09       0.00     0.33
+SDFHx4 (RVT, LVT, SLVT)             213     1.11      0.23       0.01     1.36
+Clock tree buffers                  1,294   4.20      7.14       0.01     11.34
+Clock gates                         163     0.14      0.05       0.00     0.19
+Inverters on a flip-flop's QN       8,189   0.32      1.83       0.01     2.15
+Hold cells                          4,717   0.34      1.44       0.00     1.78
+Repair buffers                      2,795   0.61      2.83       0.01     3.45
+Other logic                         35,980  9.25      13.28      0.08     22.61
+SRAM pins                           25      0.00      2.02       0.00     2.02
+SRAM estimates                                                            58.50
+All                                                                       131.83
+==================================  ======  ========  =========  =======  =====
+
+Figures are in mW. The 1,860 spare cells draw 0.001 mW. By unit, the eight
+lanes draw 4.35 to 5.27 mW each (37.7 mW together), the accumulator with its
+twelve banks' wrappers 16.4 mW, the clock tree 11.3 mW, the weight, feature,
+map and coordinate wrappers 4.6 mW, and every other unit under 0.35 mW.
+
+Leakage is 0.2 mW at the typical corner, so a swap to a higher threshold
+voltage gains through internal power and pin capacitance, not leakage. In the
+kit's typical Liberty an SLVT cell draws 20 to 30% more internal energy than
+its LVT twin, and an LVT cell about 6% more than its RVT twin. The clock pin
+of an LVT SDFHx1 takes 0.75 fJ a cycle at a clock slew of 5 to 20 ps, 0.78 fJ
+at 40 ps, about 0.80 fJ at 55 ps and 0.83 fJ at 80 ps.
+
 RTL freeze
 ----------
 
