@@ -222,6 +222,42 @@ def unit_regions(level, units, regions, macros, core):
     return boxes
 
 
+def core_box(rows, sites, dbu):
+    """Core rectangle in microns, from the rows and their sites."""
+    for site, *_ in rows:
+        if site not in sites:
+            fail(f"no LEF size of the site {site}")
+    return (min(row[1] for row in rows) / dbu, min(row[2] for row in rows) / dbu,
+            max(row[1] + row[3] * row[4] for row in rows) / dbu,
+            max(row[2] / dbu + sites[row[0]][1] for row in rows))
+
+
+def add_wrappers(units, wrapper_patterns, macros):
+    """The plan's units followed by one unit for each wrapper whose macro matches, and the wrapper names."""
+    wrappers = sorted(name for name in macros if any(fnmatch.fnmatchcase(name, pattern) for pattern in wrapper_patterns))
+    for pattern in wrapper_patterns:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in macros):
+            fail(f"the wrapper pattern {pattern} of the plan names no macro")
+    units = units + [(name, [(name + ".*", glob_pattern(name + ".*"))]) for name in wrappers]
+    names = [name for name, _ in units]
+    if len(set(names)) != len(names):
+        fail("the plan names a unit twice")
+    return units, wrappers
+
+
+def unit_of(name, units):
+    """First unit of the plan whose pattern matches an instance name, with that pattern, or None."""
+    return next(((unit, written) for unit, patterns in units for written, pattern in patterns if pattern.match(name)),
+                None)
+
+
+def placement_flag(xs, ys, rects):
+    """Share of the cell centres inside the rectangles, and out, low or nothing."""
+    share = inside(xs, ys, rects).mean()
+    centred = inside(numpy.array([numpy.median(xs)]), numpy.array([numpy.median(ys)]), rects)[0]
+    return share, "" if centred and share >= MIN_INSIDE else ("out" if not centred else "low")
+
+
 def box_text(box):
     return "{:.1f}-{:.1f} x {:.1f}-{:.1f}".format(box[0], box[2], box[1], box[3])
 
@@ -308,21 +344,10 @@ def main():
     progress(f"{len(components)} components read in {time.time() - started:.1f} s")
 
     # Take the core from the rows and the macros from their masters
-    for site, *_ in rows:
-        if site not in sites:
-            fail(f"no LEF size of the site {site}")
-    core = (min(row[1] for row in rows) / dbu, min(row[2] for row in rows) / dbu,
-            max(row[1] + row[3] * row[4] for row in rows) / dbu,
-            max(row[2] / dbu + sites[row[0]][1] for row in rows))
+    core = core_box(rows, sites, dbu)
     macros = macro_outlines(components, sizes, dbu)
-    wrappers = sorted(name for name in macros if any(fnmatch.fnmatchcase(name, pattern) for pattern in wrapper_patterns))
-    for pattern in wrapper_patterns:
-        if not any(fnmatch.fnmatchcase(name, pattern) for name in macros):
-            fail(f"the wrapper pattern {pattern} of the plan names no macro")
-    units += [(name, [(name + ".*", glob_pattern(name + ".*"))]) for name in wrappers]
+    units, wrappers = add_wrappers(units, wrapper_patterns, macros)
     unit_names = [name for name, _ in units]
-    if len(set(unit_names)) != len(unit_names):
-        fail("the plan names a unit twice")
     boxes = unit_regions(args.level, unit_names, regions, macros, core)
 
     # Sort the standard cells into units, first match of the plan's order
@@ -345,8 +370,7 @@ def main():
             width, height = height, width
         cell = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
         if "." in name:
-            unit = next(((unit, written) for unit, patterns in units for written, pattern in patterns
-                         if pattern.match(name)), None)
+            unit = unit_of(name, units)
             if unit is None:
                 unmatched.append(name)
             else:
@@ -384,9 +408,7 @@ def main():
         ys = (cells[:, 1] + cells[:, 3]) / 2
         x10, x50, x90 = numpy.percentile(xs, [10, 50, 90])
         y10, y50, y90 = numpy.percentile(ys, [10, 50, 90])
-        share = inside(xs, ys, boxes[name]).mean()
-        centred = inside(numpy.array([x50]), numpy.array([y50]), boxes[name])[0]
-        flag = "" if centred and share >= MIN_INSIDE else ("out" if not centred else "low")
+        share, flag = placement_flag(xs, ys, boxes[name])
         if flag:
             flagged.append(name)
         lines.append("{:<16} {:>6}  {:>6.1f} / {:>6.1f} / {:>5.1f}  {:>6.1f} / {:>6.1f} / {:>5.1f}  {:>6.1%}  {:<4}  {}"
