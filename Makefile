@@ -32,7 +32,7 @@ SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
         compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes unit-spread unit-spread-bad \
-        unit-picture clean
+        unit-picture unit-wire clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -255,6 +255,21 @@ unit-spread-bad:
 	  --expect "^unit_spread: FAIL 1 of 1 units flagged: all$$" -- \
 	  $(call unit_spread,$(UNIT_DEF),tests/cases/unit_regions_corner.txt,$(SIGNOFF_NAME)) --check || missed=$$((missed + 1)); \
 	test $$missed -eq 0 && echo "unit-spread-bad: all seven bad inputs failed, as they must"
+
+# Report each unit's switched wire (half-perimeter times toggle rate) in the final layout at the peak workload's
+# activity from sign-off, and its change when units are moved into their regions of UNIT_PLAN. Every unit outside
+# its region is moved alone and with the others; each of UNIT_MOVES (comma-separated units) is moved as well.
+# UNIT_OVERRIDE names a file of region lines that replace the plan's for the units they name.
+UNIT_ACTIVITY   ?= $(SIGNOFF_OUT)/activity/activity.tcl
+UNIT_SPEF       ?= $(ECO_RESULTS)/6_final.spef
+UNIT_MOVES      ?= lane_* drain_control,issue_pipeline lane_*,drain_control,issue_pipeline,*_fetch,pair_issue,loader
+UNIT_OVERRIDE   ?=
+UNIT_WIRE_TABLE ?= $(BUILD)/layout/unit_wire$(if $(UNIT_OVERRIDE),_$(basename $(notdir $(UNIT_OVERRIDE)))).txt
+unit_wire = $(PYTHON) flow/unit_wire.py --def $(1) --activity $(2) --spef $(3) --plan $(UNIT_PLAN) \
+  --level $(SIGNOFF_NAME) --lef $(UNIT_LEFS) $(if $(UNIT_RUN),--run $(UNIT_RUN))
+unit-wire:
+	$(call unit_wire,$(UNIT_DEF),$(UNIT_ACTIVITY),$(UNIT_SPEF)) $(foreach move,$(UNIT_MOVES),--move '$(move)') \
+	  $(if $(UNIT_OVERRIDE),--override $(UNIT_OVERRIDE)) --out $(UNIT_WIRE_TABLE)
 
 clean:
 	rm -rf $(BUILD)/*
