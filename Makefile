@@ -32,7 +32,7 @@ SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
 .PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
         compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes unit-spread unit-spread-bad \
-        unit-picture unit-wire clean
+        unit-picture unit-wire unit-wire-bad clean
 
 # Sign off the layout, then write the hand-off views from it
 all:
@@ -270,6 +270,47 @@ unit_wire = $(PYTHON) flow/unit_wire.py --def $(1) --activity $(2) --spef $(3) -
 unit-wire:
 	$(call unit_wire,$(UNIT_DEF),$(UNIT_ACTIVITY),$(UNIT_SPEF)) $(foreach move,$(UNIT_MOVES),--move '$(move)') \
 	  $(if $(UNIT_OVERRIDE),--override $(UNIT_OVERRIDE)) --out $(UNIT_WIRE_TABLE)
+
+# Show the switched-wire report failing on a missing DEF, activity or SPEF, a garbled pin, a pin of a missing
+# component, a garbled activity line, activity without the gates' outputs, a garbled SPEF net and a move of no unit
+WIRE_BAD := $(BUILD)/unit_wire_bad
+unit-wire-bad:
+	@rm -rf $(WIRE_BAD)
+	@mkdir -p $(WIRE_BAD)
+	awk '/^NETS / && !n { n = 1 } n == 1 && /^ +- [^ ]+ [(] [^P]/ { sub(/[(] [^ ]+ [^ ]+ [)]/, "( broken )"); n = 2 } \
+	  { print }' $(UNIT_DEF) > $(WIRE_BAD)/garbled.def
+	awk '/^NETS / && !n { n = 1 } n == 1 && /^ +- [^ ]+ [(] [^P]/ { sub(/[(] [^ ]+ /, "( no_such_cell "); n = 2 } \
+	  { print }' $(UNIT_DEF) > $(WIRE_BAD)/missing_cell.def
+	sed '5s/{/[/' $(UNIT_ACTIVITY) > $(WIRE_BAD)/garbled_activity.tcl
+	sed '/\.Y)"/d' $(UNIT_ACTIVITY) > $(WIRE_BAD)/sparse_activity.tcl
+	sed '0,/^\*D_NET/s/^\(\*D_NET [^ ]*\) .*/\1/' $(UNIT_SPEF) > $(WIRE_BAD)/garbled.spef
+	@missed=0; \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, missing DEF" --expect "^unit_wire: no DEF " -- \
+	  $(call unit_wire,$(WIRE_BAD)/missing.def,$(UNIT_ACTIVITY),$(UNIT_SPEF)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, missing activity" \
+	  --expect "^unit_wire: no activity " -- \
+	  $(call unit_wire,$(UNIT_DEF),$(WIRE_BAD)/missing.tcl,$(UNIT_SPEF)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, missing SPEF" --expect "^unit_wire: no SPEF " -- \
+	  $(call unit_wire,$(UNIT_DEF),$(UNIT_ACTIVITY),$(WIRE_BAD)/missing.spef) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, garbled pin" \
+	  --expect "^unit_wire: .*: unparsed pin in NETS line: - .*[(] broken [)]" -- \
+	  $(call unit_wire,$(WIRE_BAD)/garbled.def,$(UNIT_ACTIVITY),$(UNIT_SPEF)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, pin of a missing component" \
+	  --expect "^unit_wire: the net .* names the component no_such_cell, which the DEF lacks$$" -- \
+	  $(call unit_wire,$(WIRE_BAD)/missing_cell.def,$(UNIT_ACTIVITY),$(UNIT_SPEF)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, garbled activity" \
+	  --expect "^unit_wire: .*:5: unparsed activity line: " -- \
+	  $(call unit_wire,$(UNIT_DEF),$(WIRE_BAD)/garbled_activity.tcl,$(UNIT_SPEF)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, activity without the gates' outputs" \
+	  --expect "^unit_wire: the activity covers [0-9.]+% of the driver pins of signal nets, under 90%" -- \
+	  $(call unit_wire,$(UNIT_DEF),$(WIRE_BAD)/sparse_activity.tcl,$(UNIT_SPEF)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, garbled SPEF net" \
+	  --expect "^unit_wire: .*: unparsed D_NET line: " -- \
+	  $(call unit_wire,$(UNIT_DEF),$(UNIT_ACTIVITY),$(WIRE_BAD)/garbled.spef) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "switched wire, move of no unit" \
+	  --expect "^unit_wire: --move names lane_9, which matches no unit of the plan$$" -- \
+	  $(call unit_wire,$(UNIT_DEF),$(UNIT_ACTIVITY),$(UNIT_SPEF)) --move lane_9 || missed=$$((missed + 1)); \
+	test $$missed -eq 0 && echo "unit-wire-bad: all nine bad inputs failed, as they must"
 
 clean:
 	rm -rf $(BUILD)/*
