@@ -258,7 +258,7 @@ unit-spread-bad:
 
 # Report each unit's switched wire (half-perimeter times toggle rate) in the final layout at the peak workload's
 # activity from sign-off, and its change when units are moved into their regions of UNIT_PLAN. Every unit outside
-# its region is moved alone and with the others; each of UNIT_MOVES (comma-separated units) is moved as well.
+# its region is moved alone, then all of them together, then each group of UNIT_MOVES (units separated by commas).
 # UNIT_OVERRIDE names a file of region lines that replace the plan's for the units they name.
 UNIT_ACTIVITY   ?= $(SIGNOFF_OUT)/activity/activity.tcl
 UNIT_SPEF       ?= $(ECO_RESULTS)/6_final.spef

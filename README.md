@@ -475,6 +475,8 @@ and `make GRADE=compact signoff` sign them off with
 | `make unit-spread` | reports where each unit's cells stand in the final layout against its region in `flow/unit_regions.txt`, into `build/layout/unit_spread.txt`; `UNIT_ARGS=--check` fails on a flagged unit |
 | `make unit-picture` | draws the final layout's standard cells coloured by unit into `build/docs/unit_placement.png` |
 | `make unit-spread-bad` | shows that report failing on a missing DEF, a garbled component, plans that do not fit the DEF, and `--check` on a unit outside its region |
+| `make unit-wire` | reports each unit's switched wire (half-perimeter times toggle rate) in the final layout at the peak workload's activity from sign-off, and estimates its change when units are moved rigidly into their regions (`UNIT_MOVES`, `UNIT_OVERRIDE`), into `build/layout/unit_wire.txt`. The estimate is not a placement |
+| `make unit-wire-bad` | shows that report failing on missing, garbled or sparse inputs, a pin of a missing component and a move of no unit |
 | `make bumps` | writes the bump table and sign-off's feed points from the outline (with `GRADE=compact`, the derivative's) |
 | `make layout-spare-plan` | derives the spare clusters from a floorplan and a placement (`SPARE_PLAN_PLACED`, `SPARE_PLAN_SOURCE`) |
 | `make hold-report` | counts the hold cells of the sign-off run's netlist by the pin where each string ends, and the scan hops |
