@@ -51,7 +51,22 @@ export SCAN_CHAIN_FILE               = $(RESULTS_DIR)/scan_chains.txt
 # escape on M4 and the router, so 5.4 um plus the halo. Two spare clusters of 4.0 um2 in each channel of 84 um add
 # 0.1 um of full rows to it. The weight channel opens into the lane region and may fill to 60%, 10.2 um plus the
 # halo. Its first 4.32 um, two fifths of it, are kept free in global placement for the pins.
-export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macro_place_units.tcl
+export MACRO_PLACEMENT_BASE_TCL = $(FLOW_DIR)/macro_place.tcl
+# Units held in regions during global placement (name, instance patterns, box x0 y0 x1 y1 in um)
+# Cells without a unit name join the region that holds most cells on their nets, and the regions are released before
+# the clock tree, so that its leaf buffers may stand among the registers. Placed freely, in run R, lanes 1, 3 and 4
+# spread west of the weight column and the drain's control into the west band, about 270 um from the result port.
+# - lanes: the centre, from the weight channel's east edge (133.58 + 11.88 um) to the accumulator channel.
+# - register_port: the register port, the configuration registers and the reset synchronizers, beside their pins.
+# - drain_control: at the east edge beside the result registers, since result_ready reaches the drain's data gate
+#   within the cycle; a trial without this region placed it west and missed that enable by 66 ps.
+export UNIT_REGIONS             = lanes {g_lane*} {145.46 2.16 183.00 214.92} \
+                                   register_port {u_reg_port.* u_csr.* u_core_reset.* u_core_reg_reset.* u_reg_reset.* \
+                                   u_reg_core_reset.*} {3.24 96.00 30.00 130.00} \
+                                   drain_control {u_drain.active* u_drain.voxels_left* u_drain.reads_left* \
+                                   u_drain.wait_count* u_drain.acc_addr* u_drain.read_voxel* u_drain.acc_ce*} \
+                                   {270.00 88.00 320.00 128.00}
 export MACRO_HALO            = 1.08
 export MACRO_ROWS_HALO_X     = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y     = $(MACRO_HALO)
@@ -98,7 +113,12 @@ export SCAN_ORDER_TCL         = $(FLOW_DIR)/scan_order.tcl
 export CLOCK_TRUNK_LEVELS     = 3
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                                 BUFx16f_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_TREE_ARGS)
+# Leaves of the tree
+# A leaf drives up to 32 registers at a slew of 55 ps, against 16.7 on average at the default 37.5 ps, which takes a
+# quarter of the leaf buffers out. A register's clock pin draws about 3% more at 55 ps.
+export CTS_LEAF_ARGS          = -max_slew 55 -sink_clustering_size 32
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_TREE_ARGS) \
+                                $(CTS_LEAF_ARGS)
 
 # Timing repair
 # Hold is repaired behind the tree with a margin of 10 ps, in the SDC's unit, for the wires still to come, and behind
@@ -135,8 +155,17 @@ export MODE_SDC_FILES        = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR
 # covered, and 2 ps of hold slack is kept at sign-off, so 0.16 + 0.12 + 2 = 2.28 ps, rounded up to 2.5 ps.
 # The ECO reads the constraints again behind the routed trees. On run R the flow then read no worst hold end of either
 # mode more than 0.81 ps better than sign-off.
-export ECO_SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 10 ps, the grade's aim at SS beyond the uncertainty. With the leaves of release 1.5 the routed
+# design kept a port path into the loader's beat gate at +0.5 ps, which a margin of 0 left as it was.
+export ECO_SETUP_SLACK_MARGIN = 10
 export ECO_HOLD_SLACK_MARGIN  = 2.5
+
+# Power recovery
+# Behind the ECO, each cell off the clock tree takes the next higher threshold voltage wherever every path through it
+# keeps this much setup slack at SS. Leakage is a small share at the typical corner, but an SLVT cell draws 20 to 30%
+# more internal energy than its LVT twin, and an LVT cell about 6% more than its RVT twin. A flip-flop keeps 1 ps of hold
+# beyond the ECO's margin too, and the cells on the ports' paths keep their flavour (flow/power_recovery.tcl).
+export POWER_RECOVERY_MARGIN  = 11
 
 # Speed grade
 # The build names a grade's own settings file as GRADE_SETTINGS, and its definitions replace those above.

@@ -123,3 +123,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
+
+# Recover power where the grade asks for it, on the same extraction
+# The swaps change no geometry, so the database is written again with the new flavours and the same wires.
+if {[info exists ::env(POWER_RECOVERY_MARGIN)] && $::env(POWER_RECOVERY_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] power_recovery.tcl]
+  power_recovery $::env(POWER_RECOVERY_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+  puts "eco: after the power recovery"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_tns -min
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

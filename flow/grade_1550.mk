@@ -33,3 +33,9 @@ export ROUTE_ADJUSTMENT = 0.22
 # fixes each on its layer and rectangle before the pin placer runs, which would otherwise follow this grade's own
 # placement.
 export PIN_PLAN = $(FLOW_DIR)/pin_plan.txt
+
+# Settings of the 1.47 GHz grade's power recovery that this grade leaves out
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
+export UNIT_REGIONS          =
+export CTS_LEAF_ARGS         =
+export POWER_RECOVERY_MARGIN =

@@ -71,3 +71,8 @@ export ECO_SETUP_SLACK_MARGIN = 5
 # stacks under each M5 strap take M4 tracks. M4 takes M6's adjustment of 0.10.
 export ROUTE_ADJUSTMENT    = 0.22
 export ROUTE_ADJUSTMENT_M4 = 0.10
+
+# Settings of the 1.47 GHz grade's power recovery that the derivative leaves out
+export UNIT_REGIONS          =
+export CTS_LEAF_ARGS         =
+export POWER_RECOVERY_MARGIN =
