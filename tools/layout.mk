@@ -161,8 +161,8 @@ layout-final:
 # Mend the last setup and hold misses on the routed design, route the touched nets again, write the final views of
 # the ECO variant, which sign-off reads, and draw them
 layout-eco:
-	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl flow/route_checks.tcl \
-	  flow/mode_timing.tcl flow/save_image.tcl \
+	$(LAYOUT_STAGE) eco --after finish --input flow/eco.tcl flow/power_recovery.tcl flow/extract.tcl flow/extract_rc.tcl \
+	  flow/route_checks.tcl flow/mode_timing.tcl flow/save_image.tcl \
 	  --setting "ECO_HOLD_ARGS=$(LAYOUT_ECO_HOLD_ARGS)" --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" \
 	  --setting "NUM_CORES=$(LAYOUT_ECO_CORES)" \
 	  --output $(addprefix $(LAYOUT_FINAL),.odb .def .gds .v .spef _slow.spef _fast.spef .sdc) \
