@@ -723,14 +723,52 @@ Placement
 ================  ====================================================================  ===============================
 Region            Contents                                                              Macro pins face
 ================  ====================================================================  ===============================
-West band         ``reg_port``, ``csr``, ``loader``, the coordinate list and the four   the probe and compactor
-                  map banks, with ``probe`` and ``compactor`` beside them
-Centre west       the four feature and the four weight macros                           east, toward the lanes
-Centre            the MAC lanes, with ``weight_fetch`` and ``feature_fetch`` on their   (no macros)
-                  west side
-East band         the twelve accumulator macros, each bank's three together, and the    west, toward the adders and
-                  drain at the centre of the east edge                                  the bypass
+West band         ``reg_port``, ``csr`` and the reset synchronizers beside their pins,   the probe and compactor
+                  ``loader``, the coordinate list and the four map banks, with
+                  ``probe`` and ``compactor`` beside them
+Middle band       between the macro rows, west of the weight column: ``pair_issue``,    (no macros)
+                  the fetches and the accumulator's issue pipeline
+Centre west       the four feature and the four weight macros, each wrapper's            east, toward the lanes
+                  registers in the channel on its pin side
+Centre            the eight MAC lanes alone, from the weight channel to the             (no macros)
+                  accumulator channel
+East band         the twelve accumulator macros, each bank's three together; the       west, toward the adders and
+                  drain in the band between the macro rows, and its control at the      the bypass
+                  east end beside the result port
 ================  ====================================================================  ===============================
+
+This is the 1.47 GHz grade's placement from release 1.5; ``flow/unit_regions.txt``
+gives each unit's rectangle in um, and ``make unit-spread`` compares a final
+layout with it. Three units are held in regions during global placement
+(``UNIT_REGIONS``): the lanes with the logic between their registers, the
+register port with the configuration registers and the reset synchronizers,
+and the drain's control. The regions are released before the clock tree, so
+that leaf buffers stand among the registers. The places follow from the wire
+that each costs at the peak workload's activity (``make unit-wire``):
+
+- The lanes take the feature broadcast once a pair and send their sums to
+  the accumulator every cycle, so they stand between the feature and weight
+  macros and the accumulator. Placed freely, in run R, lanes 1, 3 and 4
+  spread west of the weight column (lane 4's median at x = 73 um), and the
+  broadcast and sums crossed it.
+- The drain's control (about 50 flip-flops) stands by the result port,
+  because ``result_ready`` reaches the drain's data gate within the cycle. In
+  run R it stood in the west band, and a trial that held the lanes and the
+  register port but not the drain's control placed it west again and missed
+  that enable by 66 ps at SS. The rest of the drain reads every bank and
+  stands across the band between the bank rows; moved to the east end it
+  would add 0.02 mW of switched wire.
+- The accumulator's issue pipeline (about 130 flip-flops) carries the pair's
+  voxel index from the compactor and the pair issue to the banks, and its
+  wires switch every cycle at either end. It stands beside the pair issue in
+  the middle band: moved east of the accumulator channel it would add
+  0.10 mW of switched wire, mostly toward the fetches and the pair issue.
+- The register port and the configuration registers stand beside their pins
+  on the west edge, as in run R; a trial that held only the lanes placed them
+  at x = 81 and 141 um.
+
+The 1.55 GHz grade and the compact derivative keep their own placements, with
+the departures that the README lists.
 
 The macro pins are all on M4 along one vertical edge, the west edge in R0.
 Macros are therefore placed R0 or MY only, with their pins toward their logic
@@ -1043,6 +1081,59 @@ kit's typical Liberty an SLVT cell draws 20 to 30% more internal energy than
 its LVT twin, and an LVT cell about 6% more than its RVT twin. The clock pin
 of an LVT SDFHx1 takes 0.75 fJ a cycle at a clock slew of 5 to 20 ps, 0.78 fJ
 at 40 ps, about 0.80 fJ at 55 ps and 0.83 fJ at 80 ps.
+
+Release 1.5 recovers power in the 1.47 GHz grade (run Qs) with four levers,
+each judged at the stage that it changes and measured by sign-off's power
+check on trial layouts (see the run record Power recovery of the 1.47 GHz
+grade):
+
+======================================  ============================  ==============================
+Lever                                   Expected                      Measured (trial, power_mw)
+======================================  ============================  ==============================
+Tree leaves of up to 32 registers at    a quarter of the leaf          131.83 to 129.40 mW (P3): 986
+55 ps (``CTS_LEAF_ARGS``)               buffers out, about 2 mW less   clock cells for 1,294
+                                        in the tree, 3% more per
+                                        register clock pin
+Next higher threshold voltage behind    20 to 30% of internal energy   129.40 to 127.60 mW (Qa)
+the ECO wherever 11 ps of setup stays   on each SLVT cell swapped,
+(``POWER_RECOVERY_MARGIN``)             about 6% on each LVT cell
+Lanes held in the centre                at most 0.47 mW of switched    127.60 to 126.82 mW (Qc)
+                                        wire (``make unit-wire`` on
+                                        run R)
+Units' regions released before the     the tree of run P3 (about      127.79 mW with the regions
+tree                                    980 buffers) in place of       standing (Qq) to 125.85 mW
+                                        1,682                          (Qs)
+======================================  ============================  ==============================
+
+The ECO repairs setup to the grade's aim of 10 ps beyond the uncertainty
+first, which the recovery then keeps, at a cost of about 1 mW against an
+ECO margin of 0 (run Qa's setup was +0.5 ps). Downsizing with the slack,
+tried as a sizing pass behind the ECO, broke timing once its 15,000 nets were
+routed again, and is not used.
+
+Run Qs draws 125.85 mW, against the goal of 126.0 mW:
+
+==================================  ============  ============  ==========
+Class                               Run R         Run Qs        Change
+==================================  ============  ============  ==========
+Flip-flops (18,184)                 29.78         28.07         -1.71
+Clock tree buffers                  11.34 (1,294) 8.89 (975)    -2.46
+Clock gates                         0.19          0.19          0.00
+Inverters on a flip-flop's QN       2.15 (8,189)  1.80 (8,124)  -0.35
+Hold cells                          1.78 (4,717)  1.84 (4,497)  +0.06
+Repair buffers                      3.45 (2,795)  3.69 (3,059)  +0.25
+Other logic                         22.61         20.83         -1.78
+SRAM pins                           2.02          2.04          +0.02
+SRAM estimates                      58.50         58.50
+All                                 131.83        125.85        -5.98
+==================================  ============  ============  ==========
+
+Figures are in mW, with cell counts in brackets. Internal power fell from
+39.8 to 36.1 mW and switching from 33.3 to 31.2 mW; leakage is 0.07 mW. Of
+the flip-flops, 14,504 are RVT in run Qs against 5,214 in run R. The
+flow's own power estimate (the layout tool's report on the same activity)
+read the cells of run R 18% below sign-off (60.0 against 73.3 mW), so every
+lever was judged by sign-off's figure.
 
 RTL freeze
 ----------
