@@ -63,6 +63,13 @@ run C12, M6 adjustment 0.05              route            n/a         n/a       
 run C13, weight registers in channels    final, ECO       +23.2       0            +2.7        0         0      n/a           ``24_compact_derivative.rst``
 run C14, input port buffers in the ECO   sign-off PASS    +23.5 (SO)  0            +2.7 (SO)   0         0      12,502        ``25_release_1_4.rst``
 release run on run C14's layout          release PASS     +23.5 (SO)  0            +2.7 (SO)   0         0      12,502        ``25_release_1_4.rst``
+P3, leaves of 32 at 55 ps, 129.40 mW     power (SO)       n/a         n/a          n/a         n/a       n/a    n/a           ``26_power_recovery.rst``
+Qa, P3 and VT recovery, 127.60 mW        power (SO)       +0.5        0            n/a         n/a       n/a    n/a           ``26_power_recovery.rst``
+Qc, Qa and lanes held, 126.82 mW         power (SO)       +4.4        0            +1.8        n/a       n/a    n/a           ``26_power_recovery.rst``
+Qo, lanes at 145.46 um, 126.60 mW        power (SO)       +10.3       0            +4.0        n/a       n/a    n/a           ``26_power_recovery.rst``
+Qp, register port held                   final, ECO       -65.9       n/a          n/a         n/a       n/a    n/a           ``26_power_recovery.rst``
+Qq, drain's control held, 127.79 mW      power (SO)       +10.5       0            +0.2        n/a       n/a    n/a           ``26_power_recovery.rst``
+Qs, regions released, 125.85 mW          sign-off PASS    +11.0 (SO)  0            +2.5 (SO)   0         0      12,318        ``26_power_recovery.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -71,7 +78,10 @@ clock slew and IR drop, as their records say. Run M and run N share every
 stage up to the routed design, and differ in the ECO's extraction and hold
 margin, and run R shares them with run N and differs in the ECO's
 constraints. Runs O to T are the 1.55 GHz grade, runs C1 to C14 the
-compact derivative, and the others the 1.47 GHz grade. For runs C1 to C13
+compact derivative, and the others the 1.47 GHz grade. Rows P3 to Qs give
+sign-off's power_mw beside the flow's setup and hold after the ECO; the
+whole list of trials is in ``26_power_recovery.rst``, and run Qs is release
+1.5's layout of the 1.47 GHz grade. For runs C1 to C13
 overflow counts gcell edges a track over capacity at the route stage's last
 global route. Run S was signed off and released too, but its pins differed
 from run R's, so run T replaces it. ``signoff.csv`` holds the figures of the last whole sign-off
