@@ -809,6 +809,14 @@ on the east edge over equal distances from the centre, which keeps the port
 registers near the mean arrival (see `Port budgets`_). reg_clk has a small
 tree of its own in the west band.
 
+From release 1.5 the 1.47 GHz grade's leaves drive up to 32 registers at a
+slew of 55 ps (``CTS_LEAF_ARGS``), where the tree builder's default of
+37.5 ps gave 16.7 registers a leaf. Run Qs's tree has 975 buffers against
+1,294 in run R and draws 8.9 mW against 11.3 mW, with 342.1 ps of insertion
+delay and 37.2 ps of skew at SS over every sink (run R: 345.7 and 30.1 ps).
+The slower edge costs each register's clock pin about 3% more energy. The
+1.55 GHz grade and the compact derivative keep the default leaves.
+
 Spare cells
 -----------
 
