@@ -67,6 +67,10 @@ export UNIT_REGIONS             = lanes {g_lane*} {145.46 2.16 183.00 214.92} \
                                    drain_control {u_drain.active* u_drain.voxels_left* u_drain.reads_left* \
                                    u_drain.wait_count* u_drain.acc_addr* u_drain.read_voxel* u_drain.acc_ce*} \
                                    {270.00 88.00 320.00 128.00}
+# Pins
+# The units' regions move the placement, which the pin placer would follow. The grade keeps run R's pins, which
+# flow/pin_plan.txt (make pin-plan, from run R's final DEF) fixes on their layers and rectangles before it runs.
+export PIN_PLAN              = $(FLOW_DIR)/pin_plan.txt
 export MACRO_HALO            = 1.08
 export MACRO_ROWS_HALO_X     = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y     = $(MACRO_HALO)
