@@ -5,20 +5,20 @@ bislig_sce,bench_cycles,44798
 bislig_sce,bench_pair_cycles,2
 bislig_sce,bench_pair_rate_ratio,1.0061
 bislig_sce,bench_pairs,22264
-bislig_sce,cell_area_um2,12317.6
+bislig_sce,cell_area_um2,12327.1
 bislig_sce,core_area_um2,67900.2
 bislig_sce,die_area_um2,70685.6
 bislig_sce,excepted_endpoints,55518
 bislig_sce,exceptions,8
-bislig_sce,hold_slack_ns,0.002474
+bislig_sce,hold_slack_ns,0.00414
 bislig_sce,max_delays_ns,5.68
 bislig_sce,pair_rate_ratio,1.00606
 bislig_sce,period_ns,0.68
-bislig_sce,power_mw,125.85
-bislig_sce,setup_slack_ns,0.01095
+bislig_sce,power_mw,125.634
+bislig_sce,setup_slack_ns,0.011049
 bislig_sce,synth_cells,60790
 bislig_sce,timed_endpoints,99150
-bislig_sce,wire_length_um,882858
+bislig_sce,wire_length_um,879410
 bislig_sce_1550,bench_compute_end_ns,30502
 bislig_sce_1550,bench_compute_start_ns,1579
 bislig_sce_1550,bench_cycles,44797
