@@ -14,9 +14,9 @@ All coordinates are in um from the die's SW corner. The die is
 Every measured figure below comes from run R, the 1.47 GHz grade of release
 1.3, and its release sign-off run, unless its table names another run, and the drop
 budget under `Sizing`_ is a design estimate. Release 1.5's layout of the
-grade, run Qs, has the same grid: ``make grid-doc`` on it printed every
-table below with run Qs's name and otherwise the same, and the drop under
-`Static IR drop`_ is run Qs's. `Regenerating the tables`_ tells you how to print the tables again
+grade, run Qt, has the same grid: ``make grid-doc`` on it printed every
+table below with run Qt's name and otherwise the same, and the drop under
+`Static IR drop`_ is run Qt's. `Regenerating the tables`_ tells you how to print the tables again
 from a later layout.
 
 Straps
@@ -276,26 +276,26 @@ Static IR drop
 --------------
 
 Sign-off solves the static drop of each rail at the power of the peak
-workload's activity. In the sign-off run of release 1.5, run Qs drew 125.85 mW at TT, with
+workload's activity. In the sign-off run of release 1.5, run Qt drew 125.63 mW at TT, with
 each SRAM at the specification's estimate and only typical SRAM views, so its
 drop figures are estimates too.
 
 
-.. Printed by flow/ir_map.py from the sign-off run of run Qs
+.. Printed by flow/ir_map.py from the sign-off run of run Qt
 
-====  ================  ================  =======================  ================
-Rail  Worst drop        At 1.25x power    Worst pin                Place (um)
-====  ================  ================  =======================  ================
-VDD   11.75 mV (1.68%)  14.69 mV (2.10%)  ``clkbuf_leaf_127_clk``  187.974, 211.950
-VSS   9.54 mV (1.36%)   11.93 mV (1.70%)  ``_100552_``             162.594, 196.560
-====  ================  ================  =======================  ================
+====  ================  ================  ==========================  ================
+Rail  Worst drop        At 1.25x power    Worst pin                   Place (um)
+====  ================  ================  ==========================  ================
+VDD   12.30 mV (1.76%)  15.37 mV (2.20%)  ``clkbuf_leaf_12_clk``      187.866, 143.910
+VSS   9.63 mV (1.38%)   12.03 mV (1.72%)  ``clkbuf_leaf_4__021750_``  167.454, 210.060
+====  ================  ================  ==========================  ================
 
 Both rails meet the specification's 3% at 1.25 times the power. Run R, at
-131.8 mW, dropped 10.88 mV (1.55%) on VDD and 8.35 mV (1.19%) on VSS. Run Qs
+131.8 mW, dropped 10.88 mV (1.55%) on VDD and 8.35 mV (1.19%) on VSS. Run Qt
 draws less but drops more, since its eight lanes, with their leaf buffers,
 stand together between the weight channel and the accumulator channel, and
-both worst pins lie in or beside that column (x = 162.6 and 188.0 um), near its north
-end. The map
+both worst pins are leaf buffers in or beside that column (x = 167.5 and
+187.9 um). The map
 shows the worst pin of each 1 um bin, VDD on the left and VSS on the right,
 with full red at 16.8 mV. The rings mark the bumps, white for the rail's own,
 the dots its feed points, the grey boxes the SRAMs and the magenta ring the

@@ -757,12 +757,12 @@ that each costs at the peak workload's activity (``make unit-wire``):
   register port but not the drain's control placed it west again and missed
   that enable by 66 ps at SS. The rest of the drain reads every bank and
   stands across the band between the bank rows; moved to the east end it
-  would add 0.02 mW of switched wire.
+  would add 0.01 mW of switched wire.
 - The accumulator's issue pipeline (about 130 flip-flops) carries the pair's
   voxel index from the compactor and the pair issue to the banks, and its
   wires switch every cycle at either end. It stands beside the pair issue in
   the middle band: moved east of the accumulator channel it would add
-  0.10 mW of switched wire, mostly toward the fetches and the pair issue.
+  0.13 mW of switched wire, mostly toward the fetches and the pair issue.
 - The register port and the configuration registers stand beside their pins
   on the west edge, as in run R; a trial that held only the lanes placed them
   at x = 81 and 141 um.
@@ -811,9 +811,9 @@ tree of its own in the west band.
 
 From release 1.5 the 1.47 GHz grade's leaves drive up to 32 registers at a
 slew of 55 ps (``CTS_LEAF_ARGS``), where the tree builder's default of
-37.5 ps gave 16.7 registers a leaf. Run Qs's tree has 975 buffers against
-1,294 in run R and draws 8.9 mW against 11.3 mW, with 342.1 ps of insertion
-delay and 37.2 ps of skew at SS over every sink (run R: 345.7 and 30.1 ps).
+37.5 ps gave 16.7 registers a leaf. Run Qt's tree has 1,107 buffers against
+1,294 in run R and draws 9.0 mW against 11.3 mW, with 360.3 ps of insertion
+delay and 41.2 ps of skew at SS over every sink (run R: 345.7 and 30.1 ps).
 The slower edge costs each register's clock pin about 3% more energy. The
 1.55 GHz grade and the compact derivative keep the default leaves.
 
@@ -1090,7 +1090,7 @@ its LVT twin, and an LVT cell about 6% more than its RVT twin. The clock pin
 of an LVT SDFHx1 takes 0.75 fJ a cycle at a clock slew of 5 to 20 ps, 0.78 fJ
 at 40 ps, about 0.80 fJ at 55 ps and 0.83 fJ at 80 ps.
 
-Release 1.5 recovers power in the 1.47 GHz grade (run Qs) with four levers,
+Release 1.5 recovers power in the 1.47 GHz grade (run Qt) with four levers,
 each judged at the stage that it changes and measured by sign-off's power
 check on trial layouts (see the run record Power recovery of the 1.47 GHz
 grade):
@@ -1110,7 +1110,8 @@ Lanes held in the centre                at most 0.47 mW of switched    127.60 to
                                         run R)
 Units' regions released before the     the tree of run P3 (about      127.79 mW with the regions
 tree                                    980 buffers) in place of       standing (Qq) to 125.85 mW
-                                        1,682                          (Qs)
+                                        1,682                          (Qs); 125.63 mW with run R's
+                                                                       pins (Qt)
 ======================================  ============================  ==============================
 
 The ECO repairs setup to the grade's aim of 10 ps beyond the uncertainty
@@ -1119,26 +1120,26 @@ ECO margin of 0 (run Qa's setup was +0.5 ps). Downsizing with the slack,
 tried as a sizing pass behind the ECO, broke timing once its 15,000 nets were
 routed again, and is not used.
 
-Run Qs draws 125.85 mW, against the goal of 126.0 mW:
+Run Qt draws 125.63 mW, against the goal of 126.0 mW:
 
 ==================================  ============  ============  ==========
-Class                               Run R         Run Qs        Change
+Class                               Run R         Run Qt        Change
 ==================================  ============  ============  ==========
-Flip-flops (18,184)                 29.78         28.07         -1.71
-Clock tree buffers                  11.34 (1,294) 8.89 (975)    -2.46
-Clock gates                         0.19          0.19          0.00
-Inverters on a flip-flop's QN       2.15 (8,189)  1.80 (8,124)  -0.35
-Hold cells                          1.78 (4,717)  1.84 (4,497)  +0.06
-Repair buffers                      3.45 (2,795)  3.69 (3,059)  +0.25
-Other logic                         22.61         20.83         -1.78
-SRAM pins                           2.02          2.04          +0.02
+Flip-flops (18,184)                 29.78         27.86         -1.92
+Clock tree buffers                  11.34 (1,294) 8.96 (1,107)  -2.39
+Clock gates                         0.19          0.18          -0.01
+Inverters on a flip-flop's QN       2.15 (8,189)  1.81 (8,110)  -0.34
+Hold cells                          1.78 (4,717)  1.83 (4,436)  +0.05
+Repair buffers                      3.45 (2,795)  3.26 (3,033)  -0.19
+Other logic                         22.61         21.25         -1.36
+SRAM pins                           2.02          2.00          -0.02
 SRAM estimates                      58.50         58.50
-All                                 131.83        125.85        -5.98
+All                                 131.83        125.63        -6.20
 ==================================  ============  ============  ==========
 
 Figures are in mW, with cell counts in brackets. Internal power fell from
-39.8 to 36.1 mW and switching from 33.3 to 31.2 mW; leakage is 0.07 mW. Of
-the flip-flops, 14,504 are RVT in run Qs against 5,214 in run R. The
+39.8 to 35.9 mW and switching from 33.3 to 31.2 mW; leakage is 0.06 mW. Of
+the flip-flops, 14,817 are RVT in run Qt against 5,214 in run R. The
 flow's own power estimate (the layout tool's report on the same activity)
 read the cells of run R 18% below sign-off (60.0 against 73.3 mW), so every
 lever was judged by sign-off's figure.

@@ -85,7 +85,7 @@ it names another trial. power_mw is sign-off's power check alone
 DEF; setup and hold are the flow's own worst slack at SS and FF after the
 ECO. Trials P1 to Qp ran in an earlier working session on another machine
 of the same kind; their builds are gone and their figures are those noted
-then. Trials Qo, Qq, Qr and Qs were built again here from their settings,
+then. Trials Qo, Qq, Qr, Qs and Qt were built here from their settings,
 and run Qo gave the same 126.60 mW as the first time.
 
 =====  ==================================================================  ==========  =====================================
@@ -124,8 +124,12 @@ Qq     Qp with the drain's control held at the east edge                   127.7
                                                                                        1,682 buffers (P3: 986)
 Qr     Qq with a hold guard on the flip-flops' swaps                       n/a         hold at FF +0.18 to +1.89 ps (flow,
                                                                                        per mode)
-Qs     Qr with the regions released before the tree, 1 ps more hold on     125.85      setup +10.17, hold +3.73 ps; released
-       flip-flops, and the ports' paths left out of the recovery                       as the 1.47 GHz grade of 1.5
+Qs     Qr with the regions released before the tree, 1 ps more hold on     125.85      setup +10.17, hold +3.73 ps; signed
+       flip-flops, and the ports' paths left out of the recovery                       off, but its pins had followed the
+                                                                                       placement: make compare-grades
+                                                                                       failed against run T's abstract
+Qt     Qs with run R's pins from the pin plan                              125.63      setup +11.01, hold +3.77 ps; released
+                                                                                       as the 1.47 GHz grade of 1.5
 =====  ==================================================================  ==========  =====================================
 
 A sizing pass behind the recovery, which downsized cells wherever every
@@ -149,7 +153,8 @@ its registers, and the regions kept every cell but their members out: in
 run Qo the lanes' leaf buffers stood in two columns on the region's edges
 (x = 145 and 183 um). The flow already released the accumulator's write
 regions before the tree for the same reason, and now releases the units'
-regions too. Run Qs, the same placement as Qq, built 972 buffers.
+regions too. Run Qs, the same placement as Qq, built 972 buffers, and run
+Qt, placed again around run R's pins, 1,102.
 
 Why the ports' paths keep their flavour
 ---------------------------------------
@@ -160,10 +165,12 @@ arrival at each corner. The recovery judged run Qs's first ECO by the ECO's
 timing, which read +10.2 ps, and the flow's per-mode report, which times
 each mode and corner as sign-off does, read -2.75 ps at SS on
 ``result_data[30]``: its register, inverter and output buffer had been
-swapped to RVT, and its reference pin was 13 ps earlier than the ECO's. The
+swapped to RVT. Both sessions read the same parasitics, so the 13 ps lie in
+the constraints, which differ in the reference pin; that pin was not
+compared directly. The
 cells on paths from the input ports (scan_en aside, whose paths the shift
-period bounds) and to the output ports, 1,145 in run Qs, now keep their
-flavour. For the same reason a flip-flop is swapped only if its paths keep
+period bounds) and to the output ports, 1,145 in run Qs and 1,143 in run
+Qt, now keep their flavour. For the same reason a flip-flop is swapped only if its paths keep
 1 ps of hold beyond the ECO's margin, since run R's correlation found the
 ECO's reading up to 0.81 ps better than sign-off's; without it, run Qq's
 input path from ``scan_in[13]`` kept +0.18 ps of hold at FF.
@@ -171,20 +178,20 @@ input path from ``scan_in[13]`` kept +0.18 ps of hold at FF.
 Where the units stand
 ---------------------
 
-``make unit-wire`` on run Qs, with sign-off's activity of its power run,
+``make unit-wire`` on run Qt, with sign-off's activity of its power run,
 moved each unit rigidly into the regions of the plan that release 1.4's
 specification gave: the accumulator's issue pipeline east of the
-accumulator channel would add 2,454 um/ns of switched wire, 0.10 mW, most
+accumulator channel would add 3,243 um/ns of switched wire, 0.13 mW, most
 of it toward the fetches, the pair issue and the compactor, and the drain's
-other cells at the east end would add 0.02 mW. Both stay where run Qs has
+other cells at the east end would add 0.01 mW. Both stay where run Qt has
 them, and the plan (``flow/unit_regions.txt``) and the specification's
 placement now say so.
 
 On the two layouts themselves (``make unit-wire`` on run R, rebuilt here
-byte for byte, and on run Qs, each with its own sign-off power run's
+byte for byte, and on run Qt, each with its own sign-off power run's
 activity), the eight lanes' nets switch 137,106 um/ns of half-perimeter in
-run R and 107,154 um/ns in run Qs, 5.35 and 4.24 mW of wire switching, and
-all signal nets 288,016 and 255,521 um/ns (11.23 and 10.12 mW). On run R
+run R and 105,216 um/ns in run Qt, 5.35 and 4.11 mW of wire switching, and
+all signal nets 288,016 and 256,267 um/ns (11.23 and 10.01 mW). On run R
 the same script had estimated the lanes' move at -0.47 mW (rigid moves,
 without legalization or repair), and the drain's control with the issue
 pipeline moved east at +0.11 mW.
@@ -193,95 +200,95 @@ Where each unit stands (``make unit-spread``, x of each unit's named cells,
 10th percentile / median / 90th percentile in um; regions of the plan):
 
 ================  ========================  ========================  =============================
-Unit              Run R                     Run Qs                    Region in run Qs's plan
+Unit              Run R                     Run Qt                    Region in run Qt's plan
 ================  ========================  ========================  =============================
 lane_1            34.0 / 141.5 / 150.6      148.1 / 166.0 / 180.0     145.46 to 183.17
-lane_3            54.8 / 138.8 / 193.0      147.8 / 163.7 / 178.3     145.46 to 183.17
-lane_4            49.3 / 74.0 / 96.7        147.9 / 164.8 / 179.0     145.46 to 183.17
+lane_3            54.8 / 138.8 / 193.0      147.9 / 164.1 / 177.9     145.46 to 183.17
+lane_4            49.3 / 74.0 / 96.7        147.8 / 165.2 / 179.1     145.46 to 183.17
 lane_5            160.6 / 193.4 / 211.1     147.5 / 162.6 / 177.6     145.46 to 183.17
-drain_control     26.7 / 32.3 / 39.0        270.6 / 272.0 / 273.5     252.77 to 322.38, y 86 to 130
-issue_pipeline    18.9 / 31.2 / 39.8        30.7 / 38.2 / 43.2        3.24 to 133.58, y 86 to 130
-reg_port          5.2 / 7.9 / 14.1          5.5 / 8.5 / 11.7          3.24 to 52.85
-csr               9.8 / 14.7 / 21.7         12.9 / 17.7 / 24.7        3.24 to 52.85
+drain_control     26.7 / 32.3 / 39.0        270.7 / 272.1 / 273.8     252.77 to 322.38, y 86 to 130
+issue_pipeline    18.9 / 31.2 / 39.8        31.0 / 41.1 / 47.1        3.24 to 133.58, y 86 to 130
+reg_port          5.2 / 7.9 / 14.1          4.9 / 8.8 / 14.9          3.24 to 52.85
+csr               9.8 / 14.7 / 21.7         12.9 / 19.0 / 24.9        3.24 to 52.85
 ================  ========================  ========================  =============================
 
-``make unit-spread UNIT_ARGS=--check`` on run Qs against the new plan
+``make unit-spread UNIT_ARGS=--check`` on run Qt against the new plan
 fails on 21 of 46 units: the loader (its beat registers stand by every SRAM
 that it writes) and 20 SRAM wrappers, the twelve accumulator banks, the
 coordinate list, two feature and four weight wrappers and one map bank,
-with 40% to 65% of their registers in the channel on the macro's pin side,
+with 41% to 64% of their registers in the channel on the macro's pin side,
 the only place that the plan gives them; the others stand in the band
 between the macro rows or west of the weight column. Run R's wrappers stood
 the same way (36% to 57% for the weight wrappers). They are left as they
 are in this release.
 
-Where the power goes in run Qs
+Where the power goes in run Qt
 ------------------------------
 
-``make power-classes`` on the sign-off run of ``make signoff`` on a fresh
-clone of dc6a2a1 (run Qs, final DEF sha256 ``e917a7408d0867fe``), 25 Dec
-2026, in the same form as run R's tables above.
+``make power-classes`` on the power run of run Qt's final DEF (sha256
+``7c80f1a014599146``, which ``make signoff`` on a fresh clone of 9e33ccd
+built byte for byte), 25 Dec 2026, in the same form as run R's tables
+above.
 
 ::
 
    By class
                                             cells  internal switching   leakage     total  (mW)
-   SDFHx1 RVT                               13986    15.194     2.266     0.004    17.464
-   SDFHx1 LVT                                2959     5.417     1.161     0.008     6.586
-   SDFHx1 SLVT                                251     0.764     0.172     0.007     0.942
-   SDFHx2 RVT                                 440     0.677     0.235     0.000     0.912
-   SDFHx2 LVT                                 185     0.367     0.125     0.001     0.493
-   SDFHx2 SLVT                                121     0.431     0.098     0.004     0.533
-   SDFHx3 RVT                                  48     0.097     0.026     0.000     0.122
-   SDFHx3 LVT                                   4     0.008     0.002     0.000     0.010
-   SDFHx3 SLVT                                  1     0.000     0.000     0.000     0.000
-   SDFHx4 RVT                                  30     0.051     0.021     0.000     0.072
-   SDFHx4 LVT                                  91     0.402     0.088     0.001     0.491
-   SDFHx4 SLVT                                 68     0.369     0.073     0.004     0.446
-   clock tree buffers and inverters           975     2.521     6.366     0.003     8.889
-   clock gates                                163     0.144     0.042     0.000     0.186
-   inverters on a flip-flop's QN             8124     0.246     1.555     0.001     1.802
-   hold cells                                4497     0.375     1.468     0.000     1.843
-   repair buffers                            3059     0.573     3.118     0.002     3.693
+   SDFHx1 RVT                               14362    16.019     2.455     0.004    18.478
+   SDFHx1 LVT                                2795     5.125     1.121     0.008     6.254
+   SDFHx1 SLVT                                 76     0.211     0.043     0.002     0.256
+   SDFHx2 RVT                                 378     0.494     0.192     0.000     0.686
+   SDFHx2 LVT                                 247     0.548     0.202     0.001     0.750
+   SDFHx2 SLVT                                 85     0.304     0.071     0.003     0.377
+   SDFHx3 RVT                                  40     0.075     0.027     0.000     0.103
+   SDFHx3 LVT                                  18     0.052     0.011     0.000     0.063
+   SDFHx4 RVT                                  37     0.055     0.016     0.000     0.071
+   SDFHx4 LVT                                 126     0.562     0.133     0.001     0.696
+   SDFHx4 SLVT                                 20     0.100     0.021     0.001     0.122
+   clock tree buffers and inverters          1107     2.567     6.386     0.003     8.956
+   clock gates                                163     0.140     0.039     0.000     0.179
+   inverters on a flip-flop's QN             8110     0.245     1.566     0.001     1.811
+   hold cells                                4436     0.371     1.456     0.000     1.827
+   repair buffers                            3033     0.530     2.726     0.002     3.259
    spare cells                               1860     0.000     0.000     0.001     0.001
-   other logic                              35945     8.421    12.375     0.030    20.825
-   fill, decap and tap cells               122743     0.000     0.000     0.000     0.000
-   SRAM macros, own pins                       25     0.000     2.038     0.000     2.038
+   other logic                              36119     8.512    12.703     0.032    21.247
+   fill, decap and tap cells               123222     0.000     0.000     0.000     0.000
+   SRAM macros, own pins                       25     0.000     1.999     0.000     1.999
    SRAM estimate                                      0.000     0.000     0.000    58.500
-   total                                   195575    36.057    31.229     0.065   125.850
+   total                                   196259    35.910    31.166     0.058   125.634
 
    By unit
                                             cells by nets  internal switching   leakage     total  (mW)
-   u_loader                                  1144     853     0.006     0.007     0.001     0.014
-   u_probe                                   2595    1827     0.291     0.036     0.001     0.328
-   u_compactor                               3119    1407     0.193     0.093     0.001     0.287
-   u_pair_issue                                23      13     0.024     0.005     0.000     0.029
-   u_weight_fetch                              17      13     0.008     0.002     0.000     0.009
-   u_feature_fetch                             61      35     0.070     0.043     0.000     0.112
-   g_lane[0]                                 5054    4182     2.661     2.464     0.006     5.131
-   g_lane[1]                                 4780    3908     2.541     1.796     0.006     4.342
-   g_lane[2]                                 4788    3916     2.537     1.744     0.006     4.287
-   g_lane[3]                                 4800    3928     2.530     1.755     0.006     4.291
-   g_lane[4]                                 4793    3921     2.494     1.804     0.005     4.303
-   g_lane[5]                                 4812    3940     2.532     1.745     0.006     4.283
-   g_lane[6]                                 4749    3877     2.476     1.711     0.005     4.192
-   g_lane[7]                                 4734    3862     2.484     1.691     0.005     4.179
-   u_accumulator, u_acc_*                   12728    8586     8.212     7.438     0.011    15.662
-   u_drain                                    827     638     0.010     0.004     0.001     0.015
-   u_coord                                    862     602     0.285     0.008     0.000     0.293
-   u_map_*                                   1490     938     0.609     0.016     0.000     0.626
-   u_feature_*                               2920    1848     1.330     0.437     0.001     1.768
-   u_weight_*                                4620    2532     1.888     0.001     0.001     1.890
-   u_reg_port                                 525     388     0.137     0.001     0.000     0.138
-   u_csr                                      511     399     0.210     0.022     0.000     0.232
-   reset synchronisers                         20      12     0.009     0.000     0.000     0.009
-   clock tree                                 975       0     2.521     6.366     0.003     8.889
+   u_loader                                  1146     855     0.006     0.004     0.001     0.010
+   u_probe                                   2548    1780     0.290     0.035     0.001     0.326
+   u_compactor                               3120    1408     0.193     0.098     0.001     0.292
+   u_pair_issue                                26      16     0.024     0.009     0.000     0.033
+   u_weight_fetch                              12       8     0.008     0.001     0.000     0.008
+   u_feature_fetch                             60      34     0.069     0.043     0.000     0.112
+   g_lane[0]                                 5063    4191     2.663     2.447     0.006     5.116
+   g_lane[1]                                 4762    3890     2.532     1.769     0.005     4.306
+   g_lane[2]                                 4822    3950     2.476     1.745     0.004     4.225
+   g_lane[3]                                 4784    3912     2.483     1.755     0.004     4.242
+   g_lane[4]                                 4823    3951     2.505     1.840     0.005     4.350
+   g_lane[5]                                 4810    3938     2.474     1.771     0.005     4.250
+   g_lane[6]                                 4770    3898     2.453     1.707     0.004     4.164
+   g_lane[7]                                 4782    3910     2.494     1.707     0.005     4.206
+   u_accumulator, u_acc_*                   12832    8690     8.198     7.355     0.011    15.564
+   u_drain                                    830     641     0.010     0.004     0.001     0.014
+   u_coord                                    834     574     0.285     0.008     0.000     0.294
+   u_map_*                                   1400     848     0.608     0.016     0.000     0.624
+   u_feature_*                               2980    1908     1.328     0.451     0.001     1.780
+   u_weight_*                                4563    2475     1.886     0.001     0.001     1.888
+   u_reg_port                                 523     386     0.137     0.001     0.000     0.138
+   u_csr                                      534     422     0.211     0.015     0.000     0.226
+   reset synchronisers                         21      13     0.009     0.000     0.000     0.009
+   clock tree                                1107       0     2.567     6.386     0.003     8.956
    spare cells                               1860       0     0.000     0.000     0.001     0.001
-   fill, decap and tap cells               122743       0     0.000     0.000     0.000     0.000
-   SRAM macros, own pins                       25       0     0.000     2.038     0.000     2.038
+   fill, decap and tap cells               123222       0     0.000     0.000     0.000     0.000
+   SRAM macros, own pins                       25       0     0.000     1.999     0.000     1.999
    SRAM estimate                                              0.000     0.000     0.000    58.500
-   total                                   195575   51625    36.057    31.229     0.065   125.850
+   total                                   196259   51698    35.910    31.166     0.058   125.634
 
-The eight lanes draw 35.0 mW against 37.7 mW in run R, the accumulator with
-its banks' wrappers 15.7 against 16.4 mW, and the clock tree 8.9 against
+The eight lanes draw 34.9 mW against 37.7 mW in run R, the accumulator with
+its banks' wrappers 15.6 against 16.4 mW, and the clock tree 9.0 against
 11.3 mW.

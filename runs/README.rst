@@ -69,7 +69,8 @@ Qc, Qa and lanes held, 126.82 mW         power (SO)       +4.4        0         
 Qo, lanes at 145.46 um, 126.60 mW        power (SO)       +10.3       0            +4.0        n/a       n/a    n/a           ``26_power_recovery.rst``
 Qp, register port held                   final, ECO       -65.9       n/a          n/a         n/a       n/a    n/a           ``26_power_recovery.rst``
 Qq, drain's control held, 127.79 mW      power (SO)       +10.5       0            +0.2        n/a       n/a    n/a           ``26_power_recovery.rst``
-Qs, regions released, 125.85 mW          sign-off PASS    +11.0 (SO)  0            +2.5 (SO)   0         0      12,318        ``26_power_recovery.rst``
+Qs, regions released, 125.85 mW          sign-off (pins)  +11.0 (SO)  0            +2.5 (SO)   0         0      12,318        ``26_power_recovery.rst``
+run Qt, run R's pins, 125.63 mW          sign-off PASS    +11.0 (SO)  0            +4.1 (SO)   0         0      12,327        ``26_power_recovery.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -80,8 +81,9 @@ margin, and run R shares them with run N and differs in the ECO's
 constraints. Runs O to T are the 1.55 GHz grade, runs C1 to C14 the
 compact derivative, and the others the 1.47 GHz grade. Rows P3 to Qs give
 sign-off's power_mw beside the flow's setup and hold after the ECO; the
-whole list of trials is in ``26_power_recovery.rst``, and run Qs is release
-1.5's layout of the 1.47 GHz grade. For runs C1 to C13
+whole list of trials is in ``26_power_recovery.rst``, and run Qt is release
+1.5's layout of the 1.47 GHz grade. Run Qs passed its sign-off run, but its
+pins had followed the new placement, so ``make compare-grades`` failed. For runs C1 to C13
 overflow counts gcell edges a track over capacity at the route stage's last
 global route. Run S was signed off and released too, but its pins differed
 from run R's, so run T replaces it. ``signoff.csv`` holds the figures of the last whole sign-off
