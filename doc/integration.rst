@@ -21,18 +21,25 @@ fails if the two abstracts differ in outline or pins. Take every other view
 from the grade that you integrate, because its netlist, parasitics, timing
 views, constraints, scan order, clock arrivals and power are its own:
 
-==========================================  =========================  =========================
-Release 1.3, SS / TT / FF where three       1.47 GHz grade (run R)     1.55 GHz grade (run T)
-==========================================  =========================  =========================
-clk in func                                 0.680 ns                   0.645 ns
-Hand-off folder                             ``build/handoff/``         ``build/1550/handoff/``
-clk insertion delay                         345.7 / 259.9 / 212.0 ps   343.9 / 263.0 / 217.9 ps
-Mean clk arrival at the port registers      321.0 / 240.1 / 194.9 ps   322.3 / 244.2 / 200.4 ps
-clk to ``result_valid``, late               530.8 / 399.0 / 324.6 ps   530.2 / 388.3 / 307.8 ps
-Power at the peak workload (TT)             131.8 mW                   139.0 mW
-Static IR drop, VDD / VSS                   1.55% / 1.19%              1.55% / 1.72%
-SRAM power estimate, each                   2.5, 2.5 and 1.5 mW        2.64, 2.64 and 1.59 mW
-==========================================  =========================  =========================
+==========================================  ==========================  =========================
+SS / TT / FF where three                    1.47 GHz grade (run Qt,     1.55 GHz grade (run T,
+                                            release 1.5)                release 1.3)
+==========================================  ==========================  =========================
+clk in func                                 0.680 ns                    0.645 ns
+Hand-off folder                             ``build/handoff/``          ``build/1550/handoff/``
+clk insertion delay                         360.3 / 269.8 / 225.1 ps    343.9 / 263.0 / 217.9 ps
+Mean clk arrival at the port registers      331.7 / 248.4 / 202.2 ps    322.3 / 244.2 / 200.4 ps
+clk to ``result_valid``, late               547.2 / 393.6 / 307.5 ps    530.2 / 388.3 / 307.8 ps
+Power at the peak workload (TT)             125.6 mW                    139.0 mW
+Static IR drop, VDD / VSS                   1.76% / 1.38%               1.55% / 1.72%
+SRAM power estimate, each                   2.5, 2.5 and 1.5 mW         2.64, 2.64 and 1.59 mW
+==========================================  ==========================  =========================
+
+Release 1.5 changed the 1.47 GHz grade's layout (run Qt in place of run R)
+to recover power, with the same abstract, pins, bumps and grid: take its
+netlist, parasitics, timing views, constraints, scan order and clock
+arrivals again. Its clock tree is 14.6 ps longer at SS than run R's, and its
+output arcs about 16 ps later at SS.
 
 In the 1.55 GHz grade (run T) the hand-off SDC files' reference pin of clk
 is ``u_accumulator.g_collect[0].g_lane[6].g_channel.stored[6]$_DFF_P_/CLK``
@@ -152,15 +159,15 @@ give as clock tree paths (about 346 ps at SS). Time the block with
 propagated clocks, because with ideal clocks the timer takes that insertion
 delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
 derates apply to them. ``make handoff`` prints the clock to output of
-``result_valid`` into 5 fF, on run R (the 1.47 GHz grade of release 1.3) for
+``result_valid`` into 5 fF, on run Qt (the 1.47 GHz grade of release 1.5) for
 example:
 
 ======  ==========  ===========
 Corner  Late (ps)   Early (ps)
 ======  ==========  ===========
-SS      530.8       503.8
-TT      399.0       380.3
-FF      324.6       310.8
+SS      547.2       506.4
+TT      393.6       370.3
+FF      307.5       292.9
 ======  ==========  ===========
 
 The three SPEF files are the parasitics on which the block was signed off,
@@ -183,11 +190,11 @@ written in, and they need nothing outside themselves. Each port budget counts
 from the mean clock arrival at the block's registers. On the final layout
 that is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
 register nearest the mean arrival at SS and at FF together, and a comment in
-each file names that pin and its arrivals. On run R the pin of clk is
-``g_lane[6].u_lane.weight_now[69]$_DFF_P_/CLK`` (321.0 ps at SS, 194.9 ps
-at FF) and that of reg_clk ``u_reg_port.reg_rdata[5]$_DFFE_PP_/CLK``
-(55.9 ps and 33.0 ps). Each lies within 0.8 ps of sign-off's mean arrival at
-SS, TT and FF, by the hand-off check on run R. The files keep every reason of the
+each file names that pin and its arrivals. On run Qt the pin of clk is
+``g_lane[7].u_lane.quad_sum[41]$_DFF_P_/CLK`` (331.7 ps at SS, 202.3 ps
+at FF) and that of reg_clk ``u_reg_port.hold_addr[12]$_DFFE_PP_/CLK``
+(58.5 ps and 34.6 ps). Each lies within 1.2 ps of sign-off's reference pin,
+early and late, at SS, TT and FF, by the hand-off check on run Qt. The files keep every reason of the
 block's own constraints. The hand-off check reads both files in a session
 where the sign-off installation is hidden, times the routed netlist with its
 SPEF at SS, TT and FF, and holds one input and one output budget of each
@@ -236,25 +243,25 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 The insertion delay of clk inside the block, from the clock pin to the
 registers, is at most 380 ps at every corner, with at most 60 ps of skew over
 every leaf sink of clk, the 25 SRAM clock pins included. The 1.47 GHz
-grade of release 1.3 (run R) measures as follows, from the project's clock check on
+grade of release 1.5 (run Qt) measures as follows, from the project's clock check on
 sign-off's parasitics, with the spread of the port registers around their
-mean arrival from sign-off's clocks check. The SRAM clock pins arrive 8.5 ps
-before to 7.3 ps after the register mean at SS, and 3.9 ps before to 12.6 ps
+mean arrival from sign-off's clocks check. The SRAM clock pins arrive 13.3 ps
+before to 9.9 ps after the register mean at SS, and 7.3 ps before to 18.4 ps
 after it at FF. The unused spare flip-flops have their clocks tied low and
 are no sinks:
 
 ======  ================  ==========  ===========================
 Corner  Insertion delay   Skew        Port registers from mean
 ======  ================  ==========  ===========================
-SS      345.7 ps          30.1 ps     12.1 ps (282 registers)
-TT      259.9 ps          26.2 ps     11.3 ps
-FF      212.0 ps          25.1 ps     11.0 ps
+SS      360.3 ps          41.2 ps     10.0 ps (282 registers)
+TT      269.8 ps          30.2 ps     8.3 ps
+FF      225.1 ps          30.6 ps     8.7 ps
 ======  ================  ==========  ===========================
 
 You must balance the SoC's registers that talk to the block against this
 insertion delay, because the block's port budgets count from the mean clock
-arrival at its own port registers (321.0 ps at SS, 240.1 ps at TT and
-194.9 ps at FF), not from the clock pin. The Liberty views time every port
+arrival at its own port registers (331.7 ps at SS, 248.4 ps at TT and
+202.2 ps at FF), not from the clock pin. The Liberty views time every port
 from the clock pin, so the measured insertion delay of each corner is in
 their arcs, and the hand-off SDC files name the register pin that stands for
 the mean.
@@ -334,10 +341,10 @@ drops of the levels add. Its share is 3% per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload's own power (16.8 mV at
 0.70 V), counted from the bump to the cells. The drop in the package and the
 bumps comes on top of it and belongs to the SoC's share. At its peak workload the
-1.47 GHz grade draws 131.8 mW at TT (sign-off's power check on run R), with
-60.5 mW of it in the SRAMs at the specification's estimate and 11.5 mW in the
-clock tree. Its static drop is then 10.9 mV (1.55%) on VDD and 8.3 mV
-(1.19%) on VSS, and 1.25 times that power would give 1.9% at most,
+1.47 GHz grade draws 125.6 mW at TT (sign-off's power check on run Qt), with
+60.5 mW of it in the SRAMs at the specification's estimate and 9.1 mW in the
+clock tree and its gates. Its static drop is then 12.3 mV (1.76%) on VDD and
+9.6 mV (1.38%) on VSS, and 1.25 times that power would give 2.2% at most,
 against the 3% share. The SRAM power is an estimate and the SRAM views are typical
 only, so these figures are estimates too. The Bislig-SCE power grid
 description gives the straps, the bumps and the map of the drop, and
