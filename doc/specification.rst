@@ -732,7 +732,7 @@ Centre west       the four feature and the four weight macros, each wrapper's   
                   registers in the channel on its pin side
 Centre            the eight MAC lanes alone, from the weight channel to the             (no macros)
                   accumulator channel
-East band         the twelve accumulator macros, each bank's three together; the       west, toward the adders and
+East band         the twelve accumulator macros, each bank's three together; the      west, toward the adders and
                   drain in the band between the macro rows, and its control at the      the bypass
                   east end beside the result port
 ================  ====================================================================  ===============================
