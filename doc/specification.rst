@@ -732,7 +732,7 @@ Centre west       the four feature and the four weight macros, each wrapper's   
                   registers in the channel on its pin side
 Centre            the eight MAC lanes alone, from the weight channel to the             (no macros)
                   accumulator channel
-East band         the twelve accumulator macros, each bank's three together; the      west, toward the adders and
+East band         the twelve accumulator macros, each bank's three together; the        west, toward the adders and
                   drain in the band between the macro rows, and its control at the      the bypass
                   east end beside the result port
 ================  ====================================================================  ===============================
@@ -1108,7 +1108,7 @@ the ECO wherever 11 ps of setup stays   on each SLVT cell swapped,
 Lanes held in the centre                at most 0.47 mW of switched    127.60 to 126.82 mW (Qc)
                                         wire (``make unit-wire`` on
                                         run R)
-Units' regions released before the     the tree of run P3 (about      127.79 mW with the regions
+Units' regions released before the      the tree of run P3 (about      127.79 mW with the regions
 tree                                    980 buffers) in place of       standing (Qq) to 125.85 mW
                                         1,682                          (Qs); 125.63 mW with run R's
                                                                        pins (Qt)
@@ -1122,20 +1122,20 @@ routed again, and is not used.
 
 Run Qt draws 125.63 mW, against the goal of 126.0 mW:
 
-==================================  ============  ============  ==========
-Class                               Run R         Run Qt        Change
-==================================  ============  ============  ==========
-Flip-flops (18,184)                 29.78         27.86         -1.92
-Clock tree buffers                  11.34 (1,294) 8.96 (1,107)  -2.39
-Clock gates                         0.19          0.18          -0.01
-Inverters on a flip-flop's QN       2.15 (8,189)  1.81 (8,110)  -0.34
-Hold cells                          1.78 (4,717)  1.83 (4,436)  +0.05
-Repair buffers                      3.45 (2,795)  3.26 (3,033)  -0.19
-Other logic                         22.61         21.25         -1.36
-SRAM pins                           2.02          2.00          -0.02
-SRAM estimates                      58.50         58.50
-All                                 131.83        125.63        -6.20
-==================================  ============  ============  ==========
+==================================  ==============  ==============  ==========
+Class                               Run R           Run Qt          Change
+==================================  ==============  ==============  ==========
+Flip-flops (18,184)                 29.78           27.86           -1.92
+Clock tree buffers                  11.34 (1,294)   8.96 (1,107)    -2.39
+Clock gates                         0.19            0.18            -0.01
+Inverters on a flip-flop's QN       2.15 (8,189)    1.81 (8,110)    -0.34
+Hold cells                          1.78 (4,717)    1.83 (4,436)    +0.05
+Repair buffers                      3.45 (2,795)    3.26 (3,033)    -0.19
+Other logic                         22.61           21.25           -1.36
+SRAM pins                           2.02            2.00            -0.02
+SRAM estimates                      58.50           58.50
+All                                 131.83          125.63          -6.20
+==================================  ==============  ==============  ==========
 
 Figures are in mW, with cell counts in brackets. Internal power fell from
 39.8 to 35.9 mW and switching from 33.3 to 31.2 mW; leakage is 0.06 mW. Of
