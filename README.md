@@ -12,9 +12,180 @@ the same outline, pins, grid and bumps, and a compact derivative of the
 1.47 GHz block on an outline 9.7% smaller, with its own floorplan, pin
 places, bumps and grid.
 
-![Routed layout of run R, the 1.47 GHz grade: SRAM macros in light green, the spare clusters as dark green squares, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
+![Routed layout of run Qt, the 1.47 GHz grade of release 1.5: SRAM macros in light green, the spare clusters as dark green squares, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
+
+![Standard cells of run Qt coloured by unit, with the planned regions of the lanes, the issue pipeline, the drain and the drain's control outlined (make unit-picture)](doc/images/bislig_sce_units.png)
 
 ![Routed layout of run C14, the compact derivative, drawn the same way; the grey boxes are the regions of the weight SRAMs' registers and of the drain's control](doc/images/bislig_sce_compact_layout.png)
+
+## Release 1.5
+
+Release 1.5 recovers power in the 1.47 GHz grade (level `bislig_sce`): run
+Qt draws **125.63 mW** at the peak workload at TT, against 131.83 mW in run
+R and the goal of 126.0 mW, a `[[goal]]` on `power_mw` in
+`signoff/bislig_sce.toml` that every sign-off run of the grade now holds. The
+RTL (frozen at 548d82c), outline, pins, macros and their places, grid,
+bumps, spare mix, scan plan, modes, clocks, corners, derates, constraints,
+port budgets, workload, SRAM estimates and power corner are unchanged. Run
+Qt is built by `make layout` from commit 9e33ccd and every later commit up
+to the release; the documents and records are at the release commit.
+Nothing stands in `signoff/pending`.
+
+- `make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` on a fresh
+  clone of 9e33ccd with an empty build folder built run Qt's final DEF
+  (sha256 7c80f1a014599146, the same as the working build) and ended
+  `SIGNOFF PASS bislig_sce: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, record`, with `goals 4 of 4 items passed` and `faults 10
+  of 10 items passed`, and every one of the project's own checks passed
+  ([runs/signoff_final.txt](runs/signoff_final.txt),
+  [runs/checks_final.txt](runs/checks_final.txt)). Its rows replace run R's
+  in `runs/signoff.csv` (commit 3c9c119).
+- The release run, `signoff run signoff/bislig_sce.toml -j 6 --release` in
+  that clone at ab87143, with `signoff/pending` empty, ended `SIGNOFF PASS
+  bislig_sce: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  with `faults 15 of 15 items passed` and `record 22 of 22 items passed`
+  ([runs/release_final.txt](runs/release_final.txt)). An earlier attempt
+  failed the five tile-protocol faults, whose clean run needs the Debian
+  package rumur, which this machine lacked; it was installed and the run
+  repeated.
+- `make handoff` on that sign-off run wrote and read back every view into
+  `build/handoff/`, and its constraint check ended `68 paths agree with
+  sign-off within 0.1 ps once the reference pin is counted`.
+- `make compare-grades` on run Qt's abstract and run T's: `PASS outline and
+  385 pins equal; obstructions and other statements equal`
+  ([runs/compare_grades_1_5.txt](runs/compare_grades_1_5.txt)).
+- The other two levels stand: at commit 9e33ccd, `make GRADE=1550 layout`
+  and `make GRADE=compact layout` on fresh clones with empty build folders
+  rebuilt run T's final DEF (sha256 3f716dc7fafd8e13) and run C14's
+  (6c241c1f1d8e3edf) byte for byte, and no input of their layout stages
+  changed after it. Their sign-off and release runs, records, views,
+  pictures and IR maps are release 1.3's and 1.4's.
+
+The recovery's settings are the 1.47 GHz grade's alone, in
+[flow/config.mk](flow/config.mk), and the 1.55 GHz grade and the compact
+derivative reset them:
+
+- The units are placed by the data flow (`UNIT_REGIONS`,
+  [flow/macro_place_units.tcl](flow/macro_place_units.tcl)): the eight lanes
+  with the logic between their registers in the centre, between the weight
+  channel and the accumulator channel; the register port, configuration
+  registers and reset synchronizers beside their pins on the west edge; the
+  drain's control at the east edge beside the result port. Cells without a
+  unit name join the region of most of their nets, and the regions are
+  released before the clock tree. The accumulator's issue pipeline and the
+  drain's other cells stay where placement puts them, since `make
+  unit-wire` estimates 0.13 and 0.01 mW more switched wire if they moved
+  east. The specification's placement table and `flow/unit_regions.txt`
+  now give these places. The grade keeps run R's pins from
+  `flow/pin_plan.txt`, as the 1.55 GHz grade does: without it (run Qs) the
+  pins followed the new placement.
+- The tree's leaves drive up to 32 registers at a slew of 55 ps: 1,107
+  clock buffers against 1,294, and 9.0 mW in the tree against 11.3.
+- The ECO repairs setup to the grade's aim of 10 ps, and then
+  [flow/power_recovery.tcl](flow/power_recovery.tcl) swaps each cell off
+  the clock tree to the next higher threshold voltage wherever every path
+  through it keeps 11 ps of setup at SS, taking swaps back along paths under
+  that margin and around hold paths under the ECO's margin. Flip-flops keep
+  1 ps more hold than that, and the cells on the ports' paths, 1,143 of
+  them, keep their flavour, because the ECO's session takes one reference
+  pin for both corners (see the run record). 14,817 of the 18,184
+  flip-flops are RVT, against 5,214 in run R, and SLVT fell to 4.3% of the
+  cells.
+
+| Power at the peak workload, TT (mW) | Run R | Run Qt |
+| --- | --- | --- |
+| Flip-flops (18,184) | 29.78 | 27.86 |
+| Clock tree buffers | 11.34 (1,294 cells) | 8.96 (1,107) |
+| Clock gates | 0.19 | 0.18 |
+| Inverters on a flip-flop's QN | 2.15 (8,189) | 1.81 (8,110) |
+| Hold cells | 1.78 (4,717) | 1.83 (4,436) |
+| Repair buffers | 3.45 (2,795) | 3.26 (3,033) |
+| Other logic | 22.61 | 21.25 |
+| SRAM pins / SRAM estimates | 2.02 / 58.50 | 2.00 / 58.50 |
+| All (internal, switching, leakage) | 131.83 (39.81, 33.34, 0.18) | 125.63 (35.91, 31.17, 0.06) |
+| Eight lanes / accumulator with its banks' wrappers | 37.7 / 16.4 | 34.9 / 15.6 |
+
+Both tables come from `make power-classes` on each layout's sign-off power
+check; the run record
+[runs/26_power_recovery.rst](runs/26_power_recovery.rst) holds the whole
+breakdowns by class and by unit, the 22 trials that decided the levers
+(failed ones too), and where each unit stands. Each lever was judged by
+sign-off's power check, since the flow's own estimate read run R's cells 18%
+low. A sizing pass (downsizing with the slack) broke timing and is not used.
+
+| Figure (sign-off runs) | Run R (releases 1.3 and 1.4) | Run Qt (release 1.5) |
+| --- | --- | --- |
+| Power at the peak workload (TT) | 131.8 mW | 125.63 mW (goal 126.0) |
+| Setup slack, SS / TT / FF | +21.8 / +119.7 / +172.3 ps | +11.0 / +124.2 / +177.7 ps (aim +10 at SS) |
+| Hold slack, SS / TT / FF | +12.2 / +10.5 / +2.9 ps | +13.6 / +8.8 / +4.1 ps (ECO's aim 2.5) |
+| clk insertion delay over every sink, SS / TT / FF | 345.7 / 259.9 / 212.0 ps | 360.3 / 269.8 / 225.1 ps (limit 380) |
+| clk skew over every sink, SS / TT / FF | 30.1 / 26.2 / 25.1 ps | 41.2 / 30.2 / 30.6 ps (limit 60) |
+| Static IR drop, VDD / VSS | 1.55% / 1.19% | 1.76% / 1.38% (limit 2.4%; 2.20% / 1.72% at 1.25 times, limit 3%) |
+| SLVT share | 17.0% (12,413 cells) | 4.3% (3,172 of 73,012; limit 28%) |
+| Hold cells | 4,717 | 4,436 (limit 6,300) |
+| Cells as placed / standard-cell area | 73,182 / 12,452 um2 | 73,012 / 12,327 um2 |
+| Wire length | 912,090 um | 879,410 um |
+| Spare reach, flop / gate | 22.6 / 21.8 um | 22.4 / 21.7 um (limits 40 / 30) |
+| Global-route usage, M4 / M5 / M6 / M7 | 23.4 / 16.7 / 23.8 / 22.4% | 22.6 / 16.4 / 22.3 / 22.1% |
+| Die over what detailed routing can fill | 0.2% | 0.7% |
+| Pair rate | 1.006 | 1.006 |
+
+The port budgets, scan shift (17 chains), known state, equivalence, the rtl
+check, coverage and mutants all pass as before, in the same run.
+
+Findings of the review of release 1.4:
+
+- H0: the compact derivative's final DEF is 6c241c1f1d8e3edf, which its
+  record run lists; the hash first given was written by no build on record.
+  Each level's hash is the first 16 hex digits of the sha256 of
+  `eco/6_final.def`, the DEF that its sign-off run lists in `report.json`.
+  A fresh clone of 9e33ccd built it byte for byte again.
+- H1: `make unit-spread` prints each unit's spread against
+  `flow/unit_regions.txt` for any level, and `make unit-picture` draws the
+  cells by unit. In run Qt the lanes stand at x = 147 to 180 um (10th to
+  90th percentile of each), the drain's control at 271 to 274 um and the
+  register port at 5 to 15 um, as the plan gives. The pictures of the other
+  two levels,
+  [doc/images/bislig_sce_1550_units.png](doc/images/bislig_sce_1550_units.png) and
+  [doc/images/bislig_sce_compact_units.png](doc/images/bislig_sce_compact_units.png),
+  show their departures, listed under What is open.
+- H2: the compact derivative's register port and configuration registers
+  are not moved in this release, which does not rebuild it; see What is
+  open.
+
+### The three levels
+
+| Figure (sign-off runs) | 1.47 GHz grade, release 1.5 (run Qt) | 1.47 GHz grade, release 1.4 (run R) | 1.55 GHz grade (run T) | Compact derivative (run C14) |
+| --- | --- | --- | --- | --- |
+| Core clock in func | 0.680 ns | 0.680 ns | 0.645 ns | 0.680 ns |
+| Outline | 325.62 x 217.08 um | 325.62 x 217.08 um | 325.62 x 217.08 um | 309.42 x 206.28 um |
+| Die area | 70,685.6 um2 | 70,685.6 um2 | 70,685.6 um2 | 63,827.2 um2 |
+| Utilization, starting / routed | 62.89% / 67.2% | 62.89% / 66.8% | 62.89% / 66.7% | 69.79% / 74.2% |
+| Bumps, VDD / VSS | 14 / 14 | 14 / 14 | 14 / 14 | 12 / 12 |
+| Cells as placed | 73,012 | 73,182 | 73,362 | 74,280 |
+| SLVT share | 4.3% (3,172 cells) | 17.0% (12,413 cells) | 21.1% (15,453 cells) | 19.1% (14,198 cells) |
+| Standard-cell area | 12,327 um2 | 12,452 um2 | 12,410 um2 | 12,502 um2 |
+| Hold cells | 4,436 (364.7 um2) | 4,717 (403.4 um2) | 3,752 (293.9 um2) | 5,126 (423.3 um2) |
+| Wire length | 879,410 um | 912,090 um | 915,296 um | 963,668 um |
+| Power at the peak workload (TT) | 125.63 mW | 131.8 mW | 139.0 mW | 132.1 mW |
+| Static IR drop, VDD | 1.76% (12.3 mV) | 1.55% (10.9 mV) | 1.55% (10.8 mV) | 1.69% (11.8 mV) |
+| Static IR drop, VSS | 1.38% (9.6 mV) | 1.19% (8.3 mV) | 1.72% (12.1 mV) | 2.06% (14.4 mV) |
+| Setup slack, SS / TT / FF | +11.0 / +124.2 / +177.7 ps | +21.8 / +119.7 / +172.3 ps | +18.2 / +120.1 / +159.3 ps | +23.5 / +140.3 / +186.7 ps |
+| Hold slack, SS / TT / FF | +13.6 / +8.8 / +4.1 ps | +12.2 / +10.5 / +2.9 ps | +14.8 / +10.3 / +2.7 ps | +15.8 / +8.5 / +2.7 ps |
+| clk insertion delay over every sink, SS / TT / FF | 360.3 / 269.8 / 225.1 ps | 345.7 / 259.9 / 212.0 ps | 343.9 / 263.0 / 217.9 ps | 333.9 / 253.4 / 209.1 ps |
+| clk skew over every sink, SS / TT / FF | 41.2 / 30.2 / 30.6 ps | 30.1 / 26.2 / 25.1 ps | 27.5 / 27.2 / 27.0 ps | 30.3 / 30.0 / 29.8 ps |
+| Worst distance to a spare flip-flop / spare gate | 22.4 / 21.7 um | 22.6 / 21.8 um | 22.5 / 21.7 um | 21.5 / 22.3 um |
+| Global-route usage, M4 / M5 / M6 / M7 | 22.6 / 16.4 / 22.3 / 22.1% | 23.4 / 16.7 / 23.8 / 22.4% | 23.2 / 16.8 / 23.5 / 20.2% | 29.0 / 19.0 / 29.4 / 22.4% |
+| Die over what detailed routing can fill | 0.7% | 0.2% | 0.0% | 1.5% |
+| Pair rate (cycles / pairs x 2) | 1.006 | 1.006 | 1.006 | 1.006 |
+
+The slack is the worst of func and scan_shift at each corner. The figures
+of runs R, T and C14 are release 1.3's and 1.4's, whose layouts were built
+again byte for byte (run R at 83cf2b6, the commit before the release's
+changes, runs T and C14 at 9e33ccd). The hold cells of run Qt are counted
+by `make hold-report` ([runs/hold_cells_1_5.txt](runs/hold_cells_1_5.txt)).
+The pictures of the units are drawn by `make unit-picture` from each
+level's final DEF.
 
 ## Release 1.4
 
@@ -79,7 +250,7 @@ a weight SRAM, and run T placed lanes 0 and 6's clock gates and larger root
 buffers on that edge (307 uA of clock buffers within 10 x 10 um, against
 72 uA in run R). The compact derivative has the same kind of one-sided rows at the weight column, but there its VSS strap is 1.3 um from the row ends and its VDD strap 4.0 um, so that edge drops 6.3 mV on VSS and 9.4 mV on VDD. Its worst VSS pin is the clock root buffer in the SW corner (14.4 mV), where lane 0's registers and gated clock buffers were placed, and the four bumps that it lacks play no part in either.
 
-### The three levels
+### The three levels in release 1.4
 
 | Figure (sign-off runs) | 1.47 GHz grade (run R) | 1.55 GHz grade (run T) | Compact derivative (run C14) |
 | --- | --- | --- | --- |
@@ -304,24 +475,25 @@ was not built again for release 1.3.
 
 ## Targets and results
 
-The figures come from the release runs on run R, run T and run C14 and from
-the project's own checks on the same layouts (`make signoff-checks`), unless
+The figures come from the sign-off run of run Qt and the release runs on run T and
+run C14, and from the project's own checks on the same layouts (`make signoff-checks`), unless
 the row names another check. The compact derivative's targets are the
 1.47 GHz grade's but for its outline.
 
-| Target | Limit | 1.47 GHz grade (run R) | 1.55 GHz grade (run T) | Compact derivative (run C14) | Status |
+| Target | Limit | 1.47 GHz grade (run Qt) | 1.55 GHz grade (run T) | Compact derivative (run C14) | Status |
 | --- | --- | --- | --- | --- | --- |
 | Clock | core 0.680 ns (0.645 ns for the 1.55 GHz grade), 250 MHz register port, 200 MHz shift | met in func and scan_shift at SS, TT and FF | the same | the same | closed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +21.8 ps | +18.2 ps | +23.5 ps | closed |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.9 ps at FF, +12.2 ps at SS | +2.7 ps at FF, +14.8 ps at SS | +2.7 ps at FF, +15.8 ps at SS | closed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +11.05 ps (aim +10 ps) | +18.2 ps | +23.5 ps | closed |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.1 ps at FF, +13.6 ps at SS | +2.7 ps at FF, +14.8 ps at SS | +2.7 ps at FF, +15.8 ps at SS | closed |
 | Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met | met | met | closed |
-| Core clock insertion delay, every sink | at most 380 ps | 345.7 / 259.9 / 212.0 ps at SS / TT / FF | 343.9 / 263.0 / 217.9 ps | 333.9 / 253.4 / 209.1 ps | closed |
-| Core clock skew, every sink | at most 60 ps | 30.1 / 26.2 / 25.1 ps | 27.5 / 27.2 / 27.0 ps | 30.3 / 30.0 / 29.8 ps | closed |
-| SLVT share | at most 28% of cells | 17.0% (12,413 of 73,182) | 21.1% (15,453 of 73,362) | 19.1% (14,198 of 74,280) | closed |
-| Hold cells | at most 6,300 | 4,717 | 3,752 | 5,126 | closed |
-| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.55% on VDD (10.9 mV), 1.19% on VSS (8.3 mV) at 131.8 mW, estimate | 1.55% on VDD (10.8 mV), 1.72% on VSS (12.1 mV) at 139.0 mW, estimate | 1.69% on VDD (11.8 mV), 2.06% on VSS (14.4 mV) at 132.1 mW, estimate | closed |
+| Core clock insertion delay, every sink | at most 380 ps | 360.3 / 269.8 / 225.1 ps at SS / TT / FF | 343.9 / 263.0 / 217.9 ps | 333.9 / 253.4 / 209.1 ps | closed |
+| Core clock skew, every sink | at most 60 ps | 41.2 / 30.2 / 30.6 ps | 27.5 / 27.2 / 27.0 ps | 30.3 / 30.0 / 29.8 ps | closed |
+| SLVT share | at most 28% of cells | 4.3% (3,172 of 73,012) | 21.1% (15,453 of 73,362) | 19.1% (14,198 of 74,280) | closed |
+| Hold cells | at most 6,300 | 4,436 | 3,752 | 5,126 | closed |
+| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.76% on VDD (12.3 mV), 1.38% on VSS (9.6 mV) at 125.63 mW, estimate | 1.55% on VDD (10.8 mV), 1.72% on VSS (12.1 mV) at 139.0 mW, estimate | 1.69% on VDD (11.8 mV), 2.06% on VSS (14.4 mV) at 132.1 mW, estimate | closed |
+| Power at the peak workload, 1.47 GHz grade | goal at most 126.0 mW (TT, locked workload, SRAM estimates) | 125.63 mW | not a goal (139.0 mW) | not a goal (132.1 mW) | closed |
 | Outline | 325.62 x 217.08 um (70,680 to 70,690 um2); the derivative at most 63,830 um2 | 70,685.6 um2 | 70,685.6 um2 | 63,827.2 um2 | closed |
-| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.6 um and 21.8 um | 22.5 um and 21.7 um | 21.5 um and 22.3 um | closed |
+| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.4 um and 21.7 um | 22.5 um and 21.7 um | 21.5 um and 22.3 um | closed |
 | Pair rate | cycles / (pairs x P) at most 1.05 | 1.006 (44,798 cycles, 22,264 pairs, P = 2) | 1.006 (44,797 cycles) | 1.006 (44,798 cycles) | closed |
 | Routing | M1 to M7 signals, M8 and M9 power | no overflow, no router violation, DRC and LVS pass | the same | the same | closed |
 | Scan | full scan, 17 chains | 18,184 scan flip-flops, 16 chains of 1,131 to 1,132 on clk and 73 on reg_clk; shift simulation passes | the same | the same | closed |
@@ -358,8 +530,46 @@ them, and what it takes from each grade.
 
 ## What is open
 
-Nothing stands in `signoff/pending`, and the three levels of release 1.4
-are released. These limits of the evidence remain:
+Nothing stands in `signoff/pending`. Release 1.5 replaces the 1.47 GHz
+grade's layout (run Qt), and the 1.55 GHz grade and the compact derivative
+stay as released in 1.3 and 1.4. These limits of the evidence remain:
+
+- Run Qt meets the power goal by 0.37 mW (125.63 against 126.0 mW). Any
+  change that moves its layout must be judged by sign-off's power check
+  again; the flow's own power report read run R's cells 18% low.
+- Run Qt's clock tree is slower than run R's: 360.3 ps of insertion delay
+  and 41.2 ps of skew at SS over every sink (run R 345.7 and 30.1 ps), within
+  380 and 60 ps. Its VDD drop is 1.76% (run R 1.55%), with both rails' worst
+  pins leaf buffers in or beside the lane column, and 0.7% of the die is
+  over what detailed routing can fill at the last global route (0.2%).
+- The ECO's session takes one reference pin for both corners, where
+  sign-off takes one at each. On run Qs it read an output path 13 ps better
+  than sign-off, so the power recovery leaves the ports' paths alone; the
+  ECO's own repair still reads them in that one session. `make
+  layout-correlation` on run Qt passes: the flow reads no worst hold end
+  more than 1.67 ps better than sign-off (run R: 0.81 ps), under the ECO's
+  margin of 2.5 ps ([runs/correlation_1_5.txt](runs/correlation_1_5.txt)).
+- `make unit-spread UNIT_ARGS=--check` on run Qt fails on 21 of 46 units:
+  the loader, whose beat registers stand by every SRAM that it writes, and
+  20 SRAM wrappers, with 41% to 64% of their registers in the channel on the
+  macro's pin side that the plan gives them. The rest stand in the band
+  between the macro rows or west of the weight column, as in run R.
+- H1 in the 1.55 GHz grade (run T, from `make GRADE=1550 unit-spread`, x of
+  each unit's cells, 10th percentile / median / 90th percentile in um):
+  lane 3 at 44.7 / 60.6 / 83.3, lane 4 and lane 5 with 38% and 41% of their
+  cells in the centre (medians 161.9 and 195.7), lanes 0 and 6 with their
+  10th percentiles at 75.1 and 95.7, and the drain's control at 27.0 / 31.8 /
+  34.7, in the west band 290 um from the result port. The issue pipeline
+  stands at 30.1, as in run Qt.
+- H1 in the compact derivative (run C14): lanes 0, 2 and 5 with medians at
+  69.3, 35.6 and 41.7 um and lane 7 at 95.2, west of its weight macros
+  (x = 97.1 to 130.3 um); the issue pipeline spread from 20.3 to 186.0.
+- H2 in the compact derivative: `u_reg_port` (137 cells) has its median at
+  x = 179.5 um and `u_csr` (112 cells) at 184.7 um (cell centres, by `make
+  GRADE=compact unit-spread`), about 175 um from their pins on the west
+  edge, and reg_clk's tree is 127.8 ps at SS against 55.9 ps in run R. It
+  meets the register port's budget. The release that next rebuilds the
+  derivative or the 1.55 GHz grade should hold these units as run Qt does.
 
 - The compact derivative's band and weight column are fuller than the base's:
   1.5% of the die is over what detailed routing can fill at its last global
@@ -384,7 +594,7 @@ are released. These limits of the evidence remain:
   by 1.55 / 1.47 for the fast grade) and on the typical-only SRAM views, so
   they are estimates, and paths through the SRAMs are timed on those views
   with a 10% derate.
-- Hold has 2.9 ps of margin at FF in the 1.47 GHz grade and 2.7 ps in
+- Hold has 4.1 ps of margin at FF in the 1.47 GHz grade and 2.7 ps in
   the 1.55 GHz grade. The ECO keeps 2.5 ps on an extraction that equals
   sign-off's apart from the date line, and 2 ps of that is a choice, not a
   measurement. `make layout-correlation` reads no worst hold end more than
@@ -423,8 +633,8 @@ are released. These limits of the evidence remain:
   check and of the slack correlation, and the two faulty configurations of
   the accumulate loop model, are not listed as faults
   ([checks/README.rst](checks/README.rst) gives the reasons).
-- Releases 1.2 and 1.3's commits were not built again for this release;
-  runs R and T were rebuilt at 18d4ddc.
+- The commits of releases 1.2 to 1.4 were not built again for this
+  release; run R was rebuilt at 83cf2b6, and runs T and C14 at 9e33ccd.
 
 The run records in [runs/](runs/README.rst) give the deciding runs, and the
 specification in [doc/](doc/specification.rst) derives the main sizes and
@@ -441,9 +651,9 @@ synthesis, the layout from the netlist through detailed routing to the final
 views with the floorplan and flow checks, the equivalence of the final
 netlist to the RTL, and the early sign-off run on the placed design, all of
 the 1.47 GHz grade. It ends with a line that counts the passed and failed
-steps. The landing checks (`.ci/run`) on a clean clone of commit dea01ac
-with an empty home folder printed `6 passed, 0 failed` in 19 minutes, and
-rebuilt run R's final DEF (sha256 f7bf8b48b1724411) on the way. Other
+steps. The landing checks (`.ci/run`) on a clean clone of commit ed13481
+with an empty home folder printed `6 passed, 0 failed` in 25 minutes, and
+rebuilt run Qt's final DEF (sha256 7c80f1a014599146) on the way. Other
 targets:
 
 Every target builds the 1.47 GHz grade in `build/`, with `GRADE=1550`
