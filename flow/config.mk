@@ -163,6 +163,11 @@ export MODE_SDC_FILES        = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR
 # design kept a port path into the loader's beat gate at +0.5 ps, which a margin of 0 left as it was.
 export ECO_SETUP_SLACK_MARGIN = 10
 export ECO_HOLD_SLACK_MARGIN  = 2.5
+# A setup corner and a hold corner (slow fast) make the ECO count the -max port budgets from the register nearest the
+# mean arrival of the first and the -min budgets from the one nearest the mean of the second, as sign-off does at each
+# corner, and the power recovery then judges the ports' cells too. Empty keeps at_mean_arrival's one register for both
+# corners, and the recovery leaves those cells as they are.
+export ECO_PORT_CORNERS       =
 
 # Power recovery
 # Behind the ECO, each cell off the clock tree takes the next higher threshold voltage wherever every path through it

@@ -24,7 +24,86 @@ foreach corner $::env(CORNERS) {
 # The routed design's own constraints keep the reference pins of the port budgets that the clock tree stage chose.
 # Read again here, the budgets count from the pins nearest the mean arrival on these wires, as sign-off picks them.
 set ::clock_tree_built 1
+set port_corners {}
+if {[info exists ::env(ECO_PORT_CORNERS)]} {
+  set port_corners $::env(ECO_PORT_CORNERS)
+}
+if {[llength $port_corners]} {
+  # Count setup budgets from the first corner's register and hold budgets from the second's
+  # With both corners in the session, at_mean_arrival takes one register for both, where sign-off takes the one
+  # nearest the mean at each corner. Each -max delay gets the register nearest the mean of the first corner and each
+  # -min delay the one nearest the mean of the second, among those no farther from the other corner's mean than
+  # at_mean_arrival's own choice. The delays are split while the constraints are read, because a delay with a
+  # reference pin can't be replaced afterwards.
+  if {[llength $port_corners] != 2 || [lindex $port_corners 0] ni $::env(CORNERS) ||
+      [lindex $port_corners 1] ni $::env(CORNERS) || [lindex $port_corners 0] eq [lindex $port_corners 1]} {
+    error "eco: ECO_PORT_CORNERS names a setup corner and a hold corner of CORNERS ($::env(CORNERS)), not $port_corners"
+  }
+  set port_pins {}
+
+  proc eco_port_pins {clock} {
+    global port_corners port_pins
+    if {[dict exists $port_pins $clock]} {
+      return [dict get $port_pins $clock]
+    }
+    set found [::clock_arrival::sinks $clock]
+    set gaps {}
+    dict for {corner pins} $found {
+      set mean [::clock_arrival::mean $pins]
+      dict for {pin time} $pins {
+        dict set gaps [get_full_name $pin] $corner [expr {$time - $mean}]
+      }
+    }
+    set bound [tcl::mathfunc::min {*}[lmap {name offsets} $gaps {
+      tcl::mathfunc::max {*}[lmap offset [dict values $offsets] { expr {abs($offset)} }]
+    }]]
+    set chosen {}
+    foreach corner $port_corners other [lreverse $port_corners] side {setup hold} {
+      set ranked {}
+      dict for {name offsets} $gaps {
+        if {abs([dict get $offsets $other]) <= $bound} {
+          lappend ranked [list [expr {abs([dict get $offsets $corner])}] $name]
+        }
+      }
+      set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+      dict set chosen $side [lindex [get_pins $name] 0]
+      puts [format "eco: %s %s budgets count from %s, %+.2f ps from the mean at %s and %+.2f ps at %s" $clock $side \
+              $name [dict get $gaps $name $corner] $corner [dict get $gaps $name $other] $other]
+    }
+    dict set port_pins $clock $chosen
+    return $chosen
+  }
+
+  proc eco_port_delay {command words} {
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      return [$command {*}$words]
+    }
+    set clock [get_name [get_clocks [lindex $words [lsearch -exact $words -clock]+1]]]
+    set pins [eco_port_pins $clock]
+    set sides [lmap flag {-max -min} { if {$flag in $words} { set flag } else continue }]
+    if {![llength $sides]} {
+      set sides {-max -min}
+    }
+    foreach flag $sides {
+      set side [expr {$flag eq "-max" ? "setup" : "hold"}]
+      set split [lsearch -all -inline -not -regexp [lreplace $words $at+1 $at+1 [dict get $pins $side]] {^-m(ax|in)$}]
+      $command {*}[linsert $split 0 $flag]
+    }
+  }
+
+  rename set_input_delay eco_set_input_delay
+  rename set_output_delay eco_set_output_delay
+  proc set_input_delay {args} { eco_port_delay eco_set_input_delay $args }
+  proc set_output_delay {args} { eco_port_delay eco_set_output_delay $args }
+}
 source $::env(LAYOUT_SDC)
+if {[llength $port_corners]} {
+  rename set_input_delay {}
+  rename set_output_delay {}
+  rename eco_set_input_delay set_input_delay
+  rename eco_set_output_delay set_output_delay
+}
 set_propagated_clock [all_clocks]
 
 puts "eco: before the repair"

@@ -40,8 +40,8 @@ proc power_recovery_on_clock {inst} {
 # Cells on the paths from the input ports and to the output ports
 # The port budgets count from the clock pin nearest the mean arrival. This session holds both corners, so it takes one
 # such pin for both, where sign-off takes one at each corner: in a trial the output paths of the drain read 13 ps worse
-# at sign-off than here. These cells are judged on the wrong clock, so they keep their flavour. scan_en reaches every
-# flip-flop, and the shift period bounds its paths, so it is left out.
+# at sign-off than here. These cells keep their flavour unless the ECO counts the budgets from each corner's own pin
+# (ECO_PORT_CORNERS). scan_en reaches every flip-flop, and the shift period bounds its paths, so it is left out.
 proc power_recovery_port_cells {} {
   set left_out {scan_en}
   foreach clock [all_clocks] {
@@ -165,8 +165,13 @@ proc power_recovery {margin hold_margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set original [dict create]
-  set port_cells [power_recovery_port_cells]
-  puts "power_recovery: [dict size $port_cells] cells on port paths keep their flavour"
+  if {[info exists ::env(ECO_PORT_CORNERS)] && $::env(ECO_PORT_CORNERS) ne ""} {
+    set port_cells [dict create]
+    puts "power_recovery: the port budgets count from each corner's own register, so the cells on port paths are judged"
+  } else {
+    set port_cells [power_recovery_port_cells]
+    puts "power_recovery: [dict size $port_cells] cells on port paths keep their flavour"
+  }
   foreach {from to} {SL L L R} {
     set candidates {}
     foreach inst [$block getInsts] {
