@@ -275,6 +275,7 @@ def check_macros(design, lefs, core, settings, report):
     least_rows = float(settings["MACRO_WEST_ROWS"])
     channel = float(settings["MACRO_CHANNEL"])
     weight_channel = float(settings["MACRO_CHANNEL_WEIGHT"])
+    acc_channel = float(settings.get("MACRO_CHANNEL_ACC") or channel)
     macros = {name: component for name, component in design["components"].items()
               if lefs.get(component["master"], {}).get("class", "").startswith("BLOCK")}
     report.expect(len(macros) == 25, f"{len(macros)} macros in the layout, 25 planned")
@@ -313,7 +314,8 @@ def check_macros(design, lefs, core, settings, report):
             problems.append(f"keep-out {component['halo']} under {halo} um")
         keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
         if side in ("west", "east"):
-            reach = (weight_channel if fnmatch.fnmatch(wrapper_of(name), "u_weight_*") else channel) - 0.1
+            reach = (weight_channel if fnmatch.fnmatch(wrapper_of(name), "u_weight_*")
+                     else acc_channel if fnmatch.fnmatch(wrapper_of(name), "u_acc_*") else channel) - 0.1
             lane = (box[0] - reach, box[1], box[0], box[3]) if side == "west" else (box[2], box[1], box[2] + reach,
                                                                                        box[3])
             crowding = [other for other, near in boxes.items() if other != name and overlaps(lane, near)]

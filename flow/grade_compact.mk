@@ -24,14 +24,35 @@ export MACRO_WEST_ROWS    = 10.80
 export MACRO_STACK_GAP    = 0
 export MACRO_BACK_GAP     = 1.08
 
-# Drain
-# The enable of the drain's data gate comes from result_ready through the drain's control registers. Global placement
-# put those near the register port in the west, 270 um from the gate and the result pins, and the enable missed by
-# 8.5 ps after the ECO of run C2. A region in the band at the east edge keeps them beside the result registers, where
-# the specification places the drain. Its box is x0 y0 x1 y1 in um.
-export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macro_place_compact.tcl
-export MACRO_PLACEMENT_BASE_TCL = $(FLOW_DIR)/macro_place.tcl
-export DRAIN_REGION             = 262.0 88.0 299.0 118.0
+# Macro columns and units' regions
+# The eight lanes with the logic between their registers take about 6,000 um2 of cells (6,083 um2 in the lane region
+# of run Qt, 76% of its rows). Release 1.4 left the derivative 24.73 um of rows between the weight channel and the
+# first accumulator channel, which would have held them at 120%. The accumulator channels narrow from 6.48 um to
+# 4.32 um, a strip of 2.16 um between the keep-outs for each bank's 138 write registers and their drivers, and give
+# the lanes 12.96 um back, 36.46 um of rows. Channels of 4.86 um (run C22) left the lanes too dense for setup.
+export MACRO_CHANNEL_ACC        = 4.32
+# The units stand where the data flow has them, held in regions in global placement (flow/macro_place_units.tcl, on
+# top of the weight SRAMs' regions of flow/macro_place_compact.tcl) and released before the tree:
+# - lanes: from the weight SRAMs' register regions (130.34 + 1.08 + 11.88) to the first accumulator channel;
+# - register_port: the register port, the configuration registers and the reset synchronizers, in the band's west
+#   end beside their pins (y 94 to 108 um);
+# - drain_control: at the east end of the band beside the result port, where release 1.4 held it;
+# - pair_issue: the pair issue and the fetches in the band west of the weight column;
+# - accumulator: its logic, issue pipeline and banks' read registers in the band east of the lanes. Placed freely
+#   (run C15), about a tenth of it went west of the weight column, and the accumulator drew 17.9 mW against 16.7 mW.
+#   Its issue pipeline stands east here: moved west, beside the pair issue, the block drew 0.2 mW more (run C18).
+export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macro_place_units.tcl
+export MACRO_PLACEMENT_BASE_TCL = $(FLOW_DIR)/macro_place_compact.tcl
+export MACRO_COLUMNS_TCL        = $(FLOW_DIR)/macro_place.tcl
+export UNIT_REGIONS             = lanes {g_lane*} {143.30 2.16 179.76 204.12} \
+                                   register_port {u_reg_port.* u_csr.* u_core_reset.* u_core_reg_reset.* u_reg_reset.* \
+                                   u_reg_core_reset.*} {3.24 88.56 30.00 117.36} \
+                                   drain_control {u_drain.active* u_drain.voxels_left* u_drain.reads_left* \
+                                   u_drain.wait_count* u_drain.acc_addr* u_drain.read_voxel* u_drain.acc_ce*} \
+                                   {262.00 88.00 299.00 118.00} \
+                                   pair_issue {u_pair_issue.* u_weight_fetch.* u_feature_fetch.*} {30.00 87.24 90.00 117.72} \
+                                   accumulator {u_accumulator.* u_acc_*.rdata* u_acc_*.read_done* u_acc_*.u_read_gate.*} \
+                                   {180.00 87.24 261.90 117.72}
 
 # Placement
 # At the 1.47 GHz grade's target density of 0.55, 3.8 to 3.9% of the die stayed over what detailed routing can fill
@@ -60,7 +81,7 @@ export CLOCK_GATE_VT = L
 # Run C5 ended at +8.8 ps of setup slack at SS, under the aim of 10 ps. Setup is repaired to 5 ps beyond the
 # uncertainty behind the tree, the global routes and in the ECO, as for the 1.55 GHz grade.
 export SETUP_SLACK_MARGIN     = 5
-export ECO_SETUP_SLACK_MARGIN = 5
+export ECO_SETUP_SLACK_MARGIN = 10
 
 # Global route
 # The band between the macro rows is a quarter narrower than the 1.47 GHz grade's, and the last global route of run
@@ -72,7 +93,11 @@ export ECO_SETUP_SLACK_MARGIN = 5
 export ROUTE_ADJUSTMENT    = 0.22
 export ROUTE_ADJUSTMENT_M4 = 0.10
 
-# Settings of the 1.47 GHz grade's power recovery that the derivative leaves out
-export UNIT_REGIONS          =
-export CTS_LEAF_ARGS         =
-export POWER_RECOVERY_MARGIN =
+# Clock tree leaves and power recovery: the 1.47 GHz grade's settings of release 1.5
+export CTS_LEAF_ARGS          = -max_slew 55 -sink_clustering_size 32
+export POWER_RECOVERY_MARGIN  = 11
+
+# Port budgets in the ECO
+# The ECO counts the setup budgets from the register nearest the mean arrival at SS and the hold budgets from the one
+# nearest it at FF, as sign-off does, and the power recovery judges the cells on the ports' paths too.
+export ECO_PORT_CORNERS       = slow fast

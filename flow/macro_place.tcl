@@ -128,6 +128,11 @@ namespace eval macro_place {
 set narrow [macro_place::width [macro_place::find u_coord]]
 set wide [macro_place::width [macro_place::find u_weight_0]]
 set channel $::env(MACRO_CHANNEL)
+# A level may give the accumulator columns a channel of their own width (MACRO_CHANNEL_ACC)
+set acc_channel $channel
+if {[info exists ::env(MACRO_CHANNEL_ACC)] && $::env(MACRO_CHANNEL_ACC) ne ""} {
+  set acc_channel $::env(MACRO_CHANNEL_ACC)
+}
 
 # West band: coordinate list in the north-west corner facing east, map banks facing west, probe and compactor between
 set map_x [expr {$macro_place::x0 + $narrow + 2 * $macro_place::halo + $::env(MACRO_WEST_ROWS)}]
@@ -150,7 +155,7 @@ macro_place::north {u_weight_2 u_weight_3} $weight_x MY
 set column 0
 foreach {south north} {0 2 1 3} {
   for {set macro 0} {$macro < 3} {incr macro} {
-    set x [expr {$macro_place::x1 - $narrow - (5 - $column) * ($narrow + $channel)}]
+    set x [expr {$macro_place::x1 - $narrow - (5 - $column) * ($narrow + $acc_channel)}]
     macro_place::south u_acc_${south}_${macro} $x R0
     macro_place::north u_acc_${north}_${macro} $x R0
     incr column
@@ -167,7 +172,7 @@ foreach inst [$macro_place::block getInsts] {
   lassign [macro_place::outline $inst] left bottom right top
   set region [odb::dbRegion_create $macro_place::block ${wrapper}_write]
   $region setRegionType INCLUSIVE
-  set region_x0 [expr {$left - $channel + $macro_place::halo}]
+  set region_x0 [expr {$left - $acc_channel + $macro_place::halo}]
   set region_x1 [expr {$left - $macro_place::halo}]
   odb::dbBox_create $region [expr {round($region_x0 * $macro_place::dbu)}] [expr {round($bottom * $macro_place::dbu)}] \
     [expr {round($region_x1 * $macro_place::dbu)}] [expr {round($top * $macro_place::dbu)}]
@@ -217,7 +222,7 @@ foreach wrapper {u_weight_0 u_weight_1 u_weight_2 u_weight_3} {
 
 # Check that the lanes keep a region of their own
 set lane_x0 [expr {$weight_x + $wide}]
-set lane_x1 [expr {$macro_place::x1 - 6 * ($narrow + $channel)}]
+set lane_x1 [expr {$macro_place::x1 - 6 * ($narrow + $acc_channel)}]
 puts [format "macro_place: lane region %.2f um wide from x %.2f to %.2f" [expr {$lane_x1 - $lane_x0}] $lane_x0 $lane_x1]
 if {$lane_x1 - $lane_x0 < $::env(MACRO_CHANNEL_WEIGHT)} {
   utl::error FLW 702 "macro_place: the lane region is narrower than the weight channel"
@@ -227,6 +232,9 @@ if {$lane_x1 - $lane_x0 < $::env(MACRO_CHANNEL_WEIGHT)} {
 # The pin grid widens each of them by up to 2.16 um.
 set macros [lmap inst [$macro_place::block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set reach [expr {2 * $macro_place::halo + $macro_place::pin_grid + 1e-6}]
+# An accumulator channel as narrow as that stays open for its write registers, though the site grid takes up to
+# 0.05 um off it
+if {$acc_channel < $reach} { set reach [expr {$acc_channel - 0.1}] }
 foreach inst $macros {
   lassign [macro_place::outline $inst] left bottom right top
   if {$bottom - $macro_place::y0 < $reach} { macro_place::block_gap $left $macro_place::y0 $right $bottom }

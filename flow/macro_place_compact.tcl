@@ -1,28 +1,6 @@
 # Macro placement of the compact derivative
 
-source $::env(MACRO_PLACEMENT_BASE_TCL)
-
-# Keep the drain's control beside its result registers at the east edge
-# The result registers and their clock gate stay free, since they follow the result pins.
-lassign $::env(DRAIN_REGION) drain_x0 drain_y0 drain_x1 drain_y1
-set drain_region [odb::dbRegion_create $macro_place::block drain_control]
-$drain_region setRegionType INCLUSIVE
-odb::dbBox_create $drain_region [expr {round($drain_x0 * $macro_place::dbu)}] \
-  [expr {round($drain_y0 * $macro_place::dbu)}] [expr {round($drain_x1 * $macro_place::dbu)}] \
-  [expr {round($drain_y1 * $macro_place::dbu)}]
-set drain_count 0
-foreach inst [$macro_place::block getInsts] {
-  set name [$inst getName]
-  if {![string match "u_drain.*" $name] || [string match "u_drain.result_data*" $name]
-      || [string match "u_drain.u_data_gate.*" $name]} continue
-  $drain_region addInst $inst
-  incr drain_count
-}
-if {$drain_count == 0} {
-  utl::error FLW 705 "macro_place: no control cells of the drain found"
-}
-puts [format "macro_place: drain_control %d cells in x %.2f to %.2f, y %.2f to %.2f" $drain_count $drain_x0 \
-  $drain_x1 $drain_y0 $drain_y1]
+source $::env(MACRO_COLUMNS_TCL)
 
 # Keep each weight SRAM's write and read registers in the channel on its pin side
 # In runs C1 to C11 global placement put almost all of the write registers, and up to two thirds of the read
