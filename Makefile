@@ -216,15 +216,16 @@ UNIT_SPREAD = $(call unit_spread,$(UNIT_DEF),$(UNIT_PLAN),$(SIGNOFF_NAME))
 unit-spread:
 	$(UNIT_SPREAD) --out $(UNIT_TABLE) $(UNIT_ARGS)
 
-# Draw the final layout's standard cells coloured by unit, with the regions of the units in UNIT_REGIONS outlined
+# Draw the final layout's standard cells coloured by unit, with the regions of the plan's units in UNIT_OUTLINE outlined
 UNIT_PICTURE ?= $(DOC_DIR)/unit_placement.png
-UNIT_REGIONS ?=
+UNIT_OUTLINE ?=
 unit-picture:
-	$(UNIT_SPREAD) --out $(UNIT_TABLE) --picture $(UNIT_PICTURE) --regions "$(UNIT_REGIONS)"
+	$(UNIT_SPREAD) --out $(UNIT_TABLE) --picture $(UNIT_PICTURE) --regions "$(UNIT_OUTLINE)"
 
 # Show the report failing on a missing DEF, a garbled component, a unit without cells, a plan without the level, with
-# csr cut to one register or with a misspelt register, and --check failing on a plan whose one unit stands in a
-# corner of the core
+# csr cut to one register or with a misspelt register, on a wrapper register of no side, a read side placed with a
+# unit that the plan lacks or with one that has no region of its own, and --check failing on a plan whose one unit
+# stands in a corner of the core
 UNIT_BAD := $(BUILD)/unit_spread_bad
 unit-spread-bad:
 	@rm -rf $(UNIT_BAD)
@@ -233,6 +234,9 @@ unit-spread-bad:
 	printf 'unit lane_8 g_lane[8].*\n' | cat $(UNIT_PLAN) - > $(UNIT_BAD)/lane_8.txt
 	sed 's/^unit csr .*/unit csr u_csr.voxel_count*/' $(UNIT_PLAN) > $(UNIT_BAD)/csr_part.txt
 	sed 's/u_drain\.wait_count\*/u_drain.wait_cnt*/' $(UNIT_PLAN) > $(UNIT_BAD)/misspelt.txt
+	sed 's/^side read .*/side read rdata*/' $(UNIT_PLAN) > $(UNIT_BAD)/no_side.txt
+	sed 's/^\(with  *$(SIGNOFF_NAME) u_acc_\*\.read  *\)accumulator$$/\1accumulators/' $(UNIT_PLAN) > $(UNIT_BAD)/with_missing.txt
+	sed 's/^\(with  *$(SIGNOFF_NAME) u_acc_\*\.read  *\)accumulator$$/\1u_coord.read/' $(UNIT_PLAN) > $(UNIT_BAD)/with_borrowed.txt
 	@missed=0; \
 	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, missing DEF" --expect "^unit_spread: no DEF " -- \
 	  $(call unit_spread,$(UNIT_BAD)/missing.def,$(UNIT_PLAN),$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
@@ -251,10 +255,19 @@ unit-spread-bad:
 	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, misspelt register" \
 	  --expect "^unit_spread: the pattern u_drain\.wait_cnt\* of the unit drain_control matches no cell of " -- \
 	  $(call unit_spread,$(UNIT_DEF),$(UNIT_BAD)/misspelt.txt,$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, wrapper register of no side" \
+	  --expect "^unit_spread: [0-9]+ cells with a unit name match no unit of the plan, such as u_[a-z0-9_]+\.(read_done|u_read_gate)" -- \
+	  $(call unit_spread,$(UNIT_DEF),$(UNIT_BAD)/no_side.txt,$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, read side with a unit that the plan lacks" \
+	  --expect "^unit_spread: .*: accumulators is no unit of the plan$$" -- \
+	  $(call unit_spread,$(UNIT_DEF),$(UNIT_BAD)/with_missing.txt,$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
+	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, read side with a unit without a region of its own" \
+	  --expect "^unit_spread: .*: u_coord\.read has no region of its own at the level $(SIGNOFF_NAME) to lend to u_acc_0_0\.read$$" -- \
+	  $(call unit_spread,$(UNIT_DEF),$(UNIT_BAD)/with_borrowed.txt,$(SIGNOFF_NAME)) || missed=$$((missed + 1)); \
 	$(PYTHON) tests/faults/expect_failure.py --name "unit spread, check of a unit outside its region" \
 	  --expect "^unit_spread: FAIL 1 of 1 units flagged: all$$" -- \
 	  $(call unit_spread,$(UNIT_DEF),tests/cases/unit_regions_corner.txt,$(SIGNOFF_NAME)) --check || missed=$$((missed + 1)); \
-	test $$missed -eq 0 && echo "unit-spread-bad: all seven bad inputs failed, as they must"
+	test $$missed -eq 0 && echo "unit-spread-bad: all ten bad inputs failed, as they must"
 
 # Break the power of a sign-off run (by default the level's) down by cell class and by unit, into build/power/
 POWER_RUN     ?= $(SIGNOFF_OUT)

@@ -724,18 +724,33 @@ Placement
 Region            Contents                                                              Macro pins face
 ================  ====================================================================  ===============================
 West band         ``reg_port``, ``csr`` and the reset synchronizers beside their pins,   the probe and compactor
-                  ``loader``, the coordinate list and the four map banks, with
-                  ``probe`` and ``compactor`` beside them
+                  ``loader`` but for its previous beat, the coordinate list and the
+                  four map banks, with ``probe`` and ``compactor`` beside them
 Middle band       between the macro rows, west of the weight column: ``pair_issue``,    (no macros)
                   the fetches and the accumulator's issue pipeline
-Centre west       the four feature and the four weight macros, each wrapper's            east, toward the lanes
-                  registers in the channel on its pin side
+Centre west       the four feature and the four weight macros, and the loader's         east, toward the lanes
+                  previous beat beside the weight column
 Centre            the eight MAC lanes alone, from the weight channel to the             (no macros)
                   accumulator channel
 East band         the twelve accumulator macros, each bank's three together; the        west, toward the adders and
                   drain in the band between the macro rows, and its control at the      the bypass
                   east end beside the result port
 ================  ====================================================================  ===============================
+
+Every SRAM wrapper has two sides, which are placed apart:
+
+================  ===========================================  ==================================================
+Side              Cells                                        Placed
+================  ===========================================  ==================================================
+Write             ``ce_q``, ``we_q``, ``addr_q``, ``wdata_q``  in the channel on the macro's pin side
+Read              ``rdata``, ``read_done``, the read gate      beside the logic that the read word feeds
+================  ===========================================  ==================================================
+
+The read side of an accumulator bank stands in the east band beside the
+adders, that of a feature bank in either feature channel or in the band
+between the two rows of feature macros, where the banks are selected, and
+that of a weight bank in the weight channel. The read registers of the map
+banks and the coordinate list stand in the west band with the probe.
 
 This is the 1.47 GHz grade's placement from release 1.5; ``flow/unit_regions.txt``
 gives each unit's rectangle in um, and ``make unit-spread`` compares a final
@@ -766,6 +781,17 @@ that each costs at the peak workload's activity (``make unit-wire``):
 - The register port and the configuration registers stand beside their pins
   on the west edge, as in run R; a trial that held only the lanes placed them
   at x = 81 and 141 um.
+- A wrapper's read registers stand beside the logic that they feed, not in
+  the channel. The wire from the macro to them keeps 296 ps of setup slack
+  at SS in run Qt, while their paths into the accumulate loop and the lanes
+  are the block's critical ones (11.1 ps for the accumulator banks, 11.5 ps
+  for the feature banks). Clamped into their channels, the accumulator
+  banks' read registers move 34 um on average and their worst path loses
+  about 290 ps in a placement estimate, although the switched wire would
+  drop by 0.63 mW.
+- The loader's previous beat is the low half of every weight word and feeds
+  only the weight write registers, so it stands beside the weight column. In
+  the west band its 128 outputs would cross the centre west to the weights.
 
 The 1.55 GHz grade and the compact derivative keep their own placements, with
 the departures that the README lists.

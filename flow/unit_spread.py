@@ -150,7 +150,7 @@ def read_plan(path):
         elif words:
             statements.append((number, words))
 
-    units, wrappers, regions = [], [], []
+    units, wrappers, sides, regions = [], [], [], []
     for number, words in statements:
         line = " ".join(words)
         where = f"{path}:{number}"
@@ -159,6 +159,10 @@ def read_plan(path):
                 units.append((words[1], [(pattern, glob_pattern(pattern)) for pattern in words[2:]]))
             elif words[0] == "wrappers" and len(words) >= 2:
                 wrappers += words[1:]
+            elif words[0] == "side" and len(words) >= 3:
+                if any(name == words[1] for name, _ in sides):
+                    fail(f"{where}: the side {words[1]} is given twice")
+                sides.append((words[1], words[2:]))
             elif words[0] == "region" and len(words) == 7:
                 box = tuple(float(value) for value in words[3:7])
                 if box[0] >= box[2] or box[1] >= box[3]:
@@ -166,11 +170,15 @@ def read_plan(path):
                 regions.append((where, words[1], words[2], "box", box))
             elif words[0] == "channel" and len(words) == 4:
                 regions.append((where, words[1], words[2], "channel", float(words[3])))
+            elif words[0] == "with" and len(words) == 4:
+                regions.append((where, words[1], words[2], "with", words[3]))
             else:
                 fail(f"{where}: unparsed plan line: {line.strip()}")
         except ValueError:
             fail(f"{where}: unparsed number in: {line.strip()}")
-    return units, wrappers, regions
+    if sides and not wrappers:
+        fail(f"{path}: sides without a wrappers line")
+    return units, (wrappers, sides), regions
 
 
 def macro_outlines(components, sizes, dbu):
@@ -197,6 +205,7 @@ def unit_regions(level, units, regions, macros, core):
         levels = sorted({region[1] for region in regions})
         fail(f"the plan has no regions of the level {level} (it has {', '.join(levels)})")
     boxes = {name: [] for name in units}
+    borrowed = []
     for where, _, selector, kind, value in mine:
         chosen = [name for name in units if fnmatch.fnmatchcase(name, selector)]
         if not chosen:
@@ -205,13 +214,26 @@ def unit_regions(level, units, regions, macros, core):
             if kind == "box":
                 boxes[name].append(value)
                 continue
-            if name not in macros:
+            if kind == "with":
+                if value not in boxes:
+                    fail(f"{where}: {value} is no unit of the plan")
+                borrowed.append((where, name, value))
+                continue
+            wrapper = name.split(".", 1)[0]
+            if wrapper not in macros:
                 fail(f"{where}: {name} has no macro, so it has no channel")
-            x0, y0, x1, y1 = macros[name]["box"]
-            if macros[name]["side"] == "east":
+            x0, y0, x1, y1 = macros[wrapper]["box"]
+            if macros[wrapper]["side"] == "east":
                 boxes[name].append((x1, y0, x1 + value, y1))
             else:
                 boxes[name].append((x0 - value, y0, x0, y1))
+
+    # Lend each unit's own rectangles to the units placed with it
+    own = {name: list(rects) for name, rects in boxes.items()}
+    for where, name, other in borrowed:
+        if not own[other]:
+            fail(f"{where}: {other} has no region of its own at the level {level} to lend to {name}")
+        boxes[name] += [rect for rect in own[other] if rect not in boxes[name]]
     for name, rects in boxes.items():
         if not rects:
             fail(f"the unit {name} has no region at the level {level}")
@@ -232,17 +254,30 @@ def core_box(rows, sites, dbu):
             max(row[2] / dbu + sites[row[0]][1] for row in rows))
 
 
-def add_wrappers(units, wrapper_patterns, macros):
-    """The plan's units followed by one unit for each wrapper whose macro matches, and the wrapper names."""
+def add_wrappers(units, wrapper_plan, macros):
+    """The plan's units followed by one unit for each wrapper whose macro matches, or one for each side of each
+    such wrapper, and the names of those units."""
+    wrapper_patterns, sides = wrapper_plan
     wrappers = sorted(name for name in macros if any(fnmatch.fnmatchcase(name, pattern) for pattern in wrapper_patterns))
     for pattern in wrapper_patterns:
         if not any(fnmatch.fnmatchcase(name, pattern) for name in macros):
             fail(f"the wrapper pattern {pattern} of the plan names no macro")
-    units = units + [(name, [(name + ".*", glob_pattern(name + ".*"))]) for name in wrappers]
+    if sides:
+        added = [(f"{name}.{side}", [(f"{name}.{pattern}", glob_pattern(f"{name}.{pattern}")) for pattern in patterns])
+                 for name in wrappers for side, patterns in sides]
+    else:
+        added = [(name, [(name + ".*", glob_pattern(name + ".*"))]) for name in wrappers]
+    wrappers = [name for name, _ in added]
+    units = units + added
     names = [name for name, _ in units]
     if len(set(names)) != len(names):
         fail("the plan names a unit twice")
     return units, wrappers
+
+
+def wrapper_kind(name):
+    """Name of a wrapper unit with its index as a wildcard, such as u_acc_*.read for u_acc_0_1.read."""
+    return re.sub(r"_\d+(_\d+)?(?=(\.\w+)?$)", "_*", name)
 
 
 def unit_of(name, units):
@@ -337,7 +372,7 @@ def main():
     started = time.time()
 
     # Read the plan and the views
-    units, wrapper_patterns, regions = read_plan(args.plan)
+    units, wrapper_plan, regions = read_plan(args.plan)
     sizes, sites = read_lefs(args.lef)
     progress(f"reading {args.def_path}")
     dbu, die, rows, components = read_def(args.def_path)
@@ -346,7 +381,7 @@ def main():
     # Take the core from the rows and the macros from their masters
     core = core_box(rows, sites, dbu)
     macros = macro_outlines(components, sizes, dbu)
-    units, wrappers = add_wrappers(units, wrapper_patterns, macros)
+    units, wrappers = add_wrappers(units, wrapper_plan, macros)
     unit_names = [name for name, _ in units]
     boxes = unit_regions(args.level, unit_names, regions, macros, core)
 
@@ -359,6 +394,9 @@ def main():
     physical = 0
     for name, master, x, y, orient in components:
         if master.startswith("fakeram"):
+            unit = unit_of(name, units)
+            if unit is not None:
+                used.add(unit)
             continue
         if PHYSICAL_ONLY.match(master):
             physical += 1
@@ -433,14 +471,14 @@ def main():
 
     # Draw the picture, wrappers coloured by their kind
     if args.picture:
-        kinds = {name: re.sub(r"_\d+(_\d+)?$", "_*", name) for name in wrappers}
+        kinds = {name: wrapper_kind(name) for name in wrappers}
         colours, legend = {}, []
         for name in unit_names:
             key = kinds.get(name, name)
             if key not in colours:
                 if key in kinds.values():
                     colours[key] = WRAPPER_PALETTE[len(set(colours) & set(kinds.values())) % len(WRAPPER_PALETTE)]
-                    label = re.sub(r"^u_|_\*$", "", key) + (" wrappers" if key.endswith("*") else " wrapper")
+                    label = re.sub(r"^u_|_\*(?=(\.\w+)?$)", "", key) + (" wrappers" if "*" in key else " wrapper")
                 else:
                     colours[key] = PALETTE[len(legend) % len(PALETTE)]
                     label = key

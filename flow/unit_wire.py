@@ -13,7 +13,7 @@ import numpy
 
 import unit_spread
 from unit_spread import (LEFT_OUT, PHYSICAL_ONLY, add_wrappers, box_text, core_box, macro_outlines, placement_flag,
-                         read_def, read_lefs, read_plan, unit_of, unit_regions)
+                         read_def, read_lefs, read_plan, unit_of, unit_regions, wrapper_kind)
 
 CLOCK_TREE = dict(LEFT_OUT)["clock tree"]
 SPARE = dict(LEFT_OUT)["spare cells"]
@@ -263,7 +263,7 @@ def vote(index, group, object_nets, net_objects, unit_count):
 
 def display_name(group, wrappers):
     """Wrappers of one kind share a row, as in the unit spread's picture."""
-    return re.sub(r"_\d+(_\d+)?$", "_*", group) if group in wrappers else group
+    return wrapper_kind(group) if group in wrappers else group
 
 
 def class_name(group, wrappers):
@@ -300,7 +300,7 @@ def main():
     started = time.time()
 
     # Read the plan, the views and the layout
-    units, wrapper_patterns, regions = read_plan(args.plan)
+    units, wrapper_plan, regions = read_plan(args.plan)
     sizes, sites = read_lefs(args.lef)
     pin_views = read_pins(args.lef)
     progress(f"reading {args.def_path}")
@@ -311,15 +311,15 @@ def main():
 
     core = core_box(rows, sites, dbu)
     macros = macro_outlines(components, sizes, dbu)
-    units, wrappers = add_wrappers(units, wrapper_patterns, macros)
+    units, wrappers = add_wrappers(units, wrapper_plan, macros)
     wrappers = set(wrappers)
     unit_names = [name for name, _ in units]
     boxes = unit_regions(args.level, unit_names, regions, macros, core)
 
     # Replace the regions of the units that the override names
     if args.override:
-        extra_units, extra_wrappers, replaced = read_plan(args.override)
-        if extra_units or extra_wrappers or any(kind != "box" for _, _, _, kind, _ in replaced):
+        extra_units, (extra_wrappers, extra_sides), replaced = read_plan(args.override)
+        if extra_units or extra_wrappers or extra_sides or any(kind != "box" for _, _, _, kind, _ in replaced):
             fail(f"{args.override} may hold region lines only")
         replaced = [region for region in replaced if region[1] == args.level]
         if not replaced:
