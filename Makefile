@@ -30,7 +30,7 @@ BUMP_TABLE     ?= $(or $(GRADE_BUMP_TABLE),flow/bumps.csv)
 BUMP_SOURCES   ?= $(or $(GRADE_BUMP_SOURCES),signoff/bumps.toml)
 SPARE_PLAN_FILE ?= $(or $(GRADE_SPARE_PLAN),flow/spare_plan.txt)
 
-.PHONY: all cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
+.PHONY: all deps cases model bench ci ci-function macro-views signoff signoff-checks eco-trial grid-doc grid-doc-bad compare-grades \
         compare-grades-bad compare-compact compare-compact-bad pin-plan slack-classes unit-spread unit-spread-bad \
         unit-picture unit-wire unit-wire-bad power-classes power-classes-bad clean
 
@@ -47,6 +47,10 @@ include checks/checks.mk
 # Generate the testbench cases from the reference model
 cases:
 	$(PYTHON) model/make_cases.py
+
+# Install the packages that the landing checks, make model and the release run use beyond the machine's tools
+deps:
+	.ci/install --release
 
 # Check the two protocol models (outside CI), or only the configurations that MODEL_CONFIGS names, with commas
 MODEL_CONFIGS ?=

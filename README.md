@@ -697,7 +697,8 @@ and `make GRADE=compact signoff` sign them off with
 | `make layout-metal-eco-bad` | shows the metal-only ECO refusing the bad change files of `tests/cases/` |
 | `make eco-trial` | runs the trial's patched synthesis and metal-only ECO on the final layout, its sign-off groups and the clock check with its new sink |
 | `make layout-check-spares` | holds the final layout to the spare plan (it ends `make layout`); `make layout-check-spares-bad` shows it failing |
-| `make model` | checks the two Murphi protocol models (outside CI; needs the Debian package rumur), or the configurations that `MODEL_CONFIGS` names |
+| `make deps` | installs the packages that the landing checks, `make model` and the release run use beyond the machine's tools (`.ci/install --release`) |
+| `make model` | checks the two Murphi protocol models (outside CI; needs the Debian package rumur, which `make deps` installs), or the configurations that `MODEL_CONFIGS` names |
 | `make cases` | writes the testbench's cases from the reference model |
 
 The sign-off configuration lists the bad inputs of the project's own checks
@@ -707,6 +708,12 @@ in the release runs, ten of them in every run and the five of the tile
 protocol model only with `--release`. The list and the line that
 each check must print are in [checks/README.rst](checks/README.rst), and the
 run in [runs/19_fault_cases.rst](runs/19_fault_cases.rst).
+
+On a new machine, run `make deps` once before a release run or
+`make model`. It runs `.ci/install --release`, which installs the Python
+package docutils, if it is missing, and the Debian package rumur with
+`apt-get` (through `sudo` unless you are root). The landing checks run
+`.ci/install` without `--release`, which installs docutils alone.
 
 `build/` may be a link to a folder of your own. Every result is rebuilt from
 the committed files. Each synthesis and layout stage runs only when the
