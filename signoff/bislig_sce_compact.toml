@@ -45,6 +45,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the layout flow after global placement"
 
+# Power at the peak workload, at most 126.0 mW with the SRAM estimates, the 1.47 GHz grade's goal (132.1 mW in run C14)
+[[goal]]
+figure = "power_mw"
+max = 126.0
+
 [power]
 mode = "func"
 workload = "test=workload"
