@@ -113,6 +113,9 @@ checks-netlist:
 # Show each check failing on a bad input
 FAULTS_DIR ?= $(CHECKS_DIR)/faults
 FAULT_CORNER ?= SS
+# The spare cluster whose loss puts cells out of reach: cluster 50 in both grades, cluster 51 in the compact
+# derivative, whose plan of release 1.6 leaves every cell in reach without cluster 50
+FAULT_SPARE_CLUSTER ?= $(if $(filter compact,$(GRADE)),51,50)
 checks-faults:
 	@missed=0; \
 	$(PYTHON) tests/faults/expect_failure.py --name "broken chain" --expect "^FAIL scan chains" -- sh -c "\
@@ -144,6 +147,6 @@ checks-faults:
 	  $(CHECKS_MAKE) check-slvt FINAL_NETLIST=$(FAULTS_DIR)/slvt.v" \
 	  || missed=$$((missed + 1)); \
 	$(PYTHON) tests/faults/expect_failure.py --name "spare reach" --expect "^FAIL spare reach: [0-9]+ logic cells" -- \
-	  $(CHECKS_MAKE) check-spare-reach SPARE_REACH_ARGS="--drop-cluster 50" || missed=$$((missed + 1)); \
+	  $(CHECKS_MAKE) check-spare-reach SPARE_REACH_ARGS="--drop-cluster $(FAULT_SPARE_CLUSTER)" || missed=$$((missed + 1)); \
 	if [ $$missed -ne 0 ]; then echo "FAIL check faults: $$missed of 7 checks did not fail as they must"; exit 1; fi; \
 	echo "PASS check faults: all 7 checks failed on their bad inputs"

@@ -164,7 +164,7 @@ needs = ["$layout/6_final.def", "$layout/6_final.v"]
 
 [[fault]]
 name = "spare_cluster_missing"
-build = "python3 tests/faults/make_fault.py edits tests/cases/spare_reach_fault.txt build/compact/layout"
+build = "python3 tests/faults/make_fault.py edits tests/cases/spare_reach_fault_compact.txt build/compact/layout"
 command = "make --no-print-directory GRADE=compact check-spare-reach"
 says = "FAIL spare reach:"
 needs = ["$layout/6_final.def"]
