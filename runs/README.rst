@@ -71,6 +71,14 @@ Qp, register port held                   final, ECO       -65.9       n/a       
 Qq, drain's control held, 127.79 mW      power (SO)       +10.5       0            +0.2        n/a       n/a    n/a           ``26_power_recovery.rst``
 Qs, regions released, 125.85 mW          sign-off (pins)  +11.0 (SO)  0            +2.5 (SO)   0         0      12,318        ``26_power_recovery.rst``
 run Qt, run R's pins, 125.63 mW          sign-off PASS    +11.0 (SO)  0            +4.1 (SO)   0         0      12,327        ``26_power_recovery.rst``
+C15, lanes held, 128.81 mW               final, ECO       -1.3        n/a          +2.0        2         0      n/a           ``27_compact_rebuild.rst``
+C16, accumulator held, 126.84 mW         final, ECO       +10.1       0            +4.2        0         0      n/a           ``27_compact_rebuild.rst``
+C17, ports at each corner, 126.83 mW     final, ECO       +10.1       0            +4.2        0         0      n/a           ``27_compact_rebuild.rst``
+C18, issue pipeline west, 127.03 mW      final, ECO       +7.3        0            +3.4        0         0      n/a           ``27_compact_rebuild.rst``
+C19, density 0.55, 127.27 mW             final, ECO       +10.7       0            +4.1        2         0      n/a           ``27_compact_rebuild.rst``
+C20, accumulator to 290 um, 127.09 mW    final, ECO       +11.0       0            +3.9        1         0      n/a           ``27_compact_rebuild.rst``
+C22, 4.86 um channels, 127.39 mW         final, ECO       +8.1        0            +2.3        0         0      n/a           ``27_compact_rebuild.rst``
+run C21, released, 126.83 mW             sign-off OPEN    +10.0 (SO)  0            +4.3 (SO)   0         0      12,458        ``27_compact_rebuild.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -78,11 +86,15 @@ parasitics. Run I failed on the crossings and record checks, and run J on
 clock slew and IR drop, as their records say. Run M and run N share every
 stage up to the routed design, and differ in the ECO's extraction and hold
 margin, and run R shares them with run N and differs in the ECO's
-constraints. Runs O to T are the 1.55 GHz grade, runs C1 to C14 the
+constraints. Runs O to T are the 1.55 GHz grade, runs C1 to C22 the
 compact derivative, and the others the 1.47 GHz grade. Rows P3 to Qs give
 sign-off's power_mw beside the flow's setup and hold after the ECO; the
 whole list of trials is in ``26_power_recovery.rst``, and run Qt is release
-1.5's layout of the 1.47 GHz grade. Run Qs passed its sign-off run, but its
+1.5's layout of the 1.47 GHz grade. Rows C15 to C22 give sign-off's
+power_mw beside the flow's setup and hold after the ECO, and run C21, built
+from C17's settings, is release 1.6's layout of the compact derivative; its
+sign-off ends OPEN on the power goal alone, which ``signoff/pending``
+lists. Run Qs passed its sign-off run, but its
 pins had followed the new placement, so ``make compare-grades`` failed. For runs C1 to C13
 overflow counts gcell edges a track over capacity at the route stage's last
 global route. Run S was signed off and released too, but its pins differed
@@ -95,9 +107,10 @@ clone with an empty build folder). ``checks_final.txt`` and
 ``release_final.txt`` and ``release_final_1550.txt`` the verdict lines of
 the release runs on run R and run T (release 1.3). ``signoff_final_compact.txt``,
 ``checks_final_compact.txt`` and ``release_final_compact.txt`` are the same
-for run C14, the compact derivative of release 1.4, ``hold_cells_1_4_compact.txt``
-counts its hold cells and ``compare_compact_1_4.txt`` compares its abstract
-with run R's. ``make_signoff_1_2.txt``
+for run C21, the compact derivative of release 1.6 (run C14's of release 1.4
+are in the history), ``hold_cells_1_6_compact.txt``
+counts its hold cells and ``compare_compact_1_6.txt`` compares its abstract
+with run Qt's (``compare_compact_1_4.txt`` compared run C14's with run R's). ``make_signoff_1_2.txt``
 and ``release_final_1_2.txt`` are release 1.2's ``make signoff`` and release
 run on run N, ``make_signoff_1_1.txt`` release 1.1's ``make signoff`` and
 ``closing_make_signoff.txt`` release 1.0's. ``hold_cells_1_0.txt`` to
