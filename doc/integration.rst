@@ -66,21 +66,21 @@ grade's. Its outline, pin places, bumps, netlist, parasitics, timing views,
 constraints, scan order, clock arrivals and power are its own:
 
 ==========================================  =============================================
-Release 1.4, SS / TT / FF where three       Compact derivative (run C14)
+Release 1.6, SS / TT / FF where three       Compact derivative (run C21)
 ==========================================  =============================================
 Outline                                     309.42 x 206.28 um (63,827.2 um2)
 Hand-off folder                             ``build/compact/handoff/``
 West pins, lowest to highest                y = 4.03 to 119.01 um
 East pins, lowest to highest                y = 90.05 to 116.19 um
 Bumps                                       24, 12 VDD and 12 VSS
-clk insertion delay                         333.9 / 253.4 / 209.1 ps
-clk skew over every sink                    30.3 / 30.0 / 29.8 ps
-Reference pin arrival, clk                  310.2 ps at SS, 192.6 ps at FF
-Reference pin arrival, reg_clk              127.8 ps at SS, 83.6 ps at FF
-clk to ``result_valid``, late               497.1 / 360.5 / 284.4 ps
-reg_clk to ``reg_ack``, late                421.4 / 297.6 / 229.2 ps
-Power at the peak workload (TT)             132.1 mW
-Static IR drop, VDD / VSS                   1.69% / 2.06%
+clk insertion delay                         335.1 / 257.4 / 214.7 ps
+clk skew over every sink                    38.3 / 37.0 / 37.0 ps
+Reference pin arrival, clk                  304.9 ps at SS, 190.9 ps at FF
+Reference pin arrival, reg_clk              53.9 ps at SS, 31.3 ps at FF
+clk to ``result_valid``, late               543.5 / 383.6 / 293.7 ps
+reg_clk to ``reg_ack``, late                219.6 / 147.0 / 107.2 ps
+Power at the peak workload (TT)             126.8 mW
+Static IR drop, VDD / VSS                   1.78% / 1.37%
 ==========================================  =============================================
 
 The derivative has 24 bumps where the 1.47 GHz grade has 28, because the
@@ -90,17 +90,16 @@ with its SW die corner 25 um west and 25 um south of a VDD bump. The clock
 pin keeps its place on the south edge, 4 um from the SW corner. The west
 pins keep their order but lie between 4 and 119 um, below the coordinate
 list, at 92.4% of their pitch in the 1.47 GHz grade, and the east pins keep
-their pitch between the accumulator rows. The hand-off SDC files' reference
-pins are ``g_lane[1].u_lane.weight_now[57]$_DFF_P_/CLK`` for clk and
-``u_reg_port.reg_rdata[11]$_DFFE_PP_/CLK`` for reg_clk. The register port's
-tree is longer here than in the grades (127.8 ps against 55.9 ps at SS), so
-``reg_ack`` and ``reg_rdata`` leave later, well within the register port's
-budget of 1.6 ns. The hand-off check ended with 63 paths within 0.1 ps of
-sign-off; the hold path from the register port's inputs was not compared in
-any of the five sessions, because sign-off lists none (at every end that
-those inputs reach, the hold register's own enable loop is the worst path),
-and the setup path from the same inputs, with the same reference pin, was
-compared.
+their pitch between the accumulator rows. Release 1.6 rebuilt the
+derivative's placement with the pins, outline and bumps unchanged: run
+C21's pins are run C14's to the database unit. The hand-off SDC files'
+reference pins are ``g_lane[1].u_lane.quad_sum[64]$_DFF_P_/CLK`` for clk
+and ``u_reg_port.hold_wdata[2]$_DFFE_PP_/CLK`` for reg_clk. The register
+port now stands beside its pins, as in the grades, so its tree is short
+(53.9 ps at SS against 127.8 ps in run C14) and ``reg_ack`` leaves
+219.6 ps after reg_clk at SS, against 421.4 ps. ``result_valid`` leaves
+later than in run C14 (543.5 against 497.1 ps at SS), within its budget. The hand-off check ended with 68 paths within 0.1 ps of
+sign-off, the register port's hold paths among them.
 
 Views
 -----
@@ -202,6 +201,26 @@ interface to the sign-off run's slack on the same path. Since the SPEF is
 sign-off's own, only the reference pin can set the two apart, by its distance
 from sign-off's mean arrival at each corner. The check fails on a difference
 over 0.1 ps that the reference pin does not explain.
+
+The layout's ECO loads the slow and the fast corner in one session, so the
+constraints count every port budget there from one register for both
+corners, where sign-off takes the register nearest the mean arrival at each
+corner. On run Qt that register lies within 0.11 ps of the mean at both
+corners for clk and reg_clk, so the budgets start from the same time as at
+sign-off. The ECO still reads the output ports up to 35 ps worse than
+sign-off at SS and 19 ps worse at FF, because the router's timer takes the
+reference register's clock path as a capture path and credits its
+reconvergence, and the input ports at most 1.6 ps better. The 1.47 GHz
+grade's power recovery therefore leaves the 1,143 cells on the ports' paths
+at their threshold voltage. From release 1.6 a level may set
+``ECO_PORT_CORNERS = slow fast``: the ECO then counts each ``-max`` budget
+from the register nearest the slow corner's mean and each ``-min`` budget
+from the one nearest the fast corner's, among those no farther from the
+other corner's mean than the single choice, and the recovery judges the
+ports' cells too. Setup at FF and hold at SS keep the other register's
+offset, since one session holds one delay a side for every corner. The
+compact derivative sets it, and both grades leave it off until their next
+rebuild.
 
 The scan chain file lists, for each of the 17 chains, its clock, its
 ``scan_in`` and ``scan_out`` ports, its length and its cells from

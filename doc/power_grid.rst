@@ -341,10 +341,14 @@ with their final DEFs. Both rails meet 3% at 1.25 times the power.
 The compact derivative
 ----------------------
 
-The compact derivative (run C14) has the same grid as the 1.47 GHz grade:
-the same straps, widths and pitches from M1 to M9, the same via rules and
-SRAM grids, and the mesh in the same phase to the bumps, since
-``flow/pdn.tcl`` lays it out from the core's corner and the bump pitch. Its
+The compact derivative (run C21 from release 1.6, run C14 before it) has the
+same grid as the 1.47 GHz grade: the same straps, widths and pitches from M1
+to M9, the same via rules and SRAM grids, and the mesh in the same phase to
+the bumps, since ``flow/pdn.tcl`` lays it out from the core's corner and the
+bump pitch. Release 1.6 narrows the accumulator's channels to 4.32 um, which
+moves its twelve SRAMs east by 2.16 um to 12.96 um a column, and the grid
+is laid again over them with its SRAM grids where the macros now stand. The
+tables below are run C21's, and the drop was signed off again on it. Its
 die is 309.42 x 206.28 um and its core runs from (3.24, 2.16) to
 (306.18, 204.12). The bump rule leaves 6 columns of 4, 24 bumps, 12 a rail;
 the column at x = 325 um, which fed the east edge of the 1.47 GHz grade
@@ -352,7 +356,7 @@ through the one M9 strap of each net inside its die, lies outside, and the
 accumulator banks and the drain take their supply from the column at
 x = 275 um.
 
-.. Printed by flow/grid_tracks.py from the final layout of run C14: bumps
+.. Printed by flow/grid_tracks.py from the final layout of run C21: bumps
 
 ====  ============  ===  ======================  ======================  ===========
 Bump  Centre (um)   Net  M9 straps, x (um)       M8 straps, y (um)       Feed points
@@ -385,45 +389,44 @@ B5_3  275.0, 175.0  VDD  267.19, 273.44, 279.69  167.19, 173.44, 179.69  9
 
 .. feed points: VDD 108, VSS 108
 
-No strap was changed. At the peak workload's power, about 16 mA a bump
-against 14 mA, the release run measured the drop below:
+No strap was changed. At the peak workload's power, about 15 mA a bump
+against 14 mA, the sign-off run of run C21 measured the drop below:
 
-.. Printed by flow/ir_map.py from the sign-off run of run C14
+.. Printed by flow/ir_map.py from the sign-off run of run C21
 
-====  ================  ================  =====================  ==============
+====  ================  ================  =====================  ================
 Rail  Worst drop        At 1.25x power    Worst pin              Place (um)
-====  ================  ================  =====================  ==============
-VDD   11.80 mV (1.69%)  14.75 mV (2.11%)  ``clkbuf_6_0__f_clk``  31.050, 74.790
-VSS   14.41 mV (2.06%)  18.01 mV (2.57%)  ``clkbuf_0_clk``       3.834, 2.160
-====  ================  ================  =====================  ==============
+====  ================  ================  =====================  ================
+VDD   12.48 mV (1.78%)  15.60 mV (2.23%)  ``clkbuf_leaf_1_clk``  95.310, 87.210
+VSS   9.59 mV (1.37%)   11.99 mV (1.71%)  ``_090923_``           172.962, 179.280
+====  ================  ================  =====================  ================
 
-Both rails meet 3% at 1.25 times the power (14.75 mV and 18.01 mV, 2.11%
-and 2.57%). The VSS worst is the clock root buffer ``clkbuf_0_clk`` at the
-west end of the first row, in the core's SW corner, 4.7 um west of the first
-VSS strap of M5. It stands in the same place in all three levels and drops
-7.6 mV in run R. Here the rows around it hold registers and gated clock
-buffers of lane 0, which global placement put in the SW corner beside the
-narrower lane region: the cells within 15 x 15 um of the corner draw about
-1.5 mA, against 30 uA in run R, where that corner holds idle compactor
-registers. The VDD worst is the branch buffer ``clkbuf_6_0__f_clk`` at the
-east end of a row in the channel between the west rows and ``u_map_1``. The
-four bumps that the derivative lacks stood at x = 325 um, over 190 um from
-both, and the SW corner has the same nearest bumps in every level.
+Both rails meet 3% at 1.25 times the power (15.60 mV and 11.99 mV, 2.23%
+and 1.71%). The lanes' column, which now holds all eight lanes between the
+weight channel and the first accumulator channel, is the broad maximum of
+both maps, 8 to 11 mV on VDD over its whole height. The VSS worst is a logic
+cell of lane 6 at the top of that column, midway between the VSS bumps B2_3
+and B4_3 and under the VDD bump B3_3. The VDD worst is a clock leaf buffer
+at the south edge of the band, in the channel of feature bank 2 beside the
+west mouth of the weight column's gap.
 
-The cause of run T's VSS hotspot, rows along the weight column fed from one
-side, is in this layout too, but with the rails the other way round: the lane
-rows start at x = 131.44 um, 1.3 um from their first VSS strap and 4.0 um
-from their first VDD strap. The clock buffers at that edge drop 6.3 mV on
-VSS and 9.4 mV on VDD (``clkbuf_leaf_150_clk`` at (132.14, 156.33)), under
-both worst pins above.
+Run C14's VSS worst, 14.41 mV (2.06%) at the clock root buffer
+``clkbuf_0_clk`` in the core's SW corner, came from lane 0's registers and
+gated clock buffers, which global placement had put in that corner beside
+the narrower lane region. With the lanes held in the centre, the corner
+holds compactor registers again, as in the grades, and the VSS drop falls to
+1.37%. The VDD drop rises from 1.69% to 1.78%, with the lanes' current
+now in one column of rows.
 
 .. image:: images/bislig_sce_compact_ir.png
    :width: 100%
 
 The share of each layer's tracks that the grid takes is the 1.47 GHz grade's
-in every region, since the straps are the same, and the regions are smaller:
+in every region, since the straps are the same, and the regions are smaller.
+The accumulator's narrower channels give M5 a larger share there, 13.0%,
+since each holds as many straps of the SRAM grids over less width:
 
-.. Printed by flow/grid_tracks.py from the final layout of run C14: tracks, bands at x = 3.24, 50.71, 130.34, 173.45, 306.18 um
+.. Printed by flow/grid_tracks.py from the final layout of run C21: tracks, bands at x = 3.24, 50.71, 130.34, 184.25, 306.18 um
 
 ======================================  ==========  ======  ======  ======  ======
 Region                                  Area (um2)  M4 (%)  M5 (%)  M6 (%)  M7 (%)
@@ -434,11 +437,11 @@ West band, rows                         4,056       1.2     9.5     15.2    11.7
 Feature and weight columns, over SRAMs  11,852      macro   10.1    17.0    12.4
 Feature and weight columns, channels    2,689       1.0     8.5     16.3    15.2
 Feature and weight columns, rows        1,544       1.2     9.9     16.5    13.7
-Lane region                             8,704       1.2     9.8     16.9    12.8
-Accumulator columns, over SRAMs         16,850      macro   10.1    16.8    12.6
-Accumulator columns, channels           5,582       1.0     9.5     16.6    14.1
-Accumulator columns, rows               4,376       1.2     9.8     16.5    13.3
-Whole core                              61,181      1.0     9.8     16.6    12.8
+Lane region                             10,885      1.2     10.0    16.9    12.9
+Accumulator columns, over SRAMs         16,850      macro   10.1    16.8    12.4
+Accumulator columns, channels           3,768       1.5     13.0    16.4    15.5
+Accumulator columns, rows               4,010       1.2     9.8     16.5    13.3
+Whole core                              61,181      1.0     10.1    16.6    12.8
 ======================================  ==========  ======  ======  ======  ======
 
 Regenerating the tables

@@ -525,7 +525,8 @@ The compact derivative is the 1.47 GHz block on a smaller outline, for the
 cost-down SoC that places six engines. It is sized at 70% starting
 utilization in place of 63%, and has a floorplan, pins, bumps and grid of its
 own. Its sign-off level is ``bislig_sce_compact`` and its settings are in
-``flow/grade_compact.mk`` and ``flow/macro_place_compact.tcl``.
+``flow/grade_compact.mk`` and ``flow/macro_place_compact.tcl``, and its units'
+rectangles in ``flow/unit_regions.txt``.
 ``make ... GRADE=compact`` builds it into ``build/compact``.
 
 =====================================  ===================================  ===================================
@@ -563,30 +564,41 @@ Bumps (VDD / VSS)          14 / 14              12 / 12
 Free core beside macros    34,990 um2           28,272 um2
 Cell density there         36% (12,450 um2)     44% (12,450 um2)
 Band between macro rows    43.44 um             32.64 um
-Lane region                49.57 um             36.61 um
+Lane region                49.57 um             49.59 um (36.61 um)
+Accumulator channels       6.48 um              4.32 um (6.48 um)
 Gap in the weight column   18.00 um             11.52 um
 =========================  ===================  ===================
 
 The free core is the core less the 32,910 um2 of macros, and the cell
 density takes the 1.47 GHz grade's final cell area, hold cells and spares
-included.
+included. The lane region runs from the weight macros to the first
+accumulator channel, weight channel included, and the figures in brackets
+are release 1.4's.
 
 Compact floorplan
 ~~~~~~~~~~~~~~~~~
 
 The data flow, the macro columns and the pin sides are those of
-`Floorplan`_. Each macro column keeps its width and the channel on its pin
-side, since the channels follow from each macro's pins (6.48 um for the
-256x128 and 256x64 macros, 11.88 um for the weight macros, see
-``flow/config.mk``). The 16.2 um that the core loses in width come out of
-the two regions that hold logic alone:
+`Floorplan`_. The feature, map and coordinate macros keep their channels of
+6.48 um and the weight macros theirs of 11.88 um, since the channels follow
+from each macro's pins (see ``flow/config.mk``). The 16.2 um that the core
+loses in width come out of the two regions that hold logic alone, and the
+accumulator's channels give part of it back to the lanes:
 
 - The rows between the coordinate list and the map banks narrow from
   14.04 um to 10.80 um. The coordinate list faces east into them and the map
   banks face west, so with the keep-outs they are two channels back to back,
   2 x 6.48 um, and no narrower.
-- The lane region, between the weight macros and the first accumulator
-  column, narrows from 49.57 um to 36.61 um.
+- The accumulator's channels narrow from 6.48 um to 4.32 um
+  (``MACRO_CHANNEL_ACC``). Each leaves a strip of 2.16 um between the
+  keep-outs for the bank's 138 write registers and their drivers, one to a
+  row, and the six of them give the lanes 12.96 um back.
+- The lanes get 36.46 um of rows, from the weight SRAMs' register regions
+  at x = 143.30 um to x = 179.76 um, beside the first accumulator channel.
+  The eight
+  lanes with the logic between their registers take about 6,000 um2, 76% of
+  the 1.47 GHz grade's lane region, and release 1.4's 24.73 um of rows would
+  have had to hold them at 120%.
 
 The two macro rows take 168 um of the 201.96 um core, and the band between
 them narrows from 43.44 um to 32.64 um (from 41.04 um to 30.24 um of rows).
@@ -595,19 +607,28 @@ the lanes exchange with the west crosses that column, so the weight macros
 are stacked without a gap, which leaves 11.52 um between the two stacks, at
 the height of the band. Macros back to back keep 1.08 um between them.
 
-Three kinds of logic are kept in place, because global placement put them
-far from where the data flow has them (see the run record "The compact
-derivative"):
+The units stand as `Placement`_ gives them, with two departures that
+follow from its floorplan: the accumulator's issue pipeline stands in the
+band east of the lanes, beside the accumulator, where the block draws
+0.2 mW less than with the pipeline in the band west (runs C16 and C18, and
+``make GRADE=compact unit-wire`` gives the same sign), and the loader's
+previous beat stands beside the weight column on its west side, since the
+gap between the weight stacks is kept free. Five units are
+held in regions in global placement (``UNIT_REGIONS`` in
+``flow/grade_compact.mk``) and released before the tree: the lanes, the
+register port with the configuration registers and the reset synchronizers,
+the drain's control at the east end of the band, the pair issue with the
+fetches in the band west, and the accumulator with its issue pipeline and
+its banks' read registers in the band east. Placed freely, about a tenth of
+the accumulator went west of the weight column (run C15). Two more kinds of
+logic are kept in place (see the run records "The compact derivative" and
+"The compact derivative on the data-flow placement"):
 
 - Each weight SRAM's write registers, read registers and the inverters and
   buffers between them and its pins stand in a region of the weight channel
   on the SRAM's pin side, beside the channel's free strip. Placed freely,
   they went west of the weight column, and about 1,000 wires to each SRAM
   crossed the column.
-- The drain's control registers stand in a region of the band at the east
-  edge, beside the result registers, where `Placement`_ puts the drain. Placed
-  freely, they went to the west, and the enable of the drain's data gate
-  crossed the die twice.
 - The gap between the weight stacks and the first 4.32 um on each side of it
   take no cells in global placement, so that its tracks serve the wires that
   cross the column.
@@ -623,7 +644,9 @@ M6 straps (0.288 um of each 2.7 um) are taken off, about 3,260 tracks in
 all, against about 3,670 in the 1.47 GHz grade. With the weight SRAMs'
 registers on their pin side, 1,574 nets cross the column in the placement of
 run C13, about half of that capacity, against 1,879 with the registers placed
-freely (run C9) and 1,085 in run R. The other loads on the band are the 384-bit read-modify-write
+freely (run C9) and 1,085 in run R. Counted from the final DEF's components,
+1,320 nets have cells on both sides of the column in run C14, and 816 in
+run C21, whose lanes all stand east of it. The other loads on the band are the 384-bit read-modify-write
 between each accumulator bank and the lane adders, the 2,048-bit weight
 reload from the weight channel into the lanes, and the 128-bit feature
 broadcast, which now share a quarter fewer tracks along the band. The global
@@ -671,6 +694,12 @@ insertion delay and skew over every leaf sink of clk, the SLVT share, the
 hold cells, static IR at the peak workload's power, the spare reach,
 signals on M1 to M7, the function, scan, known-state and equivalence checks,
 the pair rate and the outline, whose die area may be at most 63,830 um2.
+From release 1.6 the derivative's power at the peak workload is held to the
+1.47 GHz grade's goal of 126.0 mW, with the same levers: the tree's leaves,
+the threshold-voltage recovery behind the ECO, and the placement. Its ECO
+counts the ports' budgets from each corner's own register
+(``ECO_PORT_CORNERS``), so the recovery judges the cells on the ports' paths
+too.
 
 Floorplan
 ---------
@@ -793,8 +822,9 @@ that each costs at the peak workload's activity (``make unit-wire``):
   only the weight write registers, so it stands beside the weight column. In
   the west band its 128 outputs would cross the centre west to the weights.
 
-The 1.55 GHz grade and the compact derivative keep their own placements, with
-the departures that the README lists.
+From release 1.6 the compact derivative follows this table too, with the
+departures that `Compact floorplan`_ derives. The 1.55 GHz grade keeps its
+own placement, with the departures that the README lists.
 
 The macro pins are all on M4 along one vertical edge, the west edge in R0.
 Macros are therefore placed R0 or MY only, with their pins toward their logic
@@ -841,7 +871,10 @@ slew of 55 ps (``CTS_LEAF_ARGS``), where the tree builder's default of
 1,294 in run R and draws 9.0 mW against 11.3 mW, with 360.3 ps of insertion
 delay and 41.2 ps of skew at SS over every sink (run R: 345.7 and 30.1 ps).
 The slower edge costs each register's clock pin about 3% more energy. The
-1.55 GHz grade and the compact derivative keep the default leaves.
+1.55 GHz grade keeps the default leaves, and the compact derivative takes the
+1.47 GHz grade's from release 1.6: run C21's tree has 957 buffers against
+1,077 in run C14 and draws 8.8 mW against 10.6 mW, with 335.1 ps of
+insertion delay and 38.3 ps of skew at SS over every sink.
 
 Spare cells
 -----------
