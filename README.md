@@ -16,7 +16,203 @@ places, bumps and grid.
 
 ![Standard cells of run Qt coloured by unit, with the planned regions of the lanes, the issue pipeline, the drain and the drain's control outlined (make unit-picture)](doc/images/bislig_sce_units.png)
 
-![Routed layout of run C14, the compact derivative, drawn the same way; the grey boxes are the regions of the weight SRAMs' registers and of the drain's control](doc/images/bislig_sce_compact_layout.png)
+![Routed layout of run C21, the compact derivative of release 1.6, drawn the same way; the grey boxes are the regions of the weight SRAMs' registers](doc/images/bislig_sce_compact_layout.png)
+
+![Standard cells of run C21 coloured by unit, with the regions of lane 0, the register port, the drain's control and the issue pipeline outlined (make GRADE=compact unit-picture)](doc/images/bislig_sce_compact_units.png)
+
+## Release 1.6
+
+Release 1.6 rebuilds the compact derivative (level `bislig_sce_compact`) on
+the data-flow placement of the specification, with the 1.47 GHz grade's
+power levers and a spare plan of its own: run C21 draws **126.83 mW** at
+the peak workload at TT, against 132.08 mW in run C14 and the goal of
+126.0 mW, now a `[[goal]]` on `power_mw` in
+`signoff/bislig_sce_compact.toml`. **The goal is not met, by 0.83 mW**, and
+`power_mw` of the derivative is the one row in `signoff/pending`, so its
+sign-off and release runs end OPEN on that row. Every other target holds.
+The RTL (frozen at 548d82c), outline, pins, bumps, grid straps and mesh,
+spare mix, scan plan, modes, clocks, corners, derates, constraints, port
+budgets, workload, SRAM estimates and power corner are unchanged. Run C21
+is built by `make GRADE=compact layout` from commit 9057fe1 and every later
+commit up to the release. The two grades stay as released: at 9057fe1 a
+fresh clone rebuilt run Qt's final DEF (sha256 7c80f1a014599146) and run
+T's (3f716dc7fafd8e13) byte for byte.
+
+- `make GRADE=compact signoff THREADS=8 SIGNOFF_CORES=6
+  SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder built
+  run C21's final DEF (sha256 53ff1dd9063db6a1, the same as the working
+  build) from 9057fe1 and, signed off at eaab821, ended `SIGNOFF OPEN
+  bislig_sce_compact (not signed off): 28 passed; open: goals; not
+  applicable: frozen, antenna, rebuilt, levels, record`, with `goals 2 of 3
+  items passed` (power_mw 126.83, pending) and `faults 10 of 10 items
+  passed`, and every one of the project's own checks passed
+  ([runs/signoff_final_compact.txt](runs/signoff_final_compact.txt),
+  [runs/checks_final_compact.txt](runs/checks_final_compact.txt)). Its rows
+  replace run C14's in `runs/signoff.csv` (commit eaab821). The first such
+  run, at 9057fe1, failed one fault: with the new spare plan, dropping
+  cluster 50 left every cell in reach, so the derivative's fault now drops
+  cluster 51 (commit 8d6fe80).
+- The release run, `signoff run signoff/bislig_sce_compact.toml -j 6
+  --release` in that clone at eaab821, ended `SIGNOFF FAIL
+  bislig_sce_compact (not signed off): 29 passed; failed: goals; not
+  applicable: frozen, antenna, rebuilt, levels`, with `faults 15 of 15
+  items passed` and `record 22 of 22 items passed`
+  ([runs/release_final_compact.txt](runs/release_final_compact.txt)). The
+  release bars allow nothing open, so the pending power row fails there
+  instead of standing open; it is the only item that failed.
+- `make GRADE=compact handoff` on that sign-off run wrote and read back
+  every view into `build/compact/handoff/`, and its constraint check ended
+  `68 paths agree with sign-off within 0.1 ps once the reference pin is
+  counted`.
+- `make compare-compact` on run Qt's abstract and run C21's: `PASS smaller
+  outline; 385 pins with the same names, directions, uses and layers, the
+  signal pins with the same shape sizes on the same edges in the same order`
+  ([runs/compare_compact_1_6.txt](runs/compare_compact_1_6.txt)); the PINS
+  section of run C21's final DEF equals run C14's byte for byte.
+- `make GRADE=compact unit-spread UNIT_ARGS=--check` on run C21 passes for
+  the lanes, the register port, the configuration registers, the reset
+  synchronizers, the drain's control, the issue pipeline and the pair issue,
+  and fails on six wrapper sides listed under What is open.
+
+What changed in the derivative ([flow/grade_compact.mk](flow/grade_compact.mk),
+the run record [runs/27_compact_rebuild.rst](runs/27_compact_rebuild.rst)):
+
+- The eight lanes with the logic between their registers take about
+  6,000 um2, which release 1.4's 24.73 um of rows between the weight channel
+  and the accumulator could hold only at 120%. The accumulator's channels
+  narrow from 6.48 to 4.32 um (`MACRO_CHANNEL_ACC`), a 2.16 um strip for
+  each bank's write registers, and the lanes get 36.46 um of rows. The
+  accumulator's twelve SRAMs move east, and the grid is laid and signed off
+  again over them.
+- The lanes, the register port with the configuration registers and reset
+  synchronizers, the drain's control, the pair issue with the fetches, and
+  the accumulator with its issue pipeline and its banks' read registers are
+  held in regions in global placement and released before the tree. The
+  issue pipeline stands beside the accumulator, east of the lanes, where the
+  block draws 0.2 mW less than with it in the band west (runs C16 and C18);
+  that is the derivative's one departure from the 1.47 GHz grade's table.
+- The tree's leaves of release 1.5 (32 registers at 55 ps), the
+  threshold-voltage recovery behind the ECO with 11 ps of setup kept, and
+  the ECO's setup margin of 10 ps.
+- The ECO counts the ports' budgets from each corner's own register
+  (`ECO_PORT_CORNERS = slow fast`, J3 below), so the recovery judges the
+  cells on the ports' paths too.
+- The spare plan is derived from run C15's floorplan and placement:
+  61 clusters of the unchanged mix.
+
+| Power at the peak workload, TT (mW) | Run C14 | Run C21 |
+| --- | --- | --- |
+| Flip-flops (18,184) | 29.94 | 28.16 |
+| Clock tree buffers | 10.60 (1,077 cells) | 8.82 (957) |
+| Clock gates | 0.22 | 0.22 |
+| Inverters on a flip-flop's QN | 2.28 (8,105) | 2.45 (8,131) |
+| Hold cells | 1.90 (5,126) | 1.70 (4,670) |
+| Repair buffers | 4.44 (3,218) | 3.26 (3,185) |
+| Other logic | 22.28 | 21.79 |
+| SRAM pins / SRAM estimates | 1.92 / 58.50 | 1.93 / 58.50 |
+| All (internal, switching, leakage) | 132.08 (39.54, 33.83, 0.20) | 126.83 (35.95, 32.32, 0.07) |
+| Eight lanes / accumulator with its banks' wrappers / clock tree | 38.5 / 16.7 / 10.6 | 34.9 / 16.7 / 8.8 |
+
+Both tables come from `make GRADE=compact power-classes` on each layout's
+sign-off power check, and the run record holds the trials (C15 to C22,
+failed ones too). Against run Qt of the 1.47 GHz grade (125.63 mW) the
+derivative draws 1.2 mW more, nearly all of it switched wire (11.19 against
+10.01 mW by `make unit-wire`), on the accumulator's write side and in its
+logic, which the 4.32 um channels and the 32.64 um band spread out. The
+inverters on the flip-flops' QN were not touched: the registers keep the
+RTL's polarity so that sign-off's equivalence check pairs each with the RTL,
+and most of their power is the switching of the nets that they drive.
+
+### The three levels
+
+| Figure (sign-off runs) | 1.47 GHz grade (run Qt, release 1.5) | 1.55 GHz grade (run T) | Compact derivative, release 1.6 (run C21) | Compact derivative, release 1.4 (run C14) |
+| --- | --- | --- | --- | --- |
+| Core clock in func | 0.680 ns | 0.645 ns | 0.680 ns | 0.680 ns |
+| Outline | 325.62 x 217.08 um | 325.62 x 217.08 um | 309.42 x 206.28 um | 309.42 x 206.28 um |
+| Die area | 70,685.6 um2 | 70,685.6 um2 | 63,827.2 um2 (limit 63,830) | 63,827.2 um2 |
+| Utilization, starting / routed | 62.89% / 67.2% | 62.89% / 66.7% | 69.79% / 74.8% | 69.79% / 74.2% |
+| Accumulator channels | 6.48 um | 6.48 um | 4.32 um | 6.48 um |
+| Cells as placed | 73,012 | 73,362 | 74,500 | 74,280 |
+| SLVT share | 4.3% (3,172 cells) | 21.1% (15,453 cells) | 4.7% (3,494 cells; limit 28%) | 19.1% (14,198 cells) |
+| Standard-cell area | 12,327 um2 | 12,410 um2 | 12,458 um2 | 12,502 um2 |
+| Hold cells | 4,436 (364.7 um2) | 3,752 (293.9 um2) | 4,670 (392.0 um2; limit 6,300) | 5,126 (423.3 um2) |
+| Wire length | 879,410 um | 915,296 um | 950,976 um | 963,668 um |
+| Nets across the weight column | | | 816 | 1,320 |
+| Power at the peak workload (TT) | 125.63 mW | 139.0 mW | **126.83 mW (goal 126.0, open)** | 132.1 mW |
+| Static IR drop, VDD | 1.76% (12.3 mV) | 1.55% (10.8 mV) | 1.78% (12.5 mV; 2.23% at 1.25 times) | 1.69% (11.8 mV) |
+| Static IR drop, VSS | 1.38% (9.6 mV) | 1.72% (12.1 mV) | 1.37% (9.6 mV; 1.71% at 1.25 times) | 2.06% (14.4 mV) |
+| Setup slack, SS / TT / FF | +11.0 / +124.2 / +177.7 ps | +18.2 / +120.1 / +159.3 ps | +10.0 / +102.7 / +153.3 ps (aim +10 at SS) | +23.5 / +140.3 / +186.7 ps |
+| Hold slack, SS / TT / FF | +13.6 / +8.8 / +4.1 ps | +14.8 / +10.3 / +2.7 ps | +23.2 / +14.7 / +4.3 ps | +15.8 / +8.5 / +2.7 ps |
+| clk insertion delay over every sink, SS / TT / FF | 360.3 / 269.8 / 225.1 ps | 343.9 / 263.0 / 217.9 ps | 335.1 / 257.4 / 214.7 ps (limit 380) | 333.9 / 253.4 / 209.1 ps |
+| clk skew over every sink, SS / TT / FF | 41.2 / 30.2 / 30.6 ps | 27.5 / 27.2 / 27.0 ps | 38.3 / 37.0 / 37.0 ps (limit 60) | 30.3 / 30.0 / 29.8 ps |
+| Mean reg_clk arrival, SS / FF | 58.6 / 34.6 ps | | 53.9 / 31.3 ps | 127.8 / 83.6 ps (reference pin) |
+| Worst distance to a spare flip-flop / spare gate | 22.4 / 21.7 um | 22.5 / 21.7 um | 24.7 / 24.6 um (limits 40 / 30) | 21.5 / 22.3 um |
+| Global-route usage, M4 / M5 / M6 / M7 | 22.6 / 16.4 / 22.3 / 22.1% | 23.2 / 16.8 / 23.5 / 20.2% | 26.5 / 19.3 / 28.5 / 23.3% | 29.0 / 19.0 / 29.4 / 22.4% |
+| Gcell edges over capacity / die over what detailed routing can fill | 0 / 0.7% | 0 / 0.0% | 0 / 1.0% | 0 / 1.5% |
+| Pair rate (cycles / pairs x 2) | 1.006 | 1.006 | 1.006 | 1.006 |
+
+The slack is the worst of func and scan_shift at each corner, from each
+level's `make signoff` on a fresh clone; the global-route figures are the
+route stage's last global route, and the nets across the weight column
+(x = 97.09 to 130.34 um) are those with cells on both sides of it in the
+final DEF. The derivative's reg_clk tree is now the grades' small tree
+beside the register port's pins, where run C14's reached it 175 um away.
+Coverage, mutants, scan shift (17 chains), known state, equivalence, the rtl
+check, the port budgets and signals on M1 to M7 pass in every level.
+
+Where the units stand, by `make GRADE=compact unit-spread` on each final
+DEF (cell centres; the last column against run C21's plan in
+`flow/unit_regions.txt`). `UNIT_ARGS=--check` on run C21 passes for every
+unit in this table and fails on six others, listed under What is open:
+
+| Unit (cells) | Run C14, x p10 / median / p90 (um) | Run C21, x p10 / median / p90 (um) | Run C21, in its region |
+| --- | --- | --- | --- |
+| `lane_0` (872) | 11.8 / 69.3 / 149.0 | 144.2 / 150.7 / 159.2 | 100.0% |
+| `lane_1` (872) | 144.2 / 155.7 / 165.5 | 161.0 / 167.7 / 177.2 | 99.9% |
+| `lane_2` (872) | 11.0 / 35.6 / 81.0 | 146.6 / 163.1 / 175.7 | 100.0% |
+| `lane_3` (872) | 144.2 / 151.7 / 163.9 | 144.7 / 155.5 / 171.1 | 100.0% |
+| `lane_4` (872) | 144.5 / 158.0 / 170.3 | 146.2 / 163.5 / 175.4 | 100.0% |
+| `lane_5` (872) | 12.4 / 41.7 / 76.2 | 145.5 / 160.3 / 173.9 | 99.9% |
+| `lane_6` (872) | 146.5 / 157.3 / 165.6 | 162.2 / 168.8 / 177.6 | 99.7% |
+| `lane_7` (872) | 71.4 / 95.2 / 153.0 | 144.3 / 150.6 / 159.6 | 100.0% |
+| `reg_port` (137) | 177.4 / 179.5 / 183.4 | 4.8 / 7.6 / 13.6 | 100.0% |
+| `csr` (112) | 181.4 / 184.7 / 188.9 | 9.1 / 18.1 / 24.6 | 100.0% |
+| `reset_sync` (8) | 8.3 / 88.6 / 185.1 | 8.6 / 9.9 / 22.5 | 100.0% |
+| `drain_control` (48) | 262.7 / 297.9 / 298.3 | 262.9 / 265.8 / 272.1 | 100.0% |
+| `issue_pipeline` (135) | 20.3 / 167.4 / 186.0 | 182.1 / 184.5 / 187.4 | 100.0% |
+| `pair_issue` (10) | 19.2 / 24.5 / 41.5 | 63.2 / 68.7 / 70.6 | 100.0% |
+| `accumulator` (791) | 191.8 / 214.2 / 251.5 | 190.8 / 217.1 / 255.5 | 100.0% |
+
+Findings of the review of release 1.5:
+
+- J1: `make deps` runs `.ci/install --release`, which installs the Debian
+  package rumur that `make model` and the release run's five tile-protocol
+  faults need, and docutils; the landing checks run `.ci/install` for
+  docutils alone. See Building.
+- J2: the table was wrong. A wrapper's read registers take the SRAM's output
+  with 283 to 386 ps of setup slack at SS in run Qt, while their paths into
+  the accumulate loop and the lanes are the block's critical ones (11.1 and
+  11.5 ps), and clamped into the channel the accumulator banks' read
+  registers would lose about 290 ps. The plan (`flow/unit_regions.txt`,
+  every level) and the specification's placement table now put each
+  wrapper's write side in its channel and its read side beside the logic it
+  feeds, and the loader's previous beat beside the weight column. Run Qt
+  then fails `make unit-spread UNIT_ARGS=--check` on 6 of 72 units, the
+  write sides of the four weight banks, the coordinate list and map bank 1,
+  listed for its next rebuild; the derivative (run C21) on 6, listed below.
+- J3: on run Qt the ECO's single reference register lies within 0.11 ps of
+  the mean arrival at both corners for clk and reg_clk, so it is not what
+  sets the ECO's port timing apart from sign-off's. The router's timer
+  credits the reference register's clock path, and reads output ports up to
+  35 ps worse than sign-off (safe) and input ports up to 1.6 ps better.
+  `ECO_PORT_CORNERS`, which both grades leave off until their next rebuild,
+  makes the ECO count each `-max` budget from the slow corner's register and
+  each `-min` budget from the fast corner's, and the recovery then judges the
+  ports' cells; setup at FF and hold at SS keep the other register's offset,
+  since one session holds one delay a side for every corner. The
+  derivative sets it. The grades keep the exclusion of their 1,143 port
+  cells; with the setting on, a trial ECO on run Qt reached the same setup
+  (+11.05 ps at sign-off) and 4.97 ps of hold at FF.
 
 ## Release 1.5
 
@@ -150,8 +346,8 @@ Findings of the review of release 1.4:
   [doc/images/bislig_sce_compact_units.png](doc/images/bislig_sce_compact_units.png),
   show their departures, listed under What is open.
 - H2: the compact derivative's register port and configuration registers
-  are not moved in this release, which does not rebuild it; see What is
-  open.
+  were not moved in release 1.5, which did not rebuild it; release 1.6
+  holds them beside their pins.
 
 ### The three levels
 
@@ -530,10 +726,28 @@ them, and what it takes from each grade.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. Release 1.5 replaces the 1.47 GHz
-grade's layout (run Qt), and the 1.55 GHz grade and the compact derivative
-stay as released in 1.3 and 1.4. These limits of the evidence remain:
+`signoff/pending` holds one row, the compact derivative's power goal: run
+C21 draws 126.83 mW at the peak workload against 126.0 mW. Its sign-off and
+release runs end OPEN on that row alone. Release 1.6 replaces the
+derivative's layout (run C21); the 1.47 GHz grade (run Qt, release 1.5) and
+the 1.55 GHz grade (run T, release 1.3) stay as released. These limits of
+the evidence remain:
 
+- The derivative's power: against run Qt it draws 1.2 mW more, nearly all
+  switched wire on the accumulator's write side and in its logic, which the
+  4.32 um channels and the 32.64 um band spread out. Wider channels (run
+  C22) left the lanes too dense, a wider accumulator region (C20), a higher
+  density (C19) and the issue pipeline in the band west (C18) all drew
+  more. Meeting the goal likely needs a floorplan that gives the band or the
+  channels room without taking it from the lanes.
+- `make unit-spread UNIT_ARGS=--check` fails on run C21 on six units: the
+  write sides of the coordinate list (62% in its channel), of feature banks
+  0, 2 and 3 (34%, 30% and 73%) and of map bank 2 (54%), and map bank 2's
+  read side (55% in the west band). They are not held in regions. On run Qt
+  it fails on the write sides of the four weight banks (10 to 22%), of the
+  coordinate list (25%) and of map bank 1 (73%), whose inputs have 12.9 to
+  15.9 ps of setup slack, so those paths need mending before the sides are
+  held; on run T on 19 units (below).
 - Run Qt meets the power goal by 0.37 mW (125.63 against 126.0 mW). Any
   change that moves its layout must be judged by sign-off's power check
   again; the flow's own power report read run R's cells 18% low.
@@ -542,53 +756,34 @@ stay as released in 1.3 and 1.4. These limits of the evidence remain:
   380 and 60 ps. Its VDD drop is 1.76% (run R 1.55%), with both rails' worst
   pins leaf buffers in or beside the lane column, and 0.7% of the die is
   over what detailed routing can fill at the last global route (0.2%).
-- The ECO's session takes one reference pin for both corners, where
-  sign-off takes one at each. On run Qs it read an output path 13 ps better
-  than sign-off, so the power recovery leaves the ports' paths alone; the
-  ECO's own repair still reads them in that one session. `make
-  layout-correlation` on run Qt passes: the flow reads no worst hold end
-  more than 1.67 ps better than sign-off (run R: 0.81 ps), under the ECO's
-  margin of 2.5 ps ([runs/correlation_1_5.txt](runs/correlation_1_5.txt)).
-- `make unit-spread UNIT_ARGS=--check` on run Qt fails on 21 of 46 units:
-  the loader, whose beat registers stand by every SRAM that it writes, and
-  20 SRAM wrappers, with 41% to 64% of their registers in the channel on the
-  macro's pin side that the plan gives them. The rest stand in the band
-  between the macro rows or west of the weight column, as in run R.
-- H1 in the 1.55 GHz grade (run T, from `make GRADE=1550 unit-spread`, x of
-  each unit's cells, 10th percentile / median / 90th percentile in um):
-  lane 3 at 44.7 / 60.6 / 83.3, lane 4 and lane 5 with 38% and 41% of their
-  cells in the centre (medians 161.9 and 195.7), lanes 0 and 6 with their
-  10th percentiles at 75.1 and 95.7, and the drain's control at 27.0 / 31.8 /
-  34.7, in the west band 290 um from the result port. The issue pipeline
-  stands at 30.1, as in run Qt.
-- H1 in the compact derivative (run C14): lanes 0, 2 and 5 with medians at
-  69.3, 35.6 and 41.7 um and lane 7 at 95.2, west of its weight macros
-  (x = 97.1 to 130.3 um); the issue pipeline spread from 20.3 to 186.0.
-- H2 in the compact derivative: `u_reg_port` (137 cells) has its median at
-  x = 179.5 um and `u_csr` (112 cells) at 184.7 um (cell centres, by `make
-  GRADE=compact unit-spread`), about 175 um from their pins on the west
-  edge, and reg_clk's tree is 127.8 ps at SS against 55.9 ps in run R. It
-  meets the register port's budget. The release that next rebuilds the
-  derivative or the 1.55 GHz grade should hold these units as run Qt does.
-
-- The compact derivative's band and weight column are fuller than the base's:
-  1.5% of the die is over what detailed routing can fill at its last global
-  route (0.2% in run R), M6 is 29.4% used (23.8%), and 1,574 nets cross the
-  weight column (1,085). Its last global route has no edge over capacity,
-  but runs C5 to C12 ended with one to seven, each in another place, so a
-  small change to its placement may bring one back. The target density of
-  0.50 stays in its settings from run C9, where it did not help on its own;
-  the weight registers' regions, found last, were not tried without it.
-- The derivative's VSS drop, 2.06% (14.4 mV) at the clock root buffer in the SW corner, has the least margin of its figures
-  against the 2.4% limit. Its spare plan comes from the floorplan of run C11
-  and the placement of run C9, not run C14's own, and its reach was measured
-  on run C14. It has no metal-only ECO trial of its own, and its ECO now
-  buffers any input port that its repairs left bare (reg_rst_n in run C13).
-- The derivative's hand-off check compares 63 paths; the hold path from the
-  register port's inputs is not compared in any of its five sessions,
-  because sign-off lists none (the hold registers' own enable loops are the
-  worst path at every end that those inputs reach). The setup path from the
-  same inputs, with the same reference pin, is compared.
+- Both grades' ECOs leave `ECO_PORT_CORNERS` off and keep the 1,143 port
+  cells of run Qt out of the recovery, until their next rebuild. With the
+  setting, the router's timer still reads output ports up to 35 ps worse
+  than sign-off and input ports up to 1.6 ps better (run Qt), and setup at
+  FF and hold at SS keep one corner's reference register for the other.
+  `make layout-correlation` on run Qt passes: the flow reads no worst hold
+  end more than 1.67 ps better than sign-off (run R: 0.81 ps), under the
+  ECO's margin of 2.5 ps ([runs/correlation_1_5.txt](runs/correlation_1_5.txt)).
+  It was not run on run C21.
+- The 1.55 GHz grade (run T) against the corrected plan: 19 of 72 units
+  flagged, the drain's control (x = 27.0 / 31.8 / 34.7 um, in the west band
+  290 um from the result port), the issue pipeline (30.1), lanes 3, 4 and 5
+  (lane 3 at 44.7 / 60.6 / 83.3), the fetches and the pair issue, and the
+  write sides of the coordinate list, feature bank 3, map bank 0 and the
+  four weight banks, with the weight banks' read sides spread west of their
+  column. The release that next rebuilds it should hold these units as run
+  Qt and run C21 do.
+- The derivative's band is still full: 1.0% of the die is over what
+  detailed routing can fill at its last global route (run Qt 0.7%), with M4
+  and M6 at 26.5% and 28.5%. Trials C15, C19 and C20 ended with one or two
+  edges over, so a small change to its placement may bring one back.
+- The derivative's VDD drop, 1.78% (12.5 mV) at a clock leaf buffer at
+  the band's south edge by the weight column's gap, is now its least margin
+  against 2.4%; the VSS drop fell from 2.06% to 1.37%. Its spare reach was
+  measured on run C21 (24.7 and 24.6 um against 40 and 30 um). It has no
+  metal-only ECO trial of its own.
+- `make layout-correlation` was not run on run C21; its ECO's port timing
+  with `ECO_PORT_CORNERS` was compared with sign-off only on run Qt.
 
 - Power and IR drop rest on the specification's SRAM power estimates (scaled
   by 1.55 / 1.47 for the fast grade) and on the typical-only SRAM views, so
@@ -633,8 +828,9 @@ stay as released in 1.3 and 1.4. These limits of the evidence remain:
   check and of the slack correlation, and the two faulty configurations of
   the accumulate loop model, are not listed as faults
   ([checks/README.rst](checks/README.rst) gives the reasons).
-- The commits of releases 1.2 to 1.4 were not built again for this
-  release; run R was rebuilt at 83cf2b6, and runs T and C14 at 9e33ccd.
+- The commits of releases 1.2 to 1.5 were not built again for this
+  release; runs Qt and T were rebuilt at 9057fe1, and run C14 at 9e33ccd in
+  release 1.5.
 
 The run records in [runs/](runs/README.rst) give the deciding runs, and the
 specification in [doc/](doc/specification.rst) derives the main sizes and
