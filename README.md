@@ -29,7 +29,8 @@ the peak workload at TT, against 132.08 mW in run C14 and the goal of
 126.0 mW, now a `[[goal]]` on `power_mw` in
 `signoff/bislig_sce_compact.toml`. **The goal is not met, by 0.83 mW**, and
 `power_mw` of the derivative is the one row in `signoff/pending`, so its
-sign-off and release runs end OPEN on that row. Every other target holds.
+sign-off run ends OPEN on that row, and its release run, whose bars allow
+nothing open, FAIL on it alone. Every other target holds.
 The RTL (frozen at 548d82c), outline, pins, bumps, grid straps and mesh,
 spare mix, scan plan, modes, clocks, corners, derates, constraints, port
 budgets, workload, SRAM estimates and power corner are unchanged. Run C21
@@ -113,7 +114,7 @@ the run record [runs/27_compact_rebuild.rst](runs/27_compact_rebuild.rst)):
 | All (internal, switching, leakage) | 132.08 (39.54, 33.83, 0.20) | 126.83 (35.95, 32.32, 0.07) |
 | Eight lanes / accumulator with its banks' wrappers / clock tree | 38.5 / 16.7 / 10.6 | 34.9 / 16.7 / 8.8 |
 
-Both tables come from `make GRADE=compact power-classes` on each layout's
+The table comes from `make GRADE=compact power-classes` on each layout's
 sign-off power check, and the run record holds the trials (C15 to C22,
 failed ones too). Against run Qt of the 1.47 GHz grade (125.63 mW) the
 derivative draws 1.2 mW more, nearly all of it switched wire (11.19 against
