@@ -59,7 +59,8 @@ export UNIT_REGIONS             = lanes {g_lane*} {143.30 2.16 179.76 204.12} \
 # at the last global routes of runs C7 and C8 (0.2% in run R), in the band and along the weight SRAMs' pin edges,
 # and each run kept one or two gcell edges a track over, each in another place. The cells take 44% of the free core
 # here, so a target of 0.50 still leaves room. In run C9 it left that share at 3.8% and one edge over, so it was not
-# the cure, but runs C11 and C13 were built with it and keep it.
+# the cure, but runs C11 and C13 were built with it and keep it. With the units held (run C19, with no setup margin
+# behind the tree as well), 0.55 left two edges over in the band and drew 0.2 mW more.
 export PLACE_DENSITY = 0.50
 
 # Pins
