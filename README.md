@@ -848,7 +848,7 @@ synthesis, the layout from the netlist through detailed routing to the final
 views with the floorplan and flow checks, the equivalence of the final
 netlist to the RTL, and the early sign-off run on the placed design, all of
 the 1.47 GHz grade. It ends with a line that counts the passed and failed
-steps. The landing checks (`.ci/run`) on a clean clone of commit ed13481
+steps. The landing checks (`.ci/run`) on a clean clone of commit fed7939
 with an empty home folder printed `6 passed, 0 failed` in 25 minutes, and
 rebuilt run Qt's final DEF (sha256 7c80f1a014599146) on the way. Other
 targets:
