@@ -45,7 +45,7 @@ export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macro_place_units.tcl
 export MACRO_PLACEMENT_BASE_TCL = $(FLOW_DIR)/macro_place_compact.tcl
 export MACRO_COLUMNS_TCL        = $(FLOW_DIR)/macro_place.tcl
 export UNIT_REGIONS             = lanes {g_lane*} {143.30 2.16 179.76 204.12} \
-                                   register_port {u_reg_port.* u_csr.* u_core_reset.* u_core_reg_reset.* u_reg_reset.* \
+                                   register_port {u_reg_port.* u_csr.* u_core_reset.* u_reg_reset.* \
                                    u_reg_core_reset.*} {3.24 88.56 30.00 117.36} \
                                    drain_control {u_drain.active* u_drain.voxels_left* u_drain.reads_left* \
                                    u_drain.wait_count* u_drain.acc_addr* u_drain.read_voxel* u_drain.acc_ce*} \
@@ -80,7 +80,7 @@ export CLOCK_GATE_VT = L
 
 # Timing repair
 # Run C5 ended at +8.8 ps of setup slack at SS, under the aim of 10 ps. Setup is repaired to 5 ps beyond the
-# uncertainty behind the tree, the global routes and in the ECO, as for the 1.55 GHz grade.
+# uncertainty behind the tree and the global routes, as for the 1.55 GHz grade, and to 10 ps, the aim, in the ECO.
 export SETUP_SLACK_MARGIN     = 5
 export ECO_SETUP_SLACK_MARGIN = 10
 
