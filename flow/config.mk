@@ -62,7 +62,7 @@ export MACRO_PLACEMENT_BASE_TCL = $(FLOW_DIR)/macro_place.tcl
 # - drain_control: at the east edge beside the result registers, since result_ready reaches the drain's data gate
 #   within the cycle; a trial without this region placed it west and missed that enable by 66 ps.
 export UNIT_REGIONS             = lanes {g_lane*} {145.46 2.16 183.00 214.92} \
-                                   register_port {u_reg_port.* u_csr.* u_core_reset.* u_core_reg_reset.* u_reg_reset.* \
+                                   register_port {u_reg_port.* u_csr.* u_core_reset.* u_reg_reset.* \
                                    u_reg_core_reset.*} {3.24 96.00 30.00 130.00} \
                                    drain_control {u_drain.active* u_drain.voxels_left* u_drain.reads_left* \
                                    u_drain.wait_count* u_drain.acc_addr* u_drain.read_voxel* u_drain.acc_ce*} \

@@ -31,7 +31,6 @@ module bislig_sce #(
   localparam int P = (16 + LANES - 1) / LANES;
 
   logic                   core_reset;
-  logic                   core_reg_reset;
   logic                   reg_reset;
   logic                   reg_core_reset;
 
@@ -127,17 +126,11 @@ module bislig_sce #(
   logic                   bank_we;
   logic [7:0]             bank_addr;
 
-  // Synchronise each reset into both clock domains
+  // Synchronise rst_n into both clock domains, and reg_rst_n into the reg_clk domain, where it holds the register port
   reset_sync u_core_reset (
     .clk   (clk),
     .rst_n (rst_n),
     .reset (core_reset)
-  );
-
-  reset_sync u_core_reg_reset (
-    .clk   (clk),
-    .rst_n (reg_rst_n),
-    .reset (core_reg_reset)
   );
 
   reset_sync u_reg_reset (
@@ -159,7 +152,6 @@ module bislig_sce #(
     .reg_core_reset (reg_core_reset),
     .clk            (clk),
     .core_reset     (core_reset),
-    .core_reg_reset (core_reg_reset),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

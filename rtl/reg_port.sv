@@ -6,7 +6,6 @@ module reg_port (
   input  logic        reg_core_reset,
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        core_reg_reset,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -20,12 +19,11 @@ module reg_port (
   input  logic [31:0] csr_rdata
 );
 
-  // Either reset clears the handshake in both domains.
+  // rst_n clears the handshake in both domains. reg_rst_n alone leaves the handshake running, so that an access
+  // in flight is performed once: it holds reg_ack low, takes no request, and keeps a pending acknowledge until it ends.
   logic reg_clear;
-  logic core_clear;
 
   assign reg_clear = reg_reset | reg_core_reset;
-  assign core_clear = core_reset | core_reg_reset;
 
   // reg_clk side
   logic        request_toggle;
@@ -40,6 +38,8 @@ module reg_port (
   logic        busy;
   logic        take;
   logic        acknowledge_event;
+  logic        request_dropped;
+  logic        acknowledge_fire;
 
   // core side
   logic        core_ready;
@@ -53,10 +53,10 @@ module reg_port (
 
   // take a request only when both sides are out of reset and the last one was released
   assign busy = request_toggle ^ acknowledge_seen;
-  assign take = reg_req & ~busy & ~request_spent & core_ready_sync;
+  assign take = reg_req & ~busy & ~request_spent & core_ready_sync & ~reg_clear;
 
   always_ff @(posedge reg_clk) begin
-    if (reg_clear) begin
+    if (reg_core_reset) begin
       request_toggle <= 1'b0;
     end else if (take) begin
       request_toggle <= ~request_toggle;
@@ -74,9 +74,9 @@ module reg_port (
 
   // wait for reg_req to fall after an acknowledge
   always_ff @(posedge reg_clk) begin
-    if (reg_clear) begin
+    if (reg_core_reset) begin
       request_spent <= 1'b0;
-    end else if (acknowledge_event) begin
+    end else if (acknowledge_fire) begin
       request_spent <= 1'b1;
     end else if (~reg_req) begin
       request_spent <= 1'b0;
@@ -86,7 +86,7 @@ module reg_port (
   // cross the request toggle and the core's readiness
   sync_bit u_request_sync (
     .clk(clk),
-    .clear(core_clear),
+    .clear(core_reset),
     .d(request_toggle),
     .q(request_sync)
   );
@@ -98,10 +98,10 @@ module reg_port (
     .q(core_ready_sync)
   );
 
-  // A toggle that a reset clears passes one more stage than the reset synchroniser of the receiving side,
+  // A toggle that rst_n clears passes one more stage than the reset synchroniser of the receiving side,
   // so that the receiver is already in reset when the change arrives and takes no phantom access.
   always_ff @(posedge clk) begin
-    if (core_clear) begin
+    if (core_reset) begin
       core_ready <= 1'b0;
       request_delay <= 1'b0;
       request_seen <= 1'b0;
@@ -116,7 +116,7 @@ module reg_port (
 
   // pass the access to the register file with its held data
   always_ff @(posedge clk) begin
-    if (core_clear) begin
+    if (core_reset) begin
       csr_req <= 1'b0;
       read_pending <= 1'b0;
     end else begin
@@ -141,7 +141,7 @@ module reg_port (
   end
 
   always_ff @(posedge clk) begin
-    if (core_clear) begin
+    if (core_reset) begin
       acknowledge_toggle <= 1'b0;
     end else if (read_pending) begin
       acknowledge_toggle <= ~acknowledge_toggle;
@@ -150,29 +150,44 @@ module reg_port (
 
   sync_bit u_acknowledge_sync (
     .clk(reg_clk),
-    .clear(reg_clear),
+    .clear(reg_core_reset),
     .d(acknowledge_toggle),
     .q(acknowledge_sync)
   );
 
+  // An acknowledge that arrives during reg_rst_n stays pending until the reset ends.
   always_ff @(posedge reg_clk) begin
-    if (reg_clear) begin
+    if (reg_core_reset) begin
       acknowledge_delay <= 1'b0;
       acknowledge_seen <= 1'b0;
     end else begin
       acknowledge_delay <= acknowledge_sync;
-      acknowledge_seen <= acknowledge_delay;
+      if (~reg_reset) begin
+        acknowledge_seen <= acknowledge_delay;
+      end
     end
   end
 
   assign acknowledge_event = acknowledge_delay ^ acknowledge_seen;
+
+  // A request whose reg_req fell before its acknowledge (only across a reset) gets none, and a new request is taken
+  // once the access in flight has ended.
+  always_ff @(posedge reg_clk) begin
+    if (reg_core_reset | ~busy) begin
+      request_dropped <= 1'b0;
+    end else if (~reg_req) begin
+      request_dropped <= 1'b1;
+    end
+  end
+
+  assign acknowledge_fire = acknowledge_event & reg_req & ~request_dropped & ~reg_clear;
 
   // drive the acknowledge and read data from flip-flops
   always_ff @(posedge reg_clk) begin
     if (reg_clear) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= acknowledge_event;
+      reg_ack <= acknowledge_fire;
     end
   end
 

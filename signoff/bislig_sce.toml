@@ -57,7 +57,7 @@ to_ns = "compute_end_ns"
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous pins; u_core_reset, u_core_reg_reset, u_reg_reset and u_reg_core_reset sample them"
+reason = "both resets are asynchronous pins; u_core_reset and u_reg_core_reset sample rst_n, and u_reg_reset samples reg_rst_n"
 
 # Reset pins in the scan_shift mode, where scan_en is free and capture cycles sample them
 [[crossing]]
