@@ -49,10 +49,11 @@ Verification.
        sees two acknowledges with no request. A register-port reset one edge
        after the request toggle flips leaves a phantom access.
      - serious
-     - Each reset is synchronised into both domains, and either one clears
-       both sides of the handshake. ``reg_ack`` stays low until both domains
-       are out of reset. A request that had already reached the core may take
-       effect without an acknowledge.
+     - ``rst_n`` is synchronised into both domains and clears both sides of
+       the handshake. ``reg_rst_n`` alone holds ``reg_ack`` low and takes no
+       request, and a request already taken is performed once and
+       acknowledged after the reset. ``reg_ack`` stays low until both domains
+       are out of reset.
      - Murphi model of the tile protocol, with both resets. Bench run
        *resets*: each reset in each cycle of a register transfer, both at
        minimum length from a random start, and an access in the first cycle

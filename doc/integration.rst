@@ -307,17 +307,21 @@ against the other clock. Inside the block, the register port crosses to the
 core with a toggle handshake and held address and data, bounded by
 ``set_max_delay -ignore_clock_latency`` of 0.680 ns with
 ``set_false_path -hold``. The SoC may derive the two clocks from any sources,
-since the block treats them as asynchronous.
+since the block treats them as asynchronous. The block is specified for clk
+at any period from its grade's (0.680 or 0.645 ns) to 5.000 ns and for
+reg_clk at any period of 4.000 ns or more. The section Register port of the
+Bislig-SCE interface gives the register access time over that range.
 
 Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously. The
-block synchronises each of them into both of its clock domains. Both clocks
-must run during a reset, and at power-up you assert both. Hold each reset low
-for at least 16 ns. The section Resets of the Bislig-SCE interface gives the
-effect of each reset alone, and the Bislig-SCE specification derives the
-length.
+block synchronises ``rst_n`` into both of its clock domains and ``reg_rst_n``
+into the reg_clk domain. Both clocks must run during a reset, and at power-up
+you assert both. Hold each reset low for at least four periods of the slower
+clock, 16 ns at the rated clocks. The section Resets of the Bislig-SCE
+interface gives the effect of each reset alone, and the Bislig-SCE
+specification derives the length.
 
 Scan
 ----

@@ -37,8 +37,12 @@ Port               Dir    Width  Clock     Meaning
 
 ``scan_en`` must be low in functional mode, where every ``scan_out`` bit is
 held at 0. While it is high, every SRAM is disabled and its contents are
-kept. ``clk`` and ``reg_clk`` are asynchronous
-to each other.
+kept.
+
+The ports table gives the rated clocks. The block is specified for ``clk``
+at any period from 0.680 ns (0.645 ns in the 1.55 GHz grade) to 5.000 ns and
+for ``reg_clk`` at any period of 4.000 ns or more. The two clocks are
+asynchronous to each other and may come from any sources.
 
 Streams
 -------
@@ -54,8 +58,9 @@ Operation
 
 A tile passes through three phases, which STATUS reports.
 
-1. Load. ``load_ready`` is high and you send load segments that fill the
-   coordinate list, the voxel map, the input features and the weights.
+1. Load. ``load_ready`` is high but for the cycle after a header that names
+   data beats, and you send load segments that fill the coordinate list, the
+   voxel map, the input features and the weights.
 2. Compute. A write of CONTROL.start with VOXEL_COUNT set starts the tile.
    ``load_ready`` stays low. When the last pair has been written back,
    STATUS.done is set and the drain begins.
@@ -127,9 +132,9 @@ Weights            0 to 431      offset k = n / 16 and output channel c = n mod 
 =================  ============  ===================================================
 
 A header is refused, and STATUS.load_error is set, when its target is not 0
-to 3, when first beat plus count is past the end of the target, or, for the
-weights, when first beat or count is odd, because the weight memory is
-written in words of two output channels. The engine then takes exactly the
+to 3, when first beat plus count is more than the target's number of beats,
+or, for the weights, when first beat or count is odd, because the weight
+memory is written in words of two output channels. The engine then takes exactly the
 count of data beats that the header names and drops them, and the beat after
 them is a header. A header with a count of zero writes nothing. A later beat
 to the same place replaces the earlier one.
@@ -149,11 +154,33 @@ You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and
 hold all four stable until ``reg_ack`` is high. ``reg_ack`` is high for one
 ``reg_clk`` cycle, and for a read ``reg_rdata`` is valid in that cycle. At
 the edge at which you see ``reg_ack`` you must drop ``reg_req``, and keep it
-low for at least one cycle. A new request can then follow at any time. An
-access takes between 4 and 12 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack`` (6 or 7 in most cases), counted from the later of ``reg_req``
-rising and both domains leaving reset. A period of at least 24 ``reg_clk``
-cycles with no acknowledge therefore means a fault.
+low for at least one cycle. A new request can then follow at any time.
+
+An access is counted in ``reg_clk`` edges, from the first that samples
+``reg_req`` high to the one that samples ``reg_ack`` high, both included.
+After a reset the count starts at the first edge that samples the later
+reset pin high, if that edge comes later. The port takes a request from the
+fifth edge of that count on, after its own reset synchroniser and the two
+stages that bring the core's readiness back. With ``clk`` at 5.000 ns the core sets its
+readiness up to three ``clk`` periods after the pin rises, and the port takes
+a request by the seventh edge.
+
+======================================================  ============  ===================
+Access                                                  Rated clocks  ``clk`` at 5.000 ns
+======================================================  ============  ===================
+``reg_req`` sampled high once the port takes requests   6 or 7        12 or 13
+``reg_req`` high when the later reset pin rises         10 or 11      16 to 19
+in flight when ``reg_rst_n`` alone fell                 4             4 to 8
+any                                                     4 to 11       4 to 19
+======================================================  ============  ===================
+
+A request passes two synchroniser stages and four more edges in the core
+domain, so its acknowledge toggles back 5 to 6 ``clk`` periods after the edge
+that took it. ``reg_ack`` rises on the fourth ``reg_clk`` edge after the
+toggle. An access from ``reg_req`` therefore takes 5 edges plus those 5 to 6
+``clk`` periods rounded up to whole ``reg_clk`` periods. At any specified
+periods every count lies within the range that the two columns span, and an
+access with no ``reg_ack`` by the 24th edge means a fault.
 
 The registers are 32 bits wide at byte addresses that are multiples of four.
 An address that names no register reads as zero, ignores a write, and is
@@ -163,7 +190,7 @@ acknowledged like any other.
 Offset   Register        Access  Contents
 =======  ==============  ======  =========================================================
 0x0000   ID              RO      bits 31:16 0x5CE0, bits 15:8 revision 0x01, bits 7:0 LANES
-0x0004   CONTROL         WO      bit 0 start, bit 1 error clear; reads as zero
+0x0004   CONTROL         WO      bit 0 start, bit 1 error clear, bits 31:2 are ignored; reads as zero
 0x0008   STATUS          RO      phase, done, idle and error bits, below
 0x000C   VOXEL_COUNT     RW      bits 10:0 voxels in the tile; reset value 0
 0x0010   CYCLES          RO      core cycles of the last or running compute phase
@@ -179,6 +206,8 @@ Bits    STATUS field     Meaning
 8       load_error       a load header was refused; kept until cleared
 9       start_error      a start was refused; kept until cleared
 ======  ===============  =========================================================
+
+Other bits read as zero.
 
 Only bits of VOXEL_COUNT 10:0 are kept; the others read as zero.
 
@@ -200,33 +229,35 @@ cycles.
 Where requests meet
 -------------------
 
-===============================================  ===========================================
-Case                                             Outcome
-===============================================  ===========================================
-CONTROL with both bits set                       errors are cleared first, then the start is judged, and a refused start sets start_error
-error clear in the cycle in which a new error    the new error stays set
-arises
-write of VOXEL_COUNT during compute or drain     kept for the next start; the running tile uses the latched count
-write to ID, STATUS, CYCLES or PAIRS             ignored
-load beats during compute or drain               wait, since ``load_ready`` is low
-two loads of one place                           the later beat wins
-start while a segment is open                    refused, start_error set
-header beside an accepted start                  a header taken in the cycle of the start or the one after opens its segment, and the segment's data beats are taken after the tile, in the next load phase
-read of CYCLES or PAIRS while counting           the count at some cycle during the access
-===============================================  ===========================================
+======================================================  ===========================================
+Case                                                    Outcome
+======================================================  ===========================================
+CONTROL with both bits set                              errors are cleared first, then the start is judged, and a refused start sets start_error
+error clear in the cycle in which a new error arises    the new error stays set
+write of VOXEL_COUNT during compute or drain            kept for the next start; the running tile uses the latched count
+write to ID, STATUS, CYCLES or PAIRS                    ignored
+load beats during compute or drain                      wait, since ``load_ready`` is low
+two loads of one place                                  the later beat wins
+start while a segment is open                           refused, start_error set
+last data beat of a segment in the cycle of a start     the segment is still open, so the start is refused
+header beside an accepted start                         a header taken in the cycle of the start or the one after opens its segment, and the segment's data beats are taken after the tile, in the next load phase
+read of CYCLES or PAIRS while counting                  the count at some cycle during the access
+======================================================  ===========================================
 
 Resets
 ------
 
 Both resets are asserted asynchronously at their pins and are seen
-synchronously inside, after a two-stage synchroniser in each clock domain.
-Both clocks must run during a reset. At power-up you assert both.
+synchronously inside, after a two-stage synchroniser. ``rst_n`` passes one
+into each clock domain, and ``reg_rst_n`` one into the ``reg_clk`` domain,
+the only logic that it resets. Both clocks must run during a reset. At
+power-up you assert both.
 
 =============================  ==============================================================
 Reset                          Effect
 =============================  ==============================================================
-``rst_n`` alone                aborts the tile. Every register returns to its reset value (phase load, VOXEL_COUNT 0, no errors, CYCLES and PAIRS 0). ``load_ready`` and ``result_valid`` go low. The register-port handshake is cleared on both sides, and ``reg_ack`` stays low.
-``reg_rst_n`` alone            ``reg_ack`` goes low and the register-port handshake is cleared on both sides. The tile goes on, and the registers keep their values.
+``rst_n`` alone                aborts the tile. Every register returns to its reset value (phase load, done 0, VOXEL_COUNT 0, no errors, CYCLES and PAIRS 0). ``load_ready`` and ``result_valid`` go low. The register-port handshake is cleared on both sides, and ``reg_ack`` stays low.
+``reg_rst_n`` alone            ``reg_ack`` goes low and the register port takes no request. The tile goes on, the registers keep their values, and a request that the port had already taken is performed once.
 both                           both of the above
 =============================  ==============================================================
 
@@ -238,21 +269,34 @@ reset. ``load_ready`` and ``result_valid`` fall within three ``clk`` cycles of
 aborted tile, so the segment that it belongs to must be sent again. In the
 same way ``reg_ack`` can still rise, with valid read data, in the first three
 ``reg_clk`` cycles after either reset pin falls, for a request that reached
-the core before the reset. A request that had already reached the core when a reset
-arrives may take effect without an acknowledge. If ``reg_req`` is still high
-when both domains are out of reset, the request is taken again as a new one
-and acknowledged.
+the core before the reset.
+
+A request that the port took before a reset ends as follows.
+
+========================================  =================================================  ==================================================
+Reset                                     ``reg_req`` still high when the reset ends         ``reg_req`` dropped during the reset
+========================================  =================================================  ==================================================
+``rst_n``, with or without ``reg_rst_n``  the request is taken again as a new one and        no ``reg_ack`` comes
+                                          acknowledged
+``reg_rst_n`` alone                       the access takes effect once, and its ``reg_ack``  the access takes effect once, and no ``reg_ack``
+                                          comes once after the reset, with its read data,    comes for it. A request raised after that is taken
+                                          unless it came before the reset                    once the access has ended
+========================================  =================================================  ==================================================
+
+``rst_n`` returns every register to its reset value, so an access that it
+cut has no effect after it, whether or not the core performed it. After
+``reg_rst_n`` alone, a request whose ``reg_ack`` has come is not taken again,
+even if ``reg_req`` is still high when the reset ends.
 
 SRAM contents survive a reset. A segment that was open when ``rst_n`` arrived
 is cut short and must be sent again, and after a reset the next beat on the
 load stream is a header.
 
-Each reset must be held low for at least 16 ns, four ``reg_clk`` periods.
-The count is the worst case over both domains: one period for the pin to be
-sampled, two synchroniser stages, and one period in which the reset is held
-in every flip-flop. A clock gate's latch passes the reset in the low phase
-before that edge, because each gate's enable has the domain's reset ORed in,
-so gated flip-flops take it on the same edge as the others. The core domain
-needs 4 x 0.680 ns of this, well inside the 16 ns. The register-port
-handshake is cleared by whichever reset arrives, in both domains, on the same
-four-period bound.
+Each reset must be held low for at least four periods of the slower clock,
+16 ns at the rated clocks. In each domain that it reaches, a reset needs one
+period for the pin to be sampled, two synchroniser stages, and one period in
+which the reset is held in every flip-flop. A clock gate's latch passes the
+reset in the low phase before that edge, because each gate's enable has the
+domain's reset ORed in, so gated flip-flops take it on the same edge as the
+others. ``rst_n`` clears the register-port handshake in both domains on the
+same bound.

@@ -362,15 +362,21 @@ are held (qualified) from the request to the acknowledge. The acknowledge and
 the read data come back the same way.
 
 Each reset is asserted asynchronously at its pin, passes a two-stage reset
-synchroniser in each of the two domains, and is then used synchronously,
-because ASAP7's scan flip-flops have no asynchronous reset. Either reset
-clears both sides of the register-port handshake (toggles, mirrors and
-synchroniser stages) together. The synchronised reset of each domain is ORed
+synchroniser, and is then used synchronously, because ASAP7's scan
+flip-flops have no asynchronous reset. ``rst_n`` is synchronised into both
+domains and clears both sides of the register-port handshake (toggles,
+mirrors and synchroniser stages) together. ``reg_rst_n`` is synchronised into
+the reg_clk domain alone. It holds ``reg_ack`` low and blocks new requests,
+and leaves the handshake running, so that a request already taken is
+performed once. Its acknowledge waits in the mirror until the reset ends, and
+is raised then only if ``reg_req`` has stayed high since the request was
+taken. The synchronised reset of each domain is ORed
 into the enable of every clock gate of that domain, so that it reaches the
 flip-flops behind a closed gate.
 
-The minimum reset length is set by the slower clock, because each reset is
-synchronised into both domains. Counted in periods of that clock, the pin
+The minimum reset length is set by the slower clock, because ``rst_n`` is
+synchronised into both domains, and ``reg_rst_n`` is held to the same
+length. Counted in periods of that clock, the pin
 needs one period to be sampled, two for the synchroniser stages, and one in
 which the reset is held at every flip-flop. In reg_clk that is
 4 x 4.000 ns = 16 ns, and in clk 4 x 0.680 ns = 2.72 ns, so 16 ns covers both.
@@ -1226,8 +1232,9 @@ resets (``make model``). They settled these rules, which the RTL follows:
   cycles before the reset reaches the register side.
 - A start written in the cycle of a load header is judged on the state of
   that cycle, and the header's data follow the tile.
-- A request held through a reset is taken again as a new one once both
-  domains are out of reset.
+- A request held through ``rst_n`` is taken again as a new one once both
+  domains are out of reset. A request taken before ``reg_rst_n`` alone is
+  performed once and acknowledged after the reset.
 
 Verification
 ------------
