@@ -22,8 +22,11 @@ module bislig_sce_tb;
 
   localparam real RESET_NS = 16.0;
   localparam int ACK_LIMIT = 24;
+  localparam int ACCESS_MIN = 4;
+  localparam int ACCESS_MAX = 19;
   localparam int LOAD_TIMEOUT = 20000;
   localparam int RESULT_TIMEOUT = 400000;
+  localparam int START_TIMEOUT = 4000;
   localparam int FALL_CYCLES = 3;
   localparam int ERROR_LIMIT = 10;
 
@@ -654,8 +657,11 @@ module bislig_sce_tb;
     logic [31:0] unused;
     logic pending;
     logic acked_early;
+    logic acked_late;
+    logic ack_held;
     logic held;
     logic good;
+    logic [31:0] expected;
     int waited;
 
     previous = voxel_count_shadow;
@@ -680,7 +686,12 @@ module bislig_sce_tb;
       end
       @(posedge reg_clk);
     end
-    acked_early = !pending;
+
+    // Note an acknowledge on the last edge, whose request is still high as the reset falls
+    acked_late = (pending && reg_ack === 1'b1);
+    if (acked_late && !write && reg_rdata !== id_value)
+      fail($sformatf("ID reads 0x%08h", reg_rdata));
+    acked_early = !pending || acked_late;
 
     // Assert the reset inside the cycle, and drop the request unless it is kept
     #($urandom_range(100, 3900) / 1000.0);
@@ -691,10 +702,16 @@ module bislig_sce_tb;
     if (!keep && pending) begin
       reg_req = 1'b0;
       pending = 1'b0;
+      acked_late = 1'b0;
     end
     held = 1'b0;
 
-    // Release after the minimum length, raising a read of ID at once unless a request is held
+    // Hold a request acknowledged just before reg_rst_n alone through it, since the port must not take it again
+    ack_held = acked_late && !core;
+    if (ack_held)
+      pending = 1'b0;
+
+    // Release after the minimum length, raising a new read at once unless a request is held
     fork
       begin
         #(RESET_NS);
@@ -702,11 +719,11 @@ module bislig_sce_tb;
           rst_n = 1'b1;
         if (port)
           reg_rst_n = 1'b1;
-        held = pending;
+        held = pending || ack_held;
         if (!held) begin
           reg_req = 1'b1;
           reg_we = 1'b0;
-          reg_addr = ID_ADDRESS;
+          reg_addr = write ? ID_ADDRESS : VOXEL_COUNT_ADDRESS;
         end
       end
     join_none
@@ -714,24 +731,51 @@ module bislig_sce_tb;
     // Watch the port through the reset; an acknowledge may still arrive as the reset is taken
     while (rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
       @(posedge reg_clk);
+      if (reg_ack === 1'b1 && ack_held)
+        fail($sformatf("reg_ack again in reg_rst_n for a request acknowledged before it, cycle %0d", cycle));
       if (reg_ack === 1'b1 && pending && (rst_n !== 1'b1 || reg_rst_n !== 1'b1)) begin
         pending = 1'b0;
+        if (!write && reg_rdata !== id_value)
+          fail($sformatf("ID reads 0x%08h as the reset in cycle %0d is taken", reg_rdata, cycle));
         @(negedge reg_clk);
         if (rst_n !== 1'b1 || reg_rst_n !== 1'b1)
           reg_req = 1'b0;
       end
     end
 
-    // Take the acknowledge of the request after the reset
+    // Wait out the acknowledge limit with the old request still high, then raise a new one
+    if (ack_held) begin
+      repeat (ACK_LIMIT) begin
+        @(posedge reg_clk);
+        if (reg_ack === 1'b1)
+          fail($sformatf("reg_ack after reg_rst_n in cycle %0d for a request acknowledged before it", cycle));
+      end
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      @(negedge reg_clk);
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = write ? ID_ADDRESS : VOXEL_COUNT_ADDRESS;
+      held = 1'b0;
+    end
+
+    // Take the acknowledge of the request after the reset. A new request reads another register than the old
+    // one, so that a late acknowledge of the old request shows in the data.
     waited = 0;
     do begin
       @(posedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < ACK_LIMIT + 4);
+    expected = (reg_addr === ID_ADDRESS) ? id_value : (core ? 32'h0 : previous);
     if (reg_ack !== 1'b1)
       fail($sformatf("no reg_ack for the request after the reset in cycle %0d", cycle));
-    else if (reg_we === 1'b0 && reg_rdata !== id_value)
+    else if (reg_we === 1'b0 && reg_addr === ID_ADDRESS && reg_rdata !== expected)
       fail($sformatf("ID reads 0x%08h after the reset in cycle %0d", reg_rdata, cycle));
+    else if (reg_we === 1'b0 && reg_rdata !== expected)
+      fail($sformatf("VOXEL_COUNT reads 0x%08h after the reset in cycle %0d, expected 0x%08h", reg_rdata, cycle,
+                     expected));
+    else if (!held && waited < ACCESS_MIN)
+      fail($sformatf("reg_ack %0d cycles after the request that followed the reset in cycle %0d", waited, cycle));
     @(negedge reg_clk);
     reg_req = 1'b0;
 
@@ -745,8 +789,10 @@ module bislig_sce_tb;
       good = (after === previous);
     else if (keep || acked_early)
       good = (after === value);
+
+    // A dropped write was seen at an edge before reg_rst_n fell, so it still lands
     else
-      good = (after === value || after === previous);
+      good = (after === value);
     if (!good)
       fail($sformatf("VOXEL_COUNT 0x%08h after %s in cycle %0d of a %s, request %s, before 0x%08h, written 0x%08h",
                      after, core ? "rst_n" : "reg_rst_n", cycle, write ? "write" : "read",
@@ -760,6 +806,222 @@ module bislig_sce_tb;
       fail($sformatf("VOXEL_COUNT 0x%08h, written 0x%08h: a phantom write after the reset in cycle %0d",
                      after, value ^ 32'h7F, cycle));
     port_release();
+  endtask
+
+  // Result beats of a start across reg_rst_n
+  logic start_watch = 1'b0;
+  int start_beats = 0;
+
+  always @(posedge clk) begin
+    if (start_watch && result_valid === 1'b1 && result_ready === 1'b1) begin
+      if (start_beats < result_count && result_data !== result_beat[start_beats])
+        fail($sformatf("%s: beat %0d of a start across reg_rst_n is %h, expected %h", case_name, start_beats,
+                       result_data, result_beat[start_beats]));
+      if (start_beats < result_count && result_last !== (start_beats == result_count - 1))
+        fail($sformatf("%s: result_last is %b on beat %0d of a start across reg_rst_n", case_name, result_last,
+                       start_beats));
+      start_beats++;
+    end
+  end
+
+  localparam int REQUEST_HELD = 0;
+  localparam int REQUEST_DROPPED = 1;
+  localparam int REQUEST_ACKED = 2;
+
+  // Write CONTROL.start with reg_rst_n alone falling in reg_clk cycle 'cycle' of the access, and check that the
+  // tile runs once. The request is held until reg_ack, or dropped as the reset falls with a read of ID raised at
+  // the release, or held from its reg_ack through a reset that falls in that cycle.
+  task automatic start_across_port_reset(input int cycle, input logic stall, input int request, output logic ended);
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic fell;
+    logic acked_first;
+    logic released;
+    logic reading;
+    int start_acks;
+    int read_acks;
+    int stray_acks;
+    int edges;
+    int since_release;
+    int waited;
+    string drain;
+    string what;
+
+    drain = stall ? "stalled" : "free";
+    if (request == REQUEST_ACKED)
+      what = {"start held through reg_rst_n after its reg_ack, drain ", drain};
+    else if (request == REQUEST_HELD)
+      what = $sformatf("start held, reg_rst_n in cycle %0d, drain %s", cycle, drain);
+    else
+      what = $sformatf("start dropped, reg_rst_n in cycle %0d, drain %s", cycle, drain);
+    port_acquire();
+
+    // Open the watch with the drain free or stalled
+    @(negedge clk);
+    result_ready = !stall;
+    abort = 1'b0;
+    expect_results = 1'b1;
+    first_valid_cycle = -1;
+    start_cycle = clk_cycles;
+    start_beats = 0;
+    start_watch = 1'b1;
+    start_acks = 0;
+    read_acks = 0;
+    stray_acks = 0;
+    fell = 1'b0;
+    released = 1'b0;
+    reading = 1'b0;
+    acked_first = 1'b0;
+    since_release = 0;
+
+    // Raise the start
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = CONTROL_ADDRESS;
+    reg_wdata = START;
+
+    // Follow the port edge by edge from the first edge that sees the request
+    @(posedge reg_clk);
+    edges = 0;
+    do begin
+      // Count the acknowledges and judge the read that follows a dropped start
+      if (reg_ack === 1'b1) begin
+        if (reg_req !== 1'b1) begin
+          stray_acks++;
+        end else if (reading) begin
+          read_acks++;
+          if (reg_rdata !== id_value)
+            fail($sformatf("%s: the read of ID after the release reads 0x%08h", what, reg_rdata));
+          if (since_release < ACCESS_MIN || since_release > ACCESS_MAX)
+            fail($sformatf("%s: reg_ack of the read on edge %0d after the release", what, since_release));
+        end else begin
+          start_acks++;
+          if (released && (since_release < ACCESS_MIN || since_release > ACCESS_MAX))
+            fail($sformatf("%s: reg_ack on edge %0d after the release", what, since_release));
+        end
+      end
+
+      // Assert reg_rst_n inside this cycle, or inside the cycle of the acknowledge
+      if (!fell && (request == REQUEST_ACKED ? start_acks > 0 : edges == cycle)) begin
+        fell = 1'b1;
+        fork
+          begin
+            #($urandom_range(100, 3900) / 1000.0);
+            reg_rst_n = 1'b0;
+            acked_first = (start_acks > 0);
+            if (request == REQUEST_DROPPED && start_acks == 0)
+              reg_req = 1'b0;
+            #(RESET_NS);
+            reg_rst_n = 1'b1;
+            if (request == REQUEST_ACKED) begin
+              reg_req = 1'b0;
+            end else if (request == REQUEST_DROPPED) begin
+              reg_req = 1'b1;
+              reg_we = 1'b0;
+              reg_addr = ID_ADDRESS;
+              reading = 1'b1;
+            end
+            released = 1'b1;
+          end
+        join_none
+      end
+
+      // Drop the request after its acknowledge, unless it is held through the reset
+      if (reg_ack === 1'b1 && reg_req === 1'b1 && !(request == REQUEST_ACKED && !released)) begin
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        reading = 1'b0;
+      end
+      @(posedge reg_clk);
+      edges++;
+      if (released)
+        since_release++;
+    end while (!(released && reg_req !== 1'b1) && edges < cycle + 2 * ACK_LIMIT);
+    if (reg_req === 1'b1 || !released) begin
+      fail($sformatf("%s: no reg_ack within %0d cycles", what, edges));
+      while (!released)
+        @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+    end
+
+    // Let a second acknowledge or start show
+    repeat (30) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1)
+        stray_acks++;
+    end
+    if (request == REQUEST_DROPPED && start_acks + stray_acks > 1)
+      fail($sformatf("%s: %0d reg_ack for the dropped start", what, start_acks + stray_acks));
+    else if (request == REQUEST_DROPPED && read_acks != 1)
+      fail($sformatf("%s: %0d reg_ack for the read after the release", what, read_acks));
+    else if (request != REQUEST_DROPPED && (start_acks != 1 || stray_acks != 0))
+      fail($sformatf("%s: %0d reg_ack with reg_req high and %0d with it low", what, start_acks, stray_acks));
+
+    // Read STATUS in the stalled drain, then let it go
+    if (stall) begin
+      waited = 0;
+      while (first_valid_cycle < 0 && waited < START_TIMEOUT) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (first_valid_cycle < 0)
+        fail($sformatf("%s: no result_valid within %0d cycles", what, waited));
+      reg_transfer(1'b0, STATUS_ADDRESS, '0, status);
+      if (status !== (32'h2 | DONE))
+        fail($sformatf("%s: STATUS 0x%08h in the stalled drain, expected 0x%08h", what, status, 32'h2 | DONE));
+      @(negedge clk);
+      result_ready = 1'b1;
+    end
+
+    // Take the beats and look for a second tile
+    waited = 0;
+    while (start_beats < result_count && waited < START_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (30)
+      @(posedge reg_clk);
+    reg_transfer(1'b0, STATUS_ADDRESS, '0, status);
+    if (status !== (DONE | IDLE))
+      fail($sformatf("%s: STATUS 0x%08h after the drain, expected 0x%08h", what, status, DONE | IDLE));
+
+    // Drain a second tile and clear its errors before the next start
+    waited = 0;
+    while (status[1:0] != 2'd0 && waited < 100) begin
+      reg_transfer(1'b0, STATUS_ADDRESS, '0, status);
+      waited++;
+    end
+    if ((status & (LOAD_ERROR | START_ERROR)) !== '0)
+      reg_transfer(1'b1, CONTROL_ADDRESS, ERROR_CLEAR, unused);
+    if (start_beats != result_count)
+      fail($sformatf("%s: %0d result beats for a tile of %0d", what, start_beats, result_count));
+    @(negedge clk);
+    start_watch = 1'b0;
+    expect_results = 1'b0;
+    result_ready = 1'b0;
+    ended = acked_first;
+    port_release();
+  endtask
+
+  // Sweep the reset over the cycles of the start's access until it falls after the acknowledge
+  task automatic starts_across_port_reset(input logic stall);
+    logic ended;
+    logic unused;
+    int cycles;
+    string drain;
+    drain = stall ? "stalled" : "free";
+    cycles = 0;
+    ended = 1'b0;
+    for (int cycle = 0; cycle <= 12 && !ended; cycle++) begin
+      start_across_port_reset(cycle, stall, REQUEST_HELD, ended);
+      start_across_port_reset(cycle, stall, REQUEST_DROPPED, unused);
+      cycles++;
+    end
+    start_across_port_reset(0, stall, REQUEST_ACKED, unused);
+    $display("start across reg_rst_n with the drain %s: reset in %0d cycles, %0d starts", drain, cycles,
+             2 * cycles + 1);
   endtask
 
   // Tests
@@ -1329,6 +1591,13 @@ module bislig_sce_tb;
       @(posedge clk);
     check_counters('0);
     run_tile("small");
+
+    // Start a tile of one voxel across reg_rst_n alone, which must neither repeat nor refuse the start
+    $display("CONTROL.start across reg_rst_n in each cycle of the access");
+    run_tile("header_start");
+    starts_across_port_reset(1'b0);
+    starts_across_port_reset(1'b1);
+    reg_expect(VOXEL_COUNT_ADDRESS, voxel_count, 32'hFFFF_FFFF, "VOXEL_COUNT after starts across reg_rst_n");
   endtask
 
   task automatic test_both_resets();
