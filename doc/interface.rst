@@ -273,15 +273,15 @@ the core before the reset.
 
 A request that the port took before a reset ends as follows.
 
-========================================  =================================================  ==================================================
+========================================  =================================================  ================================================
 Reset                                     ``reg_req`` still high when the reset ends         ``reg_req`` dropped during the reset
-========================================  =================================================  ==================================================
-``rst_n``, with or without ``reg_rst_n``  the request is taken again as a new one and        no ``reg_ack`` comes
+========================================  =================================================  ================================================
+``rst_n``, with or without ``reg_rst_n``  the request is taken again as a new one and        no ``reg_ack`` comes after the reset
                                           acknowledged
 ``reg_rst_n`` alone                       the access takes effect once, and its ``reg_ack``  the access takes effect once, and no ``reg_ack``
-                                          comes once after the reset, with its read data,    comes for it. A request raised after that is taken
-                                          unless it came before the reset                    once the access has ended
-========================================  =================================================  ==================================================
+                                          comes once after the reset, with its read data,    comes for it after the reset. A request raised
+                                          unless it came before the reset                    after that is taken once the access has ended
+========================================  =================================================  ================================================
 
 ``rst_n`` returns every register to its reset value, so an access that it
 cut has no effect after it, whether or not the core performed it. After

@@ -125,14 +125,17 @@ model accumulate_loop \
   "loop_early_read accumulate_loop 1 update_lost P=2 ROW_READ=2 WEIGHT_GAP=P+4 LINE_TILE=true VOXELS=2 BANKS=2 OFFSETS=3 PAIRS=4" \
   "loop_p3_read_9 accumulate_loop 1 read_and_write P=3 ROW_READ=9 LINE_TILE=true VOXELS=3 OFFSETS=3 PAIRS=7"
 
-# Check the tile protocol, and the faults that it must catch
+# Check the tile protocol, with requests dropped in a reset of one pin, and the faults that it must catch
 model tile_protocol \
   "tile tile_protocol 2 pass" \
+  "tile_drop tile_protocol 2 pass DROP_REQUEST=true PULSE_RST_N=false" \
+  "tile_drop_core_reset tile_protocol 2 pass DROP_REQUEST=true PULSE_REG_RST_N=false" \
+  "tile_reg_reset_clears tile_protocol 1 request_taken_twice REG_RESET_CLEARS=true" \
   "tile_r3_fault tile_protocol 1 request_taken_twice R3_FAULT=true" \
-  "tile_r3_core_reset tile_protocol 1 acknowledge_with_no_request R3_FAULT=true PULSE_REG_RST_N=false" \
+  "tile_r3_core_reset tile_protocol 1 handshake_in_step_after_every_reset R3_FAULT=true PULSE_REG_RST_N=false" \
   "tile_r4_fault tile_protocol 1 header_where R4_FAULT=true" \
   "tile_reset_return_data tile_protocol 1 read_returned_the_wrong_data RESET_RETURN_DATA=true" \
-  "tile_start_with_header tile_protocol 1 no_segment_open START_SEES_HEADER=false"
+  "tile_start_with_header tile_protocol 1 data_beat_taken_outside_the_load_phase HEADER_KEEPS_READY=true"
 
 if [ "${#models[@]}" -eq 0 ]; then
   echo "FAIL: no configuration named $only"

@@ -3,15 +3,17 @@
 const
   -- faults to show
   R3_FAULT: false;
+  REG_RESET_CLEARS: false;
   R4_FAULT: false;
   RESET_RETURN_DATA: false;
+  HEADER_KEEPS_READY: false;
 
   -- resets that the host may assert after power-up
   PULSE_RST_N: true;
   PULSE_REG_RST_N: true;
 
-  -- a header taken in the cycle of a start makes the start refused
-  START_SEES_HEADER: true;
+  -- the host may drop reg_req while a reset pin is low
+  DROP_REQUEST: false;
 
   -- tile size
   SEGMENT_BEATS: 1;
@@ -48,8 +50,9 @@ var
   reg_core_reset: sync_t;
 
   -- register port on reg_clk
-  req_seen: boolean;
   req_toggle: boolean;
+  req_spent: boolean;
+  req_dropped: boolean;
   hold_access: access_t;
   ack_sync: sync_t;
   ack_mirror: boolean;
@@ -62,6 +65,7 @@ var
   return_data: data_t;
 
   -- register file, loader and drain
+  load_ready: boolean;
   phase: phase_t;
   done: boolean;
   load_error: boolean;
@@ -78,6 +82,8 @@ var
   host_tag: boolean;
   hold_tag: boolean;
   taken: boolean;
+  in_flight: boolean;
+  just_dropped: boolean;
   read_value: data_t;
   expected_beats: beats_t;
   core_saw_rst: boolean;
@@ -112,14 +118,26 @@ begin
   return code;
 end;
 
-function load_ready(): boolean;
-begin
-  return phase = LOAD & !core_reset.second;
-end;
-
 function load_taken(): boolean;
 begin
-  return load_valid & load_ready();
+  return load_valid & load_ready;
+end;
+
+function core_handshake_reset(): boolean;
+begin
+  return core_reset.second | (REG_RESET_CLEARS & core_reg_reset.second);
+end;
+
+function held_is_current(): boolean;
+begin
+  return reg_req & !isundefined(hold_tag) & hold_tag = host_tag & hold_access = reg_access;
+end;
+
+function handshake_settled(): boolean;
+begin
+  return req_toggle = req_sync.first & req_sync.first = req_sync.second &
+    req_sync.second = ack_toggle & ack_toggle = ack_sync.first &
+    ack_sync.first = ack_sync.second & ack_sync.second = ack_mirror;
 end;
 
 -- The host holds a beat until it is taken, and drops it only while rst_n is low.
@@ -188,22 +206,26 @@ var
   bad_header: boolean;
   result_taken: boolean;
   access: boolean;
+  current: boolean;
   old_status: data_t;
+  load_phase: boolean;
   start_drain: boolean;
 begin
   tile_reset := core_reset.second;
-  handshake_reset := core_reset.second | (!R3_FAULT & core_reg_reset.second);
+  handshake_reset := core_handshake_reset();
   taken_beat := load_taken();
   header_taken := taken_beat & segment_left = 0;
   bad_header := header_taken & refused;
   result_taken := beats_left > 0 & result_ready;
   access := !handshake_reset & req_sync.second != ack_toggle;
+  current := access & held_is_current();
   old_status := status();
+  load_phase := phase = LOAD;
   start_drain := !tile_reset & phase = COMPUTE & finish;
 
   -- note each reset that has passed both stages
   if core_reset.first & core_reset.second then core_saw_rst := true; end;
-  if core_reg_reset.first & core_reg_reset.second then core_saw_reg_rst := true; end;
+  if REG_RESET_CLEARS & core_reg_reset.first & core_reg_reset.second then core_saw_reg_rst := true; end;
 
   -- check the result beat at the receiver
   if result_taken then
@@ -213,11 +235,19 @@ begin
   end;
 
   -- check the request that reaches the core
-  if access then
-    assert reg_req & !isundefined(hold_access) & hold_tag = host_tag & hold_access = reg_access
-      "register access with no request";
+  if current then
     assert !taken "request taken twice";
     taken := true;
+  elsif access then
+    assert in_flight "register access with no request";
+  end;
+  if access then
+    in_flight := false;
+  end;
+
+  -- check the load beat
+  if taken_beat & segment_left > 0 then
+    assert phase = LOAD "data beat taken outside the load phase";
   end;
 
   -- Keep the return data through a reset, because reg_port can still raise reg_ack
@@ -255,7 +285,7 @@ begin
           load_error := false;
           start_error := false;
         case WRITE_START:
-          if phase = LOAD & segment_left = 0 & !(START_SEES_HEADER & header_taken) & voxel_count = 1 then
+          if phase = LOAD & segment_left = 0 & voxel_count = 1 then
             phase := COMPUTE;
             done := false;
             tile_count := voxel_count;
@@ -265,7 +295,9 @@ begin
           end;
         case READ_STATUS:
           return_data := old_status;
-          read_value := old_status;
+          if current then
+            read_value := old_status;
+          end;
       end;
     end;
     if bad_header then
@@ -279,6 +311,14 @@ begin
       phase := LOAD;
       undefine tile_count;
     end;
+  end;
+
+  -- Drop load_ready for one cycle after a header. It follows the phase one cycle late, so after a
+  -- start accepted in the header's cycle it would still be high in the first compute cycle.
+  if tile_reset then
+    load_ready := false;
+  else
+    load_ready := load_phase & (HEADER_KEEPS_READY | !header_taken);
   end;
 
   -- loader, behind its clock gate
@@ -327,75 +367,95 @@ begin
   end;
 
   sample(core_reset, !rst_n);
-  sample(core_reg_reset, !reg_rst_n);
+  if REG_RESET_CLEARS then
+    sample(core_reg_reset, !reg_rst_n);
+  end;
   forget_settled();
 end;
 
 -- One reg_clk edge, with the host's next request.
-procedure reg_clock(raise: boolean; a: access_t);
+procedure reg_clock(raise: boolean; drop: boolean; a: access_t);
 var
   handshake_reset: boolean;
+  port_reset: boolean;
   old_ack: boolean;
-  old_mirror: boolean;
-  old_sync: boolean;
+  busy: boolean;
+  ack_event: boolean;
+  ack_fire: boolean;
+  take: boolean;
 begin
-  handshake_reset := reg_reset.second | (!R3_FAULT & reg_core_reset.second);
+  handshake_reset := (!R3_FAULT & reg_core_reset.second) | ((R3_FAULT | REG_RESET_CLEARS) & reg_reset.second);
+  port_reset := reg_reset.second | reg_core_reset.second;
   old_ack := reg_ack;
-  old_mirror := ack_mirror;
-  old_sync := ack_sync.second;
+  busy := req_toggle != ack_mirror;
+  ack_event := ack_sync.second != ack_mirror;
+  ack_fire := ack_event & reg_req & !req_dropped & !port_reset;
+  take := reg_req & !busy & !req_spent & !port_reset;
 
   -- note each reset that has passed both stages
   if reg_core_reset.first & reg_core_reset.second then reg_saw_rst := true; end;
   if reg_reset.first & reg_reset.second then reg_saw_reg_rst := true; end;
 
-  -- check the acknowledge at the host
+  -- The port samples reg_req at the edge at which the host drops it, so an acknowledge
+  -- can still follow in the next cycle for the dropped request.
   if old_ack then
-    assert reg_req "acknowledge with no request";
+    assert reg_req | just_dropped "acknowledge with no request";
     assert taken "acknowledge of a request that has not reached the core";
     if is_read(reg_access) then
       assert !isundefined(reg_rdata) & reg_rdata = read_value "read returned the wrong data";
     end;
   end;
 
-  -- register port side of the handshake, with the held request kept through a reset
+  -- Keep the handshake through reg_rst_n alone, so that an access in flight is performed once.
+  -- The mirror holds while the reset is on, and an acknowledge that arrives then stays pending.
   if handshake_reset then
-    req_seen := false;
     req_toggle := false;
+    req_spent := false;
+    req_dropped := false;
     ack_sync.first := false;
     ack_sync.second := false;
     ack_mirror := false;
-    reg_ack := false;
-    undefine reg_rdata;
   else
-    if old_sync != old_mirror then
-      reg_ack := true;
-      ack_mirror := old_sync;
-      if isundefined(return_data) then
-        undefine reg_rdata;
-      else
-        reg_rdata := return_data;
-      end;
-    else
-      reg_ack := false;
-      undefine reg_rdata;
-    end;
-    if reg_req & !req_seen then
-      assert req_toggle = old_mirror "request while the port is busy";
+    -- A take while the core side is in reset is lost there, and the same reset clears it here later.
+    if take then
+      assert core_handshake_reset() | handshake_settled() "request while the port is busy";
       hold_access := reg_access;
       hold_tag := host_tag;
       req_toggle := !req_toggle;
+      in_flight := true;
     end;
-    req_seen := reg_req;
+    if ack_fire then
+      req_spent := true;
+    elsif !reg_req then
+      req_spent := false;
+    end;
+    if !busy then
+      req_dropped := false;
+    elsif !reg_req then
+      req_dropped := true;
+    end;
+    if !reg_reset.second then
+      ack_mirror := ack_sync.second;
+    end;
     sample(ack_sync, ack_toggle);
   end;
 
+  -- acknowledge and read data
+  if ack_fire then
+    reg_ack := true;
+    if isundefined(return_data) then
+      undefine reg_rdata;
+    else
+      reg_rdata := return_data;
+    end;
+  else
+    reg_ack := false;
+    undefine reg_rdata;
+  end;
+
   -- host request pins for the next cycle
-  if old_ack then
+  if old_ack | drop then
     reg_req := false;
-    undefine reg_access;
-    undefine host_tag;
-    taken := false;
-    undefine read_value;
   elsif raise then
     reg_req := true;
     reg_access := a;
@@ -405,6 +465,16 @@ begin
       host_tag := !hold_tag;
     end;
     taken := false;
+    undefine read_value;
+  end;
+
+  -- keep the dropped request for the check of a late acknowledge
+  just_dropped := drop;
+  if !reg_req & !drop then
+    undefine reg_access;
+    undefine host_tag;
+    taken := false;
+    undefine read_value;
   end;
 
   sample(reg_reset, !reg_rst_n);
@@ -424,12 +494,14 @@ begin
 
   core_reset.first := true;
   core_reset.second := true;
-  core_reg_reset := core_reset;
+  core_reg_reset.first := REG_RESET_CLEARS;
+  core_reg_reset.second := REG_RESET_CLEARS;
   reg_reset := core_reset;
   reg_core_reset := core_reset;
 
-  req_seen := false;
   req_toggle := false;
+  req_spent := false;
+  req_dropped := false;
   undefine hold_access;
   ack_sync.first := false;
   ack_sync.second := false;
@@ -441,6 +513,7 @@ begin
   ack_toggle := false;
   undefine return_data;
 
+  load_ready := false;
   phase := LOAD;
   done := false;
   load_error := false;
@@ -454,6 +527,8 @@ begin
   undefine host_tag;
   undefine hold_tag;
   taken := false;
+  in_flight := false;
+  just_dropped := false;
   undefine read_value;
   expected_beats := 0;
   core_saw_rst := true;
@@ -481,7 +556,7 @@ ruleset a: access_t do
     !reg_req
   ==>
   begin
-    reg_clock(true, a);
+    reg_clock(true, false, a);
   end;
 end;
 
@@ -489,7 +564,14 @@ rule "reg_clk edge"
   true
 ==>
 begin
-  reg_clock(false, WRITE_COUNT);
+  reg_clock(false, false, WRITE_COUNT);
+end;
+
+rule "reg_clk edge, host drops its request in a reset"
+  DROP_REQUEST & reg_req & (!rst_n | !reg_rst_n)
+==>
+begin
+  reg_clock(false, true, WRITE_COUNT);
 end;
 
 rule "rst_n asserted"
@@ -510,6 +592,7 @@ begin
   rst_n := true;
   host_segment_left := 0;
   taken := false;
+  in_flight := false;
 end;
 
 rule "reg_rst_n asserted"
@@ -517,16 +600,18 @@ rule "reg_rst_n asserted"
 ==>
 begin
   reg_rst_n := false;
-  core_saw_reg_rst := false;
+  if REG_RESET_CLEARS then
+    core_saw_reg_rst := false;
+  end;
   reg_saw_reg_rst := false;
 end;
 
+-- A request held across reg_rst_n alone stays the same request, so it may still take effect only once.
 rule "reg_rst_n released"
   !reg_rst_n & core_saw_reg_rst & reg_saw_reg_rst
 ==>
 begin
   reg_rst_n := true;
-  taken := false;
 end;
 
 -- Progress is checked from states after which no reset is asserted, so no reset may be the way out.
@@ -537,9 +622,6 @@ begin
   resets_over := true;
 end;
 
-invariant "no segment open outside the load phase"
-  phase = LOAD | segment_left = 0;
-
 invariant "handshake in step after every reset"
   !quiet() |
   steps(req_toggle, req_sync.first) + steps(req_sync.first, req_sync.second) +
@@ -548,3 +630,12 @@ invariant "handshake in step after every reset"
 
 liveness "request acknowledged and tile drained"
   !resets_over | (!reg_req & phase = LOAD);
+
+cover "tile running beside an open segment"
+  phase != LOAD & segment_left > 0;
+
+cover "acknowledge held through reg_rst_n"
+  !PULSE_REG_RST_N | (reg_reset.second & !reg_core_reset.second & ack_sync.second != ack_mirror);
+
+cover "acknowledge of a dropped request pending"
+  !DROP_REQUEST | (req_dropped & ack_sync.second != ack_mirror);

@@ -179,10 +179,17 @@ says = "request taken twice"
 release = true
 
 [[fault]]
+name = "tile_reg_reset_clears"
+build = "sed -i 's/^  REG_RESET_CLEARS: false;/  REG_RESET_CLEARS: true;/' murphi/tile_protocol.m"
+command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
+says = "request taken twice"
+release = true
+
+[[fault]]
 name = "tile_r3_core_reset"
 build = "sed -i -e 's/^  R3_FAULT: false;/  R3_FAULT: true;/' -e 's/^  PULSE_REG_RST_N: true;/  PULSE_REG_RST_N: false;/' murphi/tile_protocol.m"
 command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
-says = "acknowledge with no request"
+says = "handshake in step after every reset"
 release = true
 
 [[fault]]
@@ -201,7 +208,7 @@ release = true
 
 [[fault]]
 name = "tile_start_with_header"
-build = "sed -i 's/^  START_SEES_HEADER: true;/  START_SEES_HEADER: false;/' murphi/tile_protocol.m"
+build = "sed -i 's/^  HEADER_KEEPS_READY: false;/  HEADER_KEEPS_READY: true;/' murphi/tile_protocol.m"
 command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
-says = "no segment open"
+says = "data beat taken outside the load phase"
 release = true
