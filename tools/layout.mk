@@ -143,6 +143,7 @@ layout-cts-run:
 # Route globally and in detail, fill the rows, and check the routed design
 layout-route:
 	$(LAYOUT_STAGE) route --after cts --input flow/write_def.tcl flow/route_checks.tcl flow/extract.tcl flow/extract_rc.tcl \
+	  flow/power_recovery.tcl \
 	  --setting "WIRING_CHECK=$(LAYOUT_WIRING_CHECK)" --setting "ROUTE_HOLD_ARGS=$(LAYOUT_ROUTE_HOLD_ARGS)" \
 	  --output $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROUTED) \
 	  -- $(MAKE) --no-print-directory layout-route-run
