@@ -138,6 +138,14 @@ export ROUTE_ADJUSTMENT_M6        = 0.10
 export ROUTE_HOLD_SLACK_MARGIN    = 5
 export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/route_again.tcl
 
+# Flip-flop sizes
+# Setup repair behind the tree and the global routes sizes flip-flops up on paths that met as well: a first run of
+# release 1.7 ended with 2,952 of 18,183 above size 1, against 710 in run Qt, and drew 1.1 mW more. Before detailed
+# routing, each flip-flop above size 1 goes down to it wherever every path through it keeps the power recovery's setup
+# margin on the global routes. The same pass over the logic left up to -6.8 ps on neighbouring paths and took every
+# change back, as in release 1.5's trial.
+export REGISTER_SIZE_MARGIN   = 11
+
 # Extraction
 # The checks of the routed design, the final views and the ECO take their parasitics from OpenROAD's extraction of
 # the design's DEF, as sign-off does: the kit's rules, its first model, and the cut resistances of the kit's

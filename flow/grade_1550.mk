@@ -38,4 +38,10 @@ export PIN_PLAN = $(FLOW_DIR)/pin_plan.txt
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
 export UNIT_REGIONS          =
 export CTS_LEAF_ARGS         =
-export POWER_RECOVERY_MARGIN =
+export REGISTER_SIZE_MARGIN  =
+
+# Threshold voltages
+# Repair closes the grade's paths partly with SLVT cells, and on paths that keep slack too: the first layout of
+# release 1.7 ended with 28.3% of its cells SLVT against the limit of 28% (run T 21.1%). Behind the ECO each cell takes
+# the next higher threshold voltage wherever every path through it keeps 1 ps beyond the grade's setup aim of 5 ps.
+export POWER_RECOVERY_MARGIN = 6

@@ -213,3 +213,50 @@ proc power_recovery {margin hold_margin} {
   power_recovery_hold $hold_target original
   puts "power_recovery: [dict size $original] cells keep a higher threshold voltage"
 }
+
+# Size flip-flops down to SDFHx1 wherever every path through them keeps the margin
+# Setup repair behind the clock tree sizes flip-flops up on paths that met as well, and a flip-flop of size 2 draws
+# about 0.9 uW more than one of size 1 at the peak workload. The smaller cell is narrower and keeps its origin, so it
+# stays legal, and its pins differ, so this runs before the nets are routed in detail.
+proc register_size_recovery {margin hold_margin} {
+  set start_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_target [expr {min($start_hold, $hold_margin)}]
+  set register_hold_target [expr {$hold_target + 1.0}]
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  if {[info exists ::env(ECO_PORT_CORNERS)] && $::env(ECO_PORT_CORNERS) ne ""} {
+    set port_cells [dict create]
+  } else {
+    set port_cells [power_recovery_port_cells]
+  }
+
+  # List the larger flip-flops off the ports' paths, most slack first
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {![regexp {^SDFHx[234](_ASAP7_75t_(R|L|SL))$} $master -> suffix]} continue
+    if {[regexp {^spare_} $name] || [$inst isDoNotTouch] || [$db findMaster SDFHx1$suffix] eq "NULL"} continue
+    if {[dict exists $port_cells [string map {\\ {}} $name]]} continue
+    lappend candidates [list $name [power_recovery_slack $name] $master SDFHx1$suffix]
+  }
+
+  # Size each down, and keep it where its paths keep the margins
+  set original [dict create]
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate name slack master target
+    if {$slack < $margin} continue
+    replace_cell $name $target
+    if {[power_recovery_slack $name] < $margin || [power_recovery_hold_slack $name] < $register_hold_target} {
+      replace_cell $name $master
+    } else {
+      dict set original [string map {\\ {}} $name] [list $name $master]
+    }
+  }
+  puts "register_size_recovery: [dict size $original] of [llength $candidates] flip-flops sized down"
+
+  power_recovery_take_back $margin original $start_slack
+  power_recovery_hold $hold_target original
+  puts "register_size_recovery: [dict size $original] flip-flops keep size 1"
+}
