@@ -94,10 +94,14 @@ export ECO_SETUP_SLACK_MARGIN = 10
 export ROUTE_ADJUSTMENT    = 0.22
 export ROUTE_ADJUSTMENT_M4 = 0.10
 
-# Clock tree leaves, power recovery and flip-flop sizes: the 1.47 GHz grade's settings
+# Clock tree leaves and power recovery: the 1.47 GHz grade's settings
 export CTS_LEAF_ARGS          = -max_slew 55 -sink_clustering_size 32
 export POWER_RECOVERY_MARGIN  = 11
-export REGISTER_SIZE_MARGIN   = 11
+
+# Flip-flop sizes
+# The derivative keeps the sizes that repair chose. Sized down (run C24), its flip-flops drew 0.45 mW less, but 18
+# pins behind them reached 0.345 ns of slew at SS against the limit of 0.32 ns, which the size check does not read.
+export REGISTER_SIZE_MARGIN   =
 
 # Port budgets in the ECO
 # The ECO counts the setup budgets from the register nearest the mean arrival at SS and the hold budgets from the one
