@@ -5,40 +5,40 @@ bislig_sce,bench_cycles,44798
 bislig_sce,bench_pair_cycles,2
 bislig_sce,bench_pair_rate_ratio,1.0061
 bislig_sce,bench_pairs,22264
-bislig_sce,cell_area_um2,12327.1
+bislig_sce,cell_area_um2,12439.6
 bislig_sce,core_area_um2,67900.2
 bislig_sce,die_area_um2,70685.6
-bislig_sce,excepted_endpoints,55518
+bislig_sce,excepted_endpoints,55507
 bislig_sce,exceptions,8
-bislig_sce,hold_slack_ns,0.00414
+bislig_sce,hold_slack_ns,0.001854
 bislig_sce,max_delays_ns,5.68
 bislig_sce,pair_rate_ratio,1.00606
 bislig_sce,period_ns,0.68
-bislig_sce,power_mw,125.634
-bislig_sce,setup_slack_ns,0.011049
-bislig_sce,synth_cells,60790
-bislig_sce,timed_endpoints,99150
-bislig_sce,wire_length_um,879410
+bislig_sce,power_mw,126.42
+bislig_sce,setup_slack_ns,0.011035
+bislig_sce,synth_cells,60632
+bislig_sce,timed_endpoints,99145
+bislig_sce,wire_length_um,902831
 bislig_sce_1550,bench_compute_end_ns,30502
 bislig_sce_1550,bench_compute_start_ns,1579
 bislig_sce_1550,bench_cycles,44797
 bislig_sce_1550,bench_pair_cycles,2
 bislig_sce_1550,bench_pair_rate_ratio,1.006
 bislig_sce_1550,bench_pairs,22264
-bislig_sce_1550,cell_area_um2,12410.4
+bislig_sce_1550,cell_area_um2,12580.6
 bislig_sce_1550,core_area_um2,67900.2
 bislig_sce_1550,die_area_um2,70685.6
-bislig_sce_1550,excepted_endpoints,55518
+bislig_sce_1550,excepted_endpoints,55507
 bislig_sce_1550,exceptions,8
-bislig_sce_1550,hold_slack_ns,0.002704
+bislig_sce_1550,hold_slack_ns,0.002872
 bislig_sce_1550,max_delays_ns,5.645
 bislig_sce_1550,pair_rate_ratio,1.00604
 bislig_sce_1550,period_ns,0.645
-bislig_sce_1550,power_mw,138.998
-bislig_sce_1550,setup_slack_ns,0.018222
-bislig_sce_1550,synth_cells,61696
-bislig_sce_1550,timed_endpoints,99150
-bislig_sce_1550,wire_length_um,915296
+bislig_sce_1550,power_mw,138.906
+bislig_sce_1550,setup_slack_ns,0.006018
+bislig_sce_1550,synth_cells,61028
+bislig_sce_1550,timed_endpoints,99145
+bislig_sce_1550,wire_length_um,918724
 bislig_sce_compact,bench_compute_end_ns,32106
 bislig_sce_compact,bench_compute_start_ns,1659
 bislig_sce_compact,bench_cycles,44798
