@@ -471,7 +471,7 @@ Speed grades
 ------------
 
 The block has two speed grades, which differ only in the period of clk in
-func. Both are the same design: the RTL frozen at 548d82c with LANES = 8, the
+func. Both are the same design: the frozen RTL with LANES = 8, the
 25 macros in their places, the outline of 325.62 x 217.08 um, the pins in
 their places and order, the power grid and its bumps, and the spare plan and
 its reach. Either grade therefore drops into the same place in the SoC.
@@ -498,8 +498,11 @@ repair. A macro moves only with a reason from a report, and the grid
 description is then redone. The grade's settings are in ``flow/grade_1550.mk``
 and nowhere else. It synthesizes at 0.645 ns, swaps the RTL's RVT clock gates
 for LVT gates before the tree is built, repairs setup to 5 ps beyond the
-uncertainty, and globally routes with an adjustment of 0.22 in place of
-0.25. Its pins are not placed by the pin placer, which would follow the
+uncertainty, globally routes with an adjustment of 0.22 in place of
+0.25, and behind the ECO swaps each cell off the clock tree to the next
+higher threshold voltage wherever every path through it keeps 6 ps of setup,
+1 ps beyond its aim. Without that recovery the repair left 28.26% of the
+cells SLVT in release 1.7's first layout (run V1); run V has 4.7%. Its pins are not placed by the pin placer, which would follow the
 grade's own placement, but created from ``flow/pin_plan.txt``, each signal
 pin's layer and rectangle in the base's final layout.
 
@@ -538,7 +541,7 @@ rectangles in ``flow/unit_regions.txt``.
 =====================================  ===================================  ===================================
 Item                                   Shared with the 1.47 GHz grade       Its own
 =====================================  ===================================  ===================================
-RTL and function                       frozen at 548d82c, LANES = 8
+RTL and function                       frozen RTL, LANES = 8
 Macros                                 the 25 SRAMs and their wrappers      their places
 Clocks, modes, corners and derates     all of `Clocks, modes and test`_
 Port budgets and constraints           ``constraints/``
@@ -1181,9 +1184,19 @@ tree                                    980 buffers) in place of       standing 
 
 The ECO repairs setup to the grade's aim of 10 ps beyond the uncertainty
 first, which the recovery then keeps, at a cost of about 1 mW against an
-ECO margin of 0 (run Qa's setup was +0.5 ps). Downsizing with the slack,
-tried as a sizing pass behind the ECO, broke timing once its 15,000 nets were
-routed again, and is not used.
+ECO margin of 0 (run Qa's setup was +0.5 ps). Downsizing the logic with the
+slack, tried behind the ECO and at global route, broke timing on neighbouring
+paths, and is not used.
+
+Setup repair behind the tree and the global routes sizes flip-flops up on
+paths that met as well. Before detailed routing, each flip-flop above size 1
+goes down to SDFHx1 wherever every path through it keeps 11 ps of setup at SS
+on the global routes and its hold margin (``REGISTER_SIZE_MARGIN``), so that
+the clock leaves are routed to the final cells. In release 1.7 this took
+2,848 of 2,909 such flip-flops down and the 1.47 GHz grade from 126.76 to
+126.42 mW (runs U1 and U3). The check reads slack alone: in the compact
+derivative it left 18 pins over the slew limit at SS (run C24), so the
+derivative keeps the sizes that repair chose.
 
 Run Qt draws 125.63 mW, against the goal of 126.0 mW:
 
@@ -1209,13 +1222,23 @@ flow's own power estimate (the layout tool's report on the same activity)
 read the cells of run R 18% below sign-off (60.0 against 73.3 mW), so every
 lever was judged by sign-off's figure.
 
+Run U, the grade's layout of the mended RTL in release 1.7, draws
+126.42 mW with the same levers and the flip-flops sized down, and misses the
+goal by 0.42 mW. Against run Qt the accumulator with its wrappers draws
+0.56 mW more, in logic and wire that the new placement spread, and the
+flip-flops 0.36 mW less (see the run record A register access across
+reg_rst_n alone).
+
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that added the RTL of every unit (548d82c),
+The RTL was frozen at the commit that added the RTL of every unit (548d82c),
 with LANES = 8 and the outline of 325.62 x 217.08 um that 63% of its
 synthesized cells and the macros give. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. The one since is the register port's
+handling of ``reg_rst_n`` alone (commit 1190790), after a failing test in
+which a write across that reset was performed twice, and every level was
+laid out again from it.
 
 Protocol models
 ---------------
