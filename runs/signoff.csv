@@ -45,17 +45,17 @@ bislig_sce_compact,bench_cycles,44798
 bislig_sce_compact,bench_pair_cycles,2
 bislig_sce_compact,bench_pair_rate_ratio,1.0061
 bislig_sce_compact,bench_pairs,22264
-bislig_sce_compact,cell_area_um2,12457.7
+bislig_sce_compact,cell_area_um2,12429.2
 bislig_sce_compact,core_area_um2,61181.8
 bislig_sce_compact,die_area_um2,63827.2
-bislig_sce_compact,excepted_endpoints,55518
+bislig_sce_compact,excepted_endpoints,55507
 bislig_sce_compact,exceptions,8
-bislig_sce_compact,hold_slack_ns,0.004275
+bislig_sce_compact,hold_slack_ns,0.004436
 bislig_sce_compact,max_delays_ns,5.68
 bislig_sce_compact,pair_rate_ratio,1.00606
 bislig_sce_compact,period_ns,0.68
-bislig_sce_compact,power_mw,126.832
-bislig_sce_compact,setup_slack_ns,0.010024
-bislig_sce_compact,synth_cells,60790
-bislig_sce_compact,timed_endpoints,99150
-bislig_sce_compact,wire_length_um,950976
+bislig_sce_compact,power_mw,126.68
+bislig_sce_compact,setup_slack_ns,0.010982
+bislig_sce_compact,synth_cells,60632
+bislig_sce_compact,timed_endpoints,99145
+bislig_sce_compact,wire_length_um,944088
