@@ -79,6 +79,15 @@ C19, density 0.55, 127.27 mW             final, ECO       +10.7       0         
 C20, accumulator to 290 um, 127.09 mW    final, ECO       +11.0       0            +3.9        1         0      n/a           ``27_compact_rebuild.rst``
 C22, 4.86 um channels, 127.39 mW         final, ECO       +8.1        0            +2.3        0         0      n/a           ``27_compact_rebuild.rst``
 run C21, released, 126.83 mW             sign-off OPEN    +10.0 (SO)  0            +4.3 (SO)   0         0      12,458        ``27_compact_rebuild.rst``
+U1, mended RTL, release 1.6's settings   sign-off FAIL    +11.1 (SO)  0            +2.9 (SO)   0         0      12,500        ``28_register_port_reset.rst``
+U2, flip-flops sized down in the ECO     final, ECO       n/a         n/a          -2.7        0         0      n/a           ``28_register_port_reset.rst``
+U3, flip-flops sized down at GR          final, ECO       +10.8       0            +3.0        0         0      n/a           ``28_register_port_reset.rst``
+U4, logic sized down at GR too           global route     n/a         n/a          n/a         n/a       n/a    n/a           ``28_register_port_reset.rst``
+run U, released, 126.42 mW               sign-off OPEN    +11.0 (SO)  0            +1.9 (SO)   0         0      12,440        ``28_register_port_reset.rst``
+V1, mended RTL, SLVT 28.26%              sign-off FAIL    +16.9 (SO)  0            +2.9 (SO)   0         0      n/a           ``28_register_port_reset.rst``
+run V, released, recovery at 6 ps        sign-off PASS    +6.0 (SO)   0            +2.9 (SO)   0         0      12,581        ``28_register_port_reset.rst``
+run C23, released, 126.68 mW             sign-off OPEN    +11.0 (SO)  0            +4.4 (SO)   0         0      12,429        ``28_register_port_reset.rst``
+C24, C23 with flip-flops sized down      sign-off FAIL    +11.0 (SO)  0            +4.0 (SO)   0         0      12,389        ``28_register_port_reset.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -99,18 +108,18 @@ pins had followed the new placement, so ``make compare-grades`` failed. For runs
 overflow counts gcell edges a track over capacity at the route stage's last
 global route. Run S was signed off and released too, but its pins differed
 from run R's, so run T replaces it. ``signoff.csv`` holds the figures of the last whole sign-off
-run with ``--record`` of each grade, which the command's record check
-compares against, and ``signoff_final.txt`` and ``signoff_final_1550.txt``
-their verdict lines (run R and run T, each a ``make signoff`` on a fresh
-clone with an empty build folder). ``checks_final.txt`` and
-``checks_final_1550.txt`` hold the project's own checks of those runs, and
-``release_final.txt`` and ``release_final_1550.txt`` the verdict lines of
-the release runs on run R and run T (release 1.3). ``signoff_final_compact.txt``,
-``checks_final_compact.txt`` and ``release_final_compact.txt`` are the same
-for run C21, the compact derivative of release 1.6 (run C14's of release 1.4
-are in the history), ``hold_cells_1_6_compact.txt``
-counts its hold cells and ``compare_compact_1_6.txt`` compares its abstract
-with run Qt's (``compare_compact_1_4.txt`` compared run C14's with run R's). ``make_signoff_1_2.txt``
+run with ``--record`` of each level, which the command's record check
+compares against, and ``signoff_final.txt``, ``signoff_final_1550.txt`` and
+``signoff_final_compact.txt`` their verdict lines (runs U, V and C23 of
+release 1.7, each a ``make signoff`` on a fresh clone with an empty build
+folder). ``checks_final*.txt`` hold the project's own checks of those runs,
+``release_final*.txt`` the verdict lines of the release runs on the same
+layouts, and ``hold_cells_1_7*.txt`` their hold cells. Rows U1 to C24 are
+release 1.7's layouts of the mended RTL; setup and hold without (SO) are the
+flow's after the ECO. ``compare_grades_1_7.txt`` and
+``compare_compact_1_7.txt`` compare the abstracts of release 1.7; the
+files of earlier releases (``compare_*_1_3`` to ``_1_6``,
+``hold_cells_1_0`` to ``_1_6``) stay as their runs left them. ``make_signoff_1_2.txt``
 and ``release_final_1_2.txt`` are release 1.2's ``make signoff`` and release
 run on run N, ``make_signoff_1_1.txt`` release 1.1's ``make signoff`` and
 ``closing_make_signoff.txt`` release 1.0's. ``hold_cells_1_0.txt`` to
