@@ -22,33 +22,30 @@ from the grade that you integrate, because its netlist, parasitics, timing
 views, constraints, scan order, clock arrivals and power are its own:
 
 ==========================================  ==========================  =========================
-SS / TT / FF where three                    1.47 GHz grade (run Qt,     1.55 GHz grade (run T,
-                                            release 1.5)                release 1.3)
+SS / TT / FF where three                    1.47 GHz grade (run U,      1.55 GHz grade (run V,
+                                            release 1.7)                release 1.7)
 ==========================================  ==========================  =========================
 clk in func                                 0.680 ns                    0.645 ns
 Hand-off folder                             ``build/handoff/``          ``build/1550/handoff/``
-clk insertion delay                         360.3 / 269.8 / 225.1 ps    343.9 / 263.0 / 217.9 ps
-Mean clk arrival at the port registers      331.7 / 248.4 / 202.2 ps    322.3 / 244.2 / 200.4 ps
-clk to ``result_valid``, late               547.2 / 393.6 / 307.5 ps    530.2 / 388.3 / 307.8 ps
-Power at the peak workload (TT)             125.6 mW                    139.0 mW
-Static IR drop, VDD / VSS                   1.76% / 1.38%               1.55% / 1.72%
+clk insertion delay                         346.2 / 263.3 / 218.8 ps    340.0 / 258.7 / 216.5 ps
+Mean clk arrival at the port registers      320.4 / 241.6 / 197.6 ps    316.7 / 241.6 / 199.7 ps
+clk to ``result_valid``, late               540.0 / 388.1 / 302.7 ps    495.1 / 368.4 / 296.8 ps
+Power at the peak workload (TT)             126.4 mW                    138.9 mW
+Static IR drop, VDD / VSS                   1.65% / 1.38%               1.54% / 1.33%
 SRAM power estimate, each                   2.5, 2.5 and 1.5 mW         2.64, 2.64 and 1.59 mW
 ==========================================  ==========================  =========================
 
-Release 1.5 changed the 1.47 GHz grade's layout (run Qt in place of run R)
-to recover power, with the same abstract, pins, bumps and grid: take its
-netlist, parasitics, timing views, constraints, scan order and clock
-arrivals again. Its clock tree is 14.6 ps longer at SS than run R's, and its
-output arcs about 16 ps later at SS.
+Release 1.7 lays out both grades again from a mended register port, with
+the same abstract, pins, bumps and grid: take their netlists, parasitics,
+timing views, constraints, scan order and clock arrivals again.
 
-In the 1.55 GHz grade (run T) the hand-off SDC files' reference pin of clk
-is ``u_accumulator.g_collect[0].g_lane[6].g_channel.stored[6]$_DFF_P_/CLK``
-(322.4 ps at SS, 200.3 ps at FF) and that of reg_clk
-``u_reg_port.reg_rdata[10]$_DFFE_PP_/CLK`` (54.8 ps and 32.0 ps). Its
-hand-off check also ended with all 68 paths within 0.1 ps of sign-off. The
-register port (4.000 ns), the scan shift (5.000 ns) and the 300 ps outside
-the block on each stream port are the same in both grades. In the
-1.55 GHz grade the crossing and reset bounds are 0.645 ns and the scan
+In the 1.55 GHz grade (run V) the hand-off SDC files' reference pin of clk is
+``g_lane[3].u_lane.weight_now[45]$_DFF_P_/CLK`` (316.7 ps at SS, 199.7 ps at
+FF) and that of reg_clk ``u_reg_port.reg_rdata[14]$_DFFE_PP_/CLK`` (57.8 ps
+and 34.6 ps). Its hand-off check also ended with all 68 paths within 0.1 ps
+of sign-off. The register port (4.000 ns), the scan shift (5.000 ns) and the
+300 ps outside the block on each stream port are the same in both grades. In
+the 1.55 GHz grade the crossing and reset bounds are 0.645 ns and the scan
 budgets in func 129 ps, a fifth of the period. The figures in the rest of
 these notes are the 1.47 GHz grade's unless a row names the grade.
 
@@ -66,21 +63,21 @@ grade's. Its outline, pin places, bumps, netlist, parasitics, timing views,
 constraints, scan order, clock arrivals and power are its own:
 
 ==========================================  =============================================
-Release 1.6, SS / TT / FF where three       Compact derivative (run C21)
+Release 1.7, SS / TT / FF where three       Compact derivative (run C23)
 ==========================================  =============================================
 Outline                                     309.42 x 206.28 um (63,827.2 um2)
 Hand-off folder                             ``build/compact/handoff/``
 West pins, lowest to highest                y = 4.03 to 119.01 um
 East pins, lowest to highest                y = 90.05 to 116.19 um
 Bumps                                       24, 12 VDD and 12 VSS
-clk insertion delay                         335.1 / 257.4 / 214.7 ps
-clk skew over every sink                    38.3 / 37.0 / 37.0 ps
-Reference pin arrival, clk                  304.9 ps at SS, 190.9 ps at FF
-Reference pin arrival, reg_clk              53.9 ps at SS, 31.3 ps at FF
-clk to ``result_valid``, late               543.5 / 383.6 / 293.7 ps
-reg_clk to ``reg_ack``, late                219.6 / 147.0 / 107.2 ps
-Power at the peak workload (TT)             126.8 mW
-Static IR drop, VDD / VSS                   1.78% / 1.37%
+clk insertion delay                         321.9 / 242.5 / 204.2 ps
+clk skew over every sink                    35.5 / 28.5 / 30.0 ps
+Reference pin arrival, clk                  294.6 ps at SS, 183.7 ps at FF
+Reference pin arrival, reg_clk              49.1 ps at SS, 26.5 ps at FF
+clk to ``result_valid``, late               469.9 / 338.6 / 266.1 ps
+reg_clk to ``reg_ack``, late                204.6 / 136.1 / 98.1 ps
+Power at the peak workload (TT)             126.7 mW
+Static IR drop, VDD / VSS                   1.67% / 1.35%
 ==========================================  =============================================
 
 The derivative has 24 bumps where the 1.47 GHz grade has 28, because the
@@ -90,16 +87,15 @@ with its SW die corner 25 um west and 25 um south of a VDD bump. The clock
 pin keeps its place on the south edge, 4 um from the SW corner. The west
 pins keep their order but lie between 4 and 119 um, below the coordinate
 list, at 92.4% of their pitch in the 1.47 GHz grade, and the east pins keep
-their pitch between the accumulator rows. Release 1.6 rebuilt the
-derivative's placement with the pins, outline and bumps unchanged: run
-C21's pins are run C14's to the database unit. The hand-off SDC files'
-reference pins are ``g_lane[1].u_lane.quad_sum[64]$_DFF_P_/CLK`` for clk
-and ``u_reg_port.hold_wdata[2]$_DFFE_PP_/CLK`` for reg_clk. The register
-port now stands beside its pins, as in the grades, so its tree is short
-(53.9 ps at SS against 127.8 ps in run C14) and ``reg_ack`` leaves
-219.6 ps after reg_clk at SS, against 421.4 ps. ``result_valid`` leaves
-later than in run C14 (543.5 against 497.1 ps at SS), within its budget. The hand-off check ended with 68 paths within 0.1 ps of
-sign-off, the register port's hold paths among them.
+their pitch between the accumulator rows. The register port stands beside
+its pins, as in the grades, so its tree is as short as theirs. The hand-off
+SDC files' reference pins are ``u_acc_3_0.rdata[53]$_DFF_P_/CLK`` for clk
+and ``u_reg_port.request_spent$_SDFFE_PP0P_/CLK`` for reg_clk. The hand-off
+check on run C23 ended with 68 paths within 0.1 ps of sign-off, the register
+port's hold paths among them. Release 1.7 lays the derivative out again from
+the mended register port with the same outline, pins and bumps: take its
+netlist, parasitics, timing views, constraints, scan order and clock
+arrivals again.
 
 Views
 -----
@@ -158,15 +154,15 @@ give as clock tree paths (about 346 ps at SS). Time the block with
 propagated clocks, because with ideal clocks the timer takes that insertion
 delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
 derates apply to them. ``make handoff`` prints the clock to output of
-``result_valid`` into 5 fF, on run Qt (the 1.47 GHz grade of release 1.5) for
+``result_valid`` into 5 fF, on run U (the 1.47 GHz grade of release 1.7) for
 example:
 
 ======  ==========  ===========
 Corner  Late (ps)   Early (ps)
 ======  ==========  ===========
-SS      547.2       506.4
-TT      393.6       370.3
-FF      307.5       292.9
+SS      540.0       496.9
+TT      388.1       362.3
+FF      302.7       286.4
 ======  ==========  ===========
 
 The three SPEF files are the parasitics on which the block was signed off,
@@ -189,38 +185,35 @@ written in, and they need nothing outside themselves. Each port budget counts
 from the mean clock arrival at the block's registers. On the final layout
 that is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
 register nearest the mean arrival at SS and at FF together, and a comment in
-each file names that pin and its arrivals. On run Qt the pin of clk is
-``g_lane[7].u_lane.quad_sum[41]$_DFF_P_/CLK`` (331.7 ps at SS, 202.3 ps
-at FF) and that of reg_clk ``u_reg_port.hold_addr[12]$_DFFE_PP_/CLK``
-(58.5 ps and 34.6 ps). Each lies within 1.2 ps of sign-off's reference pin,
-early and late, at SS, TT and FF, by the hand-off check on run Qt. The files keep every reason of the
-block's own constraints. The hand-off check reads both files in a session
-where the sign-off installation is hidden, times the routed netlist with its
-SPEF at SS, TT and FF, and holds one input and one output budget of each
-interface to the sign-off run's slack on the same path. Since the SPEF is
-sign-off's own, only the reference pin can set the two apart, by its distance
-from sign-off's mean arrival at each corner. The check fails on a difference
-over 0.1 ps that the reference pin does not explain.
+each file names that pin and its arrivals. On run U the pin of clk is
+``g_lane[4].u_lane.g_weight[0].stored[103]$_DFF_P_/CLK`` (320.4 ps at SS,
+197.5 ps at FF) and that of reg_clk
+``u_reg_port.hold_wdata[5]$_DFFE_PP_/CLK`` (48.7 ps and 26.6 ps). Each lies
+within 2.1 ps of sign-off's reference pin, early and late, at SS, TT and FF,
+by the hand-off check on run U. The files keep every reason of the block's
+own constraints. The hand-off check reads both files in a session where the
+sign-off installation is hidden, times the routed netlist with its SPEF at
+SS, TT and FF, and holds one input and one output budget of each interface to
+the sign-off run's slack on the same path. Since the SPEF is sign-off's own,
+only the reference pin can set the two apart, by its distance from sign-off's
+mean arrival at each corner. The check fails on a difference over 0.1 ps that
+the reference pin does not explain.
 
 The layout's ECO loads the slow and the fast corner in one session, so the
-constraints count every port budget there from one register for both
-corners, where sign-off takes the register nearest the mean arrival at each
-corner. On run Qt that register lies within 0.11 ps of the mean at both
-corners for clk and reg_clk, so the budgets start from the same time as at
-sign-off. The ECO still reads the output ports up to 35 ps worse than
-sign-off at SS and 19 ps worse at FF, because the router's timer takes the
-reference register's clock path as a capture path and credits its
-reconvergence, and the input ports at most 1.6 ps better. The 1.47 GHz
-grade's power recovery therefore leaves the 1,143 cells on the ports' paths
-at their threshold voltage. From release 1.6 a level may set
+constraints count every port budget there from one register for both corners,
+where sign-off takes the register nearest the mean arrival at each corner. On
+run U that register is the hand-off files' reference pin, within 0.2 ps of
+sign-off's mean arrival at SS and at FF for clk and reg_clk. Because the
+ECO's timing of the port paths can still differ from sign-off's, the power
+recovery of both grades leaves the cells on those paths at their threshold
+voltage, 1,142 in run U and 1,155 in run V. A level may set
 ``ECO_PORT_CORNERS = slow fast``: the ECO then counts each ``-max`` budget
 from the register nearest the slow corner's mean and each ``-min`` budget
-from the one nearest the fast corner's, among those no farther from the
-other corner's mean than the single choice, and the recovery judges the
-ports' cells too. Setup at FF and hold at SS keep the other register's
-offset, since one session holds one delay a side for every corner. The
-compact derivative sets it, and both grades leave it off until their next
-rebuild.
+from the one nearest the fast corner's, among those no farther from the other
+corner's mean than the single choice, and the recovery judges the ports'
+cells too. Setup at FF and hold at SS keep the other register's offset, since
+one session holds one delay a side for every corner. The compact derivative
+sets it, and both grades leave it off.
 
 The scan chain file lists, for each of the 17 chains, its clock, its
 ``scan_in`` and ``scan_out`` ports, its length and its cells from
@@ -261,26 +254,26 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 
 The insertion delay of clk inside the block, from the clock pin to the
 registers, is at most 380 ps at every corner, with at most 60 ps of skew over
-every leaf sink of clk, the 25 SRAM clock pins included. The 1.47 GHz
-grade of release 1.5 (run Qt) measures as follows, from the project's clock check on
+every leaf sink of clk, the 25 SRAM clock pins included. Run U, the 1.47 GHz
+grade of release 1.7, measures as follows, from the project's clock check on
 sign-off's parasitics, with the spread of the port registers around their
-mean arrival from sign-off's clocks check. The SRAM clock pins arrive 13.3 ps
-before to 9.9 ps after the register mean at SS, and 7.3 ps before to 18.4 ps
+mean arrival from sign-off's clocks check. The SRAM clock pins arrive 6.8 ps
+before to 12.7 ps after the register mean at SS, and 2.9 ps before to 16.5 ps
 after it at FF. The unused spare flip-flops have their clocks tied low and
 are no sinks:
 
 ======  ================  ==========  ===========================
 Corner  Insertion delay   Skew        Port registers from mean
 ======  ================  ==========  ===========================
-SS      360.3 ps          41.2 ps     10.0 ps (282 registers)
-TT      269.8 ps          30.2 ps     8.3 ps
-FF      225.1 ps          30.6 ps     8.7 ps
+SS      346.2 ps          33.2 ps     12.1 ps (282 registers)
+TT      263.3 ps          26.9 ps     8.3 ps
+FF      218.8 ps          26.8 ps     8.2 ps
 ======  ================  ==========  ===========================
 
 You must balance the SoC's registers that talk to the block against this
 insertion delay, because the block's port budgets count from the mean clock
-arrival at its own port registers (331.7 ps at SS, 248.4 ps at TT and
-202.2 ps at FF), not from the clock pin. The Liberty views time every port
+arrival at its own port registers (320.4 ps at SS, 241.6 ps at TT and
+197.6 ps at FF), not from the clock pin. The Liberty views time every port
 from the clock pin, so the measured insertion delay of each corner is in
 their arcs, and the hand-off SDC files name the register pin that stands for
 the mean.
@@ -340,11 +333,12 @@ path to the pin.
 The scan flip-flops have only an inverting output, so each chain inverts. A
 bit comes out at ``scan_out`` inverted once for every flip-flop of its chain,
 and the pattern tool must be given the chain lengths and order of the
-hand-off scan chain file, which is traced from the routed netlist. No chain mixes clocks, so the block has no lockup latch.
-The chains are ordered behind the clock tree, with the flip-flops of each
-leaf buffer in a row, so the order of release 1.1 differs from that of
-release 1.0 in every chain, and the two grades of release 1.3 differ too.
-Take it from the hand-off file of the release and grade that you integrate.
+hand-off scan chain file, which is traced from the routed netlist. No chain
+mixes clocks, so the block has no lockup latch. The chains are ordered behind
+the clock tree, with the flip-flops of each leaf buffer in a row, so the
+order follows the layout, and the two grades of release 1.7 differ in every
+chain. Take it from the hand-off file of the release and grade that you
+integrate.
 
 Supply and IR drop
 ------------------
@@ -361,15 +355,15 @@ route no signal or other supply across the block on M8 or M9.
 
 The block's static drop is its share of the SoC's IR budget, because the
 drops of the levels add. Its share is 3% per rail at 1.25 times the peak
-workload's power, which is 2.4% at the workload's own power (16.8 mV at
-0.70 V), counted from the bump to the cells. The drop in the package and the
-bumps comes on top of it and belongs to the SoC's share. At its peak workload the
-1.47 GHz grade draws 125.6 mW at TT (sign-off's power check on run Qt), with
-60.5 mW of it in the SRAMs at the specification's estimate and 9.1 mW in the
-clock tree and its gates. Its static drop is then 12.3 mV (1.76%) on VDD and
-9.6 mV (1.38%) on VSS, and 1.25 times that power would give 2.2% at most,
-against the 3% share. The SRAM power is an estimate and the SRAM views are typical
-only, so these figures are estimates too. The Bislig-SCE power grid
+workload's power, which is 2.4% at the workload's own power (16.8 mV at 0.70
+V), counted from the bump to the cells. The drop in the package and the bumps
+comes on top of it and belongs to the SoC's share. At its peak workload the
+1.47 GHz grade draws 126.4 mW at TT (sign-off's power check on run U), with
+60.5 mW of it in the SRAMs at the specification's estimate and 9.3 mW in the
+clock tree and its gates. Its static drop is then 11.6 mV (1.65%) on VDD and
+9.7 mV (1.38%) on VSS, and 1.25 times that power would give 2.1% at most,
+against the 3% share. The SRAM power is an estimate and the SRAM views are
+typical only, so these figures are estimates too. The Bislig-SCE power grid
 description gives the straps, the bumps and the map of the drop, and
 ``build/handoff/`` holds the drop of every supply pin.
 

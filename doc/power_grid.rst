@@ -11,13 +11,10 @@ the settings in ``flow/config.mk``.
 
 All coordinates are in um from the die's SW corner. The die is
 325.62 x 217.08 um, and the core runs from (3.24, 2.16) to (322.38, 214.92).
-Every measured figure below comes from run R, the 1.47 GHz grade of release
-1.3, and its release sign-off run, unless its table names another run, and the drop
-budget under `Sizing`_ is a design estimate. Release 1.5's layout of the
-grade, run Qt, has the same grid: ``make grid-doc`` on it printed every
-table below with run Qt's name and otherwise the same, and the drop under
-`Static IR drop`_ is run Qt's. `Regenerating the tables`_ tells you how to print the tables again
-from a later layout.
+Every measured figure below comes from run U, the 1.47 GHz grade of release
+1.7, and its sign-off run, unless a table or sentence names another run, and
+the drop budget under `Sizing`_ is a design estimate. `Regenerating the
+tables`_ tells you how to print the tables again from a later layout.
 
 Straps
 ------
@@ -26,7 +23,7 @@ Each layer carries VDD and VSS straps in turn, and the straps of one net lie
 halfway between those of the other. The table gives the pitch between two
 straps of one net and the centre of the first strap of each net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run R: straps
+.. Printed by flow/grid_tracks.py from the final layout of run U: straps
 
 =====  ==========  ==========  ================  ==============  ==============
 Layer  Direction   Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -55,7 +52,7 @@ strap layer up, and the M1 and M2 rails are joined along their whole length.
 M5 reaches M2 through stacks of small via arrays on M3 and M4, where it
 crosses a rail of its net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run R: vias
+.. Printed by flow/grid_tracks.py from the final layout of run U: vias
 
 ========  ===  =============  ==============  ================  =====================  ======
 Layers    Cut  Cut size (um)  Cut pitch (um)  Least pitch (um)  Cuts (rows x columns)  Count
@@ -89,7 +86,7 @@ rails with V4 vias and meets the core's M6 straps with the V5 bar vias of the
 table above. The offsets are counted from the macro's west edge and are the
 same in both orientations (R0 and MY).
 
-.. Printed by flow/grid_tracks.py from the final layout of run R: SRAM grids
+.. Printed by flow/grid_tracks.py from the final layout of run U: SRAM grids
 
 =====  ===============  =====  ==========  ================  ==============  ==============
 Layer  Macro            Count  Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -116,7 +113,7 @@ Only the bumps whose centre lies inside the die feed the block, 14 a rail.
 The east column (x = 325 um) lies 0.62 um inside the east edge, so only one
 M9 strap of each net under those pads lies inside the die.
 
-.. Printed by flow/grid_tracks.py from the final layout of run R: bumps
+.. Printed by flow/grid_tracks.py from the final layout of run U: bumps
 
 ====  ============  ===  ======================  ======================  ===========
 Bump  Centre (um)   Net  M9 straps, x (um)       M8 straps, y (um)       Feed points
@@ -188,8 +185,8 @@ All                                                                    3.1
 
 The mesh row spreads about 14 mA from each pad over its 50 x 50 um. The sum
 is what an even load drops, and it is close to the mean drop over every
-supply pin in the release sign-off run of run N, release 1.2's layout (4.5 mV
-on VDD and 3.9 mV on VSS, as on run L; run K: 4.4 and 3.8 mV).
+supply pin of run U (4.6 mV on VDD and 4.0 mV on VSS, from its hand-off drop
+files).
 
 The worst pins are set by row ends instead. A cell row that ends at a
 macro's halo is fed from one side only, by the last M5 strap before the
@@ -248,7 +245,7 @@ free run in x or in y is shorter than 15 um. The rest are rows, which
 include the centre corridor between the south and north macros. Over the
 SRAMs, M4 belongs to the macro's own obstruction.
 
-.. Printed by flow/grid_tracks.py from the final layout of run R: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
+.. Printed by flow/grid_tracks.py from the final layout of run U: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
 
 ======================================  ==========  ======  ======  ======  ======
 Region                                  Area (um2)  M4 (%)  M5 (%)  M6 (%)  M7 (%)
@@ -276,64 +273,53 @@ Static IR drop
 --------------
 
 Sign-off solves the static drop of each rail at the power of the peak
-workload's activity. In the sign-off run of release 1.5, run Qt drew 125.63 mW at TT, with
+workload's activity. In its sign-off run, run U drew 126.42 mW at TT, with
 each SRAM at the specification's estimate and only typical SRAM views, so its
 drop figures are estimates too.
 
+.. Printed by flow/ir_map.py from the sign-off run of run U
 
-.. Printed by flow/ir_map.py from the sign-off run of run Qt
+====  ================  ================  =====================  ================
+Rail  Worst drop        At 1.25x power    Worst pin              Place (um)
+====  ================  ================  =====================  ================
+VDD   11.58 mV (1.65%)  14.47 mV (2.07%)  ``FILLER_783_3424``    188.163, 213.570
+VSS   9.69 mV (1.38%)   12.11 mV (1.73%)  ``clkbuf_leaf_8_clk``  167.022, 178.740
+====  ================  ================  =====================  ================
 
-====  ================  ================  ==========================  ================
-Rail  Worst drop        At 1.25x power    Worst pin                   Place (um)
-====  ================  ================  ==========================  ================
-VDD   12.30 mV (1.76%)  15.37 mV (2.20%)  ``clkbuf_leaf_12_clk``      187.866, 143.910
-VSS   9.63 mV (1.38%)   12.03 mV (1.72%)  ``clkbuf_leaf_4__021750_``  167.454, 210.060
-====  ================  ================  ==========================  ================
-
-Both rails meet the specification's 3% at 1.25 times the power. Run R, at
-131.8 mW, dropped 10.88 mV (1.55%) on VDD and 8.35 mV (1.19%) on VSS. Run Qt
-draws less but drops more, since its eight lanes, with their leaf buffers,
-stand together between the weight channel and the accumulator channel, and
-both worst pins are leaf buffers in or beside that column (x = 167.5 and
-187.9 um). The map
-shows the worst pin of each 1 um bin, VDD on the left and VSS on the right,
-with full red at 16.8 mV. The rings mark the bumps, white for the rail's own,
-the dots its feed points, the grey boxes the SRAMs and the magenta ring the
-worst pin.
+Both rails meet the specification's 3% at 1.25 times the power. The lane
+region, between the weight column and the accumulator column, is the broad
+maximum of both maps, and both worst pins lie in it. The VSS worst is the
+leaf buffer ``clkbuf_leaf_8_clk``. The VDD worst is a fill cell on the rail
+at y = 213.57 um, 1.5 um west of ``u_acc_2_0`` near the north edge, and
+sign-off's own check names the leaf buffer ``clkbuf_leaf_236_clk`` on the
+same rail, 0.03 um from it, with the same 11.6 mV. The map shows the worst
+pin of each 1 um bin, VDD on the left and VSS on the right, with full red at
+16.8 mV. The rings mark the bumps, white for the rail's own, the dots its
+feed points, the grey boxes the SRAMs and the magenta ring the worst pin.
 
 .. image:: images/bislig_sce_ir.png
    :width: 100%
 
-The 1.55 GHz grade has the same grid: ``make GRADE=1550 grid-doc`` on run T
-prints every table above but the drop's with run T's name and otherwise the
-same. Run T drew 139.0 mW at TT in its release run, at the SRAM estimates
+The 1.55 GHz grade has the same grid: ``make GRADE=1550 grid-doc`` on run V
+prints every table above but the drop's with run V's name and otherwise the
+same. Run V drew 138.91 mW at TT in its sign-off run, at the SRAM estimates
 scaled by 1.55 / 1.47 (2.64, 2.64 and 1.59 mW):
 
-.. Printed by flow/ir_map.py from the sign-off run of run T
+.. Printed by flow/ir_map.py from the sign-off run of run V
 
-====  ================  ================  =======================  ================
+====  ================  ================  =======================  ===============
 Rail  Worst drop        At 1.25x power    Worst pin                Place (um)
-====  ================  ================  =======================  ================
-VDD   10.84 mV (1.55%)  13.55 mV (1.94%)  ``FILLER_776_1271``      72.252, 211.950
-VSS   12.06 mV (1.72%)  15.08 mV (2.15%)  ``clkbuf_leaf_223_clk``  135.432, 166.320
-====  ================  ================  =======================  ================
+====  ================  ================  =======================  ===============
+VDD   10.77 mV (1.54%)  13.47 mV (1.92%)  ``clkbuf_leaf_348_clk``  72.576, 213.030
+VSS   9.31 mV (1.33%)   11.63 mV (1.66%)  ``FILLER_200_1769``      98.928, 56.160
+====  ================  ================  =======================  ===============
 
-The VSS worst is the leaf buffer ``clkbuf_leaf_223_clk`` at (135.43, 166.32)
-um, 3.7 mV above run R's VSS worst. It stands at the west end of a lane row,
-beside the south-east corner of ``u_weight_3``. The rows along that edge start
-at the weight column's halo (x = 134.68 um) and take VSS from the east only,
-through the M5 strap at x = 138.18 um, 3.5 um away, because the VSS strap at
-x = 132.78 um would lie over the SRAM. Their VDD strap is 0.8 um from the
-row ends, so the same rows drop little on VDD. The grid and this geometry
-are run R's. The load is not: in run T about a quarter of the registers of
-lanes 0 and 6 lie west of the lane region, and the tree builder put five of
-lane 6's clock gates and their larger root buffers on this edge. Within
-10 x 10 um of the pin, 11 clock buffers draw 307 uA in run T against 72 uA
-in run R, and the rail at y = 166.32 um carries 107 uA and drops 6.1 mV of
-the 12.1 mV along its one-sided end. The nearest VSS feed point, of bump
-B2_3, is 4.3 um away, so the drop is the rail's and not the bumps'. These
-figures come from the voltage and current files of both release runs, read
-with their final DEFs. Both rails meet 3% at 1.25 times the power.
+Both rails meet 3% at 1.25 times the power. The VDD worst, the leaf buffer
+``clkbuf_leaf_348_clk``, stands at the north end of the 6.4 um channel
+between ``u_feature_1`` and ``u_feature_3``. The VSS worst is a decap cell
+in the channel between ``u_feature_2`` and ``u_weight_1``, and sign-off's
+own check names the clock buffer ``clkbuf_0__021733_`` beside it, at
+(98.82, 56.16), with the same 9.31 mV.
 
 .. image:: images/bislig_sce_1550_ir.png
    :width: 100%
@@ -341,22 +327,21 @@ with their final DEFs. Both rails meet 3% at 1.25 times the power.
 The compact derivative
 ----------------------
 
-The compact derivative (run C21 from release 1.6, run C14 before it) has the
-same grid as the 1.47 GHz grade: the same straps, widths and pitches from M1
-to M9, the same via rules and SRAM grids, and the mesh in the same phase to
-the bumps, since ``flow/pdn.tcl`` lays it out from the core's corner and the
-bump pitch. Release 1.6 narrows the accumulator's channels to 4.32 um, which
-moves its twelve SRAMs east by 2.16 um to 12.96 um a column, and the grid
-is laid again over them with its SRAM grids where the macros now stand. The
-tables below are run C21's, and the drop was signed off again on it. Its
-die is 309.42 x 206.28 um and its core runs from (3.24, 2.16) to
-(306.18, 204.12). The bump rule leaves 6 columns of 4, 24 bumps, 12 a rail;
-the column at x = 325 um, which fed the east edge of the 1.47 GHz grade
-through the one M9 strap of each net inside its die, lies outside, and the
-accumulator banks and the drain take their supply from the column at
-x = 275 um.
+The compact derivative (run C23) has the same grid as the 1.47 GHz grade:
+the same straps, widths and pitches from M1 to M9, the same via rules and
+SRAM grids, and the mesh in the same phase to the bumps, since
+``flow/pdn.tcl`` lays it out from the core's corner and the bump pitch.
+``make GRADE=compact grid-doc`` on run C23 prints the strap and SRAM grid
+tables above with run C23's name and otherwise the same. Its accumulator
+channels are about 4.3 um wide, against 6.4 um in the grades, and the SRAM
+grids lie where its macros stand. Its die is 309.42 x 206.28 um and its core
+runs from (3.24, 2.16) to (306.18, 204.12). The bump rule leaves 6 columns
+of 4, 24 bumps, 12 a rail. The column at x = 325 um, which feeds the east
+edge of the 1.47 GHz grade through the one M9 strap of each net inside its
+die, lies outside, and the accumulator banks and the drain take their supply
+from the column at x = 275 um.
 
-.. Printed by flow/grid_tracks.py from the final layout of run C21: bumps
+.. Printed by flow/grid_tracks.py from the final layout of run C23: bumps
 
 ====  ============  ===  ======================  ======================  ===========
 Bump  Centre (um)   Net  M9 straps, x (um)       M8 straps, y (um)       Feed points
@@ -389,44 +374,38 @@ B5_3  275.0, 175.0  VDD  267.19, 273.44, 279.69  167.19, 173.44, 179.69  9
 
 .. feed points: VDD 108, VSS 108
 
-No strap was changed. At the peak workload's power, about 15 mA a bump
-against 14 mA, the sign-off run of run C21 measured the drop below:
+At the peak workload's power, 126.68 mW at TT or about 15 mA a bump against
+14 mA, the sign-off run of run C23 measured the drop below:
 
-.. Printed by flow/ir_map.py from the sign-off run of run C21
+.. Printed by flow/ir_map.py from the sign-off run of run C23
 
-====  ================  ================  =====================  ================
-Rail  Worst drop        At 1.25x power    Worst pin              Place (um)
-====  ================  ================  =====================  ================
-VDD   12.48 mV (1.78%)  15.60 mV (2.23%)  ``clkbuf_leaf_1_clk``  95.310, 87.210
-VSS   9.59 mV (1.37%)   11.99 mV (1.71%)  ``_090923_``           172.962, 179.280
-====  ================  ================  =====================  ================
+====  ================  ================  ======================  ================
+Rail  Worst drop        At 1.25x power    Worst pin               Place (um)
+====  ================  ================  ======================  ================
+VDD   11.72 mV (1.67%)  14.65 mV (2.09%)  ``FILLER_98_3323``      182.790, 28.890
+VSS   9.42 mV (1.35%)   11.78 mV (1.68%)  ``clkbuf_leaf_28_clk``  167.076, 193.320
+====  ================  ================  ======================  ================
 
-Both rails meet 3% at 1.25 times the power (15.60 mV and 11.99 mV, 2.23%
-and 1.71%). The lanes' column, which now holds all eight lanes between the
-weight channel and the first accumulator channel, is the broad maximum of
-both maps, 8 to 11 mV on VDD over its whole height. The VSS worst is a logic
-cell of lane 6 at the top of that column, midway between the VSS bumps B2_3
-and B4_3 and under the VDD bump B3_3. The VDD worst is a clock leaf buffer
-at the south edge of the band, in the channel of feature bank 2 beside the
-west mouth of the weight column's gap.
-
-Run C14's VSS worst, 14.41 mV (2.06%) at the clock root buffer
-``clkbuf_0_clk`` in the core's SW corner, came from lane 0's registers and
-gated clock buffers, which global placement had put in that corner beside
-the narrower lane region. With the lanes held in the centre, the corner
-holds compactor registers again, as in the grades, and the VSS drop falls to
-1.37%. The VDD drop rises from 1.69% to 1.78%, with the lanes' current
-now in one column of rows.
+Both rails meet 3% at 1.25 times the power. The lane region, between the
+weight column and the accumulator column, is the broad maximum of both maps,
+and both worst pins lie in it. The VSS worst is the leaf buffer
+``clkbuf_leaf_28_clk`` near its north end. The VDD worst is a decap cell on
+the rail at y = 28.89 um, 1.5 um west of ``u_acc_0_0``, and sign-off's own
+check names the leaf buffer ``clkbuf_leaf_254_clk`` on the same rail,
+0.05 um from it, with the same 11.7 mV.
 
 .. image:: images/bislig_sce_compact_ir.png
    :width: 100%
 
-The share of each layer's tracks that the grid takes is the 1.47 GHz grade's
-in every region, since the straps are the same, and the regions are smaller.
-The accumulator's narrower channels give M5 a larger share there, 13.0%,
-since each holds as many straps of the SRAM grids over less width:
+The share of each layer's tracks that the grid takes is close to the
+1.47 GHz grade's, since the straps are the same: 10.1% of M5, 16.6% of M6
+and 12.8% of M7 over the whole core, against 10.0%, 16.6% and 12.9%. The
+accumulator's narrower channels give M5 a larger share there, 13.0% against
+10.2%, since each holds as many straps of the SRAM grids over less width.
+The west band's channels cover 1,318 um2 here against 246 um2 in the grade,
+so their figures differ most:
 
-.. Printed by flow/grid_tracks.py from the final layout of run C21: tracks, bands at x = 3.24, 50.71, 130.34, 184.25, 306.18 um
+.. Printed by flow/grid_tracks.py from the final layout of run C23: tracks, bands at x = 3.24, 50.71, 130.34, 184.25, 306.18 um
 
 ======================================  ==========  ======  ======  ======  ======
 Region                                  Area (um2)  M4 (%)  M5 (%)  M6 (%)  M7 (%)
