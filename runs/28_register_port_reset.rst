@@ -183,10 +183,11 @@ build folder, and each final DEF equals the working build's: run U
 The open item of runs U and C23 is the power goal (126.42 and 126.68 mW
 against 126.0 mW), each a row of ``signoff/pending``. Run C24's sign-off
 run failed the electrical check as above, and run U1's, before the pending
-row, failed the goals. The release runs on runs U and V passed the 16
+row, failed the goals. The release runs on runs U, V and C23 passed the 16
 faults, the six of the tile-protocol model among them, and the 22 recorded
 figures; run V's ended ``SIGNOFF PASS bislig_sce_1550: 30 passed``, and run
-U's failed the power goal alone, since the release bars allow nothing open.
+U's and run C23's failed the power goal alone, since the release bars allow
+nothing open.
 
 ==========================  ===============  ===============  ===============
 Figure (sign-off)           Run U            Run V            Run C23

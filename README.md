@@ -88,9 +88,10 @@ The 1.55 GHz grade is signed off. Every other target holds at every level.
   ([runs/release_final.txt](runs/release_final.txt),
   [runs/release_final_1550.txt](runs/release_final_1550.txt)). The release
   bars allow nothing open, so run U's pending power row fails there; it is
-  the only item that failed.
-  The derivative's release run did not finish before this release; its
-  release-only items are the same six model faults.
+  the only item that failed. The same run on run C23 ended `SIGNOFF FAIL
+  bislig_sce_compact (not signed off): 29 passed; failed: goals`, with the
+  16 faults and 22 recorded figures passing and the pending power row
+  failing alone ([runs/release_final_compact.txt](runs/release_final_compact.txt)).
 - `make handoff`, `make GRADE=1550 handoff` and `make GRADE=compact
   handoff` on the sign-off runs wrote and read back every view, and their
   constraint checks ended `68 paths agree with sign-off within 0.1 ps once
