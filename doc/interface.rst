@@ -165,14 +165,14 @@ stages that bring the core's readiness back. With ``clk`` at 5.000 ns the core s
 readiness up to three ``clk`` periods after the pin rises, and the port takes
 a request by the seventh edge.
 
-======================================================  ============  ===================
-Access                                                  Rated clocks  ``clk`` at 5.000 ns
-======================================================  ============  ===================
-``reg_req`` sampled high once the port takes requests   6 or 7        12 or 13
-``reg_req`` high when the later reset pin rises         10 or 11      16 to 19
-in flight when ``reg_rst_n`` alone fell                 4             4 to 8
-any                                                     4 to 11       4 to 19
-======================================================  ============  ===================
+==============================================================================  ============  ===================
+Access                                                                          Rated clocks  ``clk`` at 5.000 ns
+==============================================================================  ============  ===================
+``reg_req`` sampled high once the port takes requests                           6 or 7        12 or 13
+``reg_req`` high when the later reset pin rises                                 10 or 11      16 to 19
+in flight when ``reg_rst_n`` alone fell, or taken in the two edges after it     4             4 to 8
+any                                                                             4 to 11       4 to 19
+==============================================================================  ============  ===================
 
 A request passes two synchroniser stages and four more edges in the core
 domain, so its acknowledge toggles back 5 to 6 ``clk`` periods after the edge
@@ -269,7 +269,8 @@ reset. ``load_ready`` and ``result_valid`` fall within three ``clk`` cycles of
 aborted tile, so the segment that it belongs to must be sent again. In the
 same way ``reg_ack`` can still rise, with valid read data, in the first three
 ``reg_clk`` cycles after either reset pin falls, for a request that reached
-the core before the reset.
+the core before the reset, and a request that either of the first two
+``reg_clk`` edges after the pin falls samples high can still be taken.
 
 A request that the port took before a reset ends as follows.
 

@@ -1235,10 +1235,9 @@ RTL freeze
 The RTL was frozen at the commit that added the RTL of every unit (548d82c),
 with LANES = 8 and the outline of 325.62 x 217.08 um that 63% of its
 synthesized cells and the macros give. Later RTL changes need a reason from a
-report, a review or a failing test. The one since is the register port's
-handling of ``reg_rst_n`` alone (commit 1190790), after a failing test in
-which a write across that reset was performed twice, and every level was
-laid out again from it.
+report, a review or a failing test. The one change since is the register port's
+handling of ``reg_rst_n`` alone (commit 1190790), and every level was laid
+out again from it.
 
 Protocol models
 ---------------

@@ -22,22 +22,17 @@ places, bumps and grid.
 
 ## Release 1.7
 
-Release 1.7 mends the register port and lays out the three levels again
-from the mended RTL. A register access across `reg_rst_n` alone was
-performed twice: `reg_rst_n` cleared the handshake on both sides, so a
-`reg_req` held through it was taken again although the core, which
-`reg_rst_n` does not reset, had already performed it, and a CONTROL.start
-ran two tiles. `reg_rst_n` now reaches the register port's `reg_clk` side
-alone, holds `reg_ack` low and takes no request, and an access in flight is
-performed once and acknowledged after the reset; `rst_n` clears the
-handshake on both sides as before. The interface (Resets) states what a
+Release 1.7 changes the register port's handling of `reg_rst_n` alone and
+lays out the three levels again from that RTL. `reg_rst_n` reaches the
+register port's `reg_clk` side alone and holds `reg_ack` low; an access in
+flight is performed once and acknowledged after the reset, and `rst_n`
+clears the handshake on both sides. The interface (Resets) states what a
 request in flight does across each reset. The testbench's `reg_reset` run
 writes CONTROL.start with `reg_rst_n` falling in each cycle of the access,
-with the drain free and stalled, and fails on the previous RTL; the
-tile-protocol model follows the new rule, and the previous rule is one of
-its release faults. The run record
+with the drain free and stalled, and the tile-protocol model checks the
+same rule. The run record
 [runs/28_register_port_reset.rst](runs/28_register_port_reset.rst) holds
-the cause, the layouts and the sign-off runs.
+the change, the layouts and the sign-off runs.
 
 The three levels are run U (1.47 GHz, level `bislig_sce`), run V
 (1.55 GHz, `bislig_sce_1550`) and run C23 (compact, `bislig_sce_compact`),
