@@ -48,6 +48,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   CTS_TREE_ARGS="$(LAYOUT_CTS_ARGS)" CTS_HOLD_ARGS="$(LAYOUT_CTS_HOLD_ARGS)" \
   ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)" GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)) \
+  POWER_PRICING_TCL=$(abspath tools/power_pricing.tcl) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout layout-outline layout-floorplan layout-global layout-spares layout-place layout-cts layout-route \
@@ -94,6 +95,7 @@ LAYOUT_STAGE_SETTINGS := --setting "DONT_USE_CELLS=$(LAYOUT_DONT_USE)" --setting
 # told that both files are old, so that it never runs its own synthesis.
 layout-floorplan:
 	$(LAYOUT_STAGE) floorplan --input $(LAYOUT_NETLIST) $(CONSTRAINTS)/flow.sdc constraints/common.sdc $(LAYOUT_OUTLINE) \
+	  tools/power_pricing.tcl \
 	  $(LAYOUT_STAGE_SETTINGS) --output $(LAYOUT_RESULTS)/2_floorplan.odb \
 	  -- $(MAKE) --no-print-directory layout-floorplan-run
 
