@@ -95,6 +95,14 @@ export BUMP_PAD              = 16
 export MESH_PITCH            = 6.25
 export MESH_WIDTH            = 1.6
 
+# Power pricing
+# From the floorplan on, placement and every repair price power: the slack beyond a repair's target goes to area and
+# power, and the registers' clock pins are priced by their clock, so that placement lines the registers up for their
+# leaves. The database keeps the setting for the later stages and the ECO (the tools/ hook that POWER_PRICING_TCL
+# names). Without it, run U drew 126.42 mW at the peak workload against the goal of 126.0 mW; with it, run W drew
+# 124.97 mW from the same netlist, 0.53 mW less in the clock tree and 0.6 mW less in the logic.
+export POWER_PRICING          = 1
+
 # Placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -10,6 +10,10 @@ export SDC_FILE       = $(PROJECT_DIR)/constraints/1550/flow.sdc
 export LAYOUT_SDC     = $(SDC_FILE)
 export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/1550/func.sdc $(PROJECT_DIR)/constraints/1550/scan_shift.sdc
 
+# Power pricing
+# The grade has no power goal and keeps the repair of run V.
+export POWER_PRICING          =
+
 # Timing repair
 # Setup is repaired to 5 ps beyond the 20 ps of uncertainty behind the tree, the global routes and in the ECO, so
 # that the grade keeps that much at sign-off.

@@ -94,6 +94,11 @@ export ECO_SETUP_SLACK_MARGIN = 10
 export ROUTE_ADJUSTMENT    = 0.22
 export ROUTE_ADJUSTMENT_M4 = 0.10
 
+# Power pricing
+# Priced in a trial (C25), the derivative drew 126.39 mW at the peak workload, still over the goal of 126.0 mW, so it
+# keeps the repair of run C23.
+export POWER_PRICING          =
+
 # Clock tree leaves and power recovery: the 1.47 GHz grade's settings
 export CTS_LEAF_ARGS          = -max_slew 55 -sink_clustering_size 32
 export POWER_RECOVERY_MARGIN  = 11

@@ -69,3 +69,8 @@ if {[llength $unswappable] > 0} {
   utl::error FLW 732 "scan_swap: no scan twin for [llength $unswappable] registers, such as [lindex $unswappable 0]"
 }
 puts "scan_swap: $swapped flip-flops swapped for scan flip-flops, $inverted of them with an inverter on D"
+
+# Price power in placement and repair where the level asks for it
+if {[info exists ::env(POWER_PRICING)] && $::env(POWER_PRICING) ne ""} {
+  source $::env(POWER_PRICING_TCL)
+}
