@@ -5,20 +5,20 @@ bislig_sce,bench_cycles,44798
 bislig_sce,bench_pair_cycles,2
 bislig_sce,bench_pair_rate_ratio,1.0061
 bislig_sce,bench_pairs,22264
-bislig_sce,cell_area_um2,12439.6
+bislig_sce,cell_area_um2,12304.3
 bislig_sce,core_area_um2,67900.2
 bislig_sce,die_area_um2,70685.6
 bislig_sce,excepted_endpoints,55507
 bislig_sce,exceptions,8
-bislig_sce,hold_slack_ns,0.001854
+bislig_sce,hold_slack_ns,0.00494
 bislig_sce,max_delays_ns,5.68
 bislig_sce,pair_rate_ratio,1.00606
 bislig_sce,period_ns,0.68
-bislig_sce,power_mw,126.42
-bislig_sce,setup_slack_ns,0.011035
+bislig_sce,power_mw,124.965
+bislig_sce,setup_slack_ns,0.011007
 bislig_sce,synth_cells,60632
 bislig_sce,timed_endpoints,99145
-bislig_sce,wire_length_um,902831
+bislig_sce,wire_length_um,868836
 bislig_sce_1550,bench_compute_end_ns,30502
 bislig_sce_1550,bench_compute_start_ns,1579
 bislig_sce_1550,bench_cycles,44797
