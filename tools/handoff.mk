@@ -98,16 +98,19 @@ $(HANDOFF_LIBERTY_STEPS): handoff-liberty.%: handoff-spef.%
 	  RUN_LOG_NAME_STEM=timing_$* HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(CONSTRAINTS)/handoff.sdc) \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/bislig_sce_$*.spef) HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/bislig_sce_$*.lib)
 
-# Write the constraints of each mode with the port budgets resolved on the routed netlist, SS and FF loaded together
-$(HANDOFF_SDC_STEPS): handoff-sdc.%: handoff-copy.v handoff-spef.SS handoff-spef.FF
+# Write the constraints of each mode with the port budgets resolved on the routed netlist, SS, TT and FF loaded
+# together
+$(HANDOFF_SDC_STEPS): handoff-sdc.%: handoff-copy.v handoff-spef.SS handoff-spef.TT handoff-spef.FF
 	$(HANDOFF_STAGE) handoff_sdc_$* --input $(CONSTRAINTS)/$*.sdc constraints/common.sdc $(HANDOFF_ARRIVAL) \
 	  flow/handoff_sdc.tcl $(HANDOFF_DIR)/bislig_sce.v $(HANDOFF_DIR)/bislig_sce_SS.spef \
-	  $(HANDOFF_DIR)/bislig_sce_FF.spef $(addprefix --config-setting ,ASAP7_USE_VT MACRO_NAMES MACRO_LIBS \
+	  $(HANDOFF_DIR)/bislig_sce_TT.spef $(HANDOFF_DIR)/bislig_sce_FF.spef \
+	  $(addprefix --config-setting ,ASAP7_USE_VT MACRO_NAMES MACRO_LIBS \
 	  SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS) --output $(HANDOFF_DIR)/$*.sdc \
 	  -- $(HANDOFF_FLOW) NUM_CORES=1 run OPENROAD_EXE=$(HANDOFF_OPENROAD) RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) \
 	  RUN_LOG_NAME_STEM=sdc_$* HANDOFF_MODE_SDC=$(abspath $(CONSTRAINTS)/$*.sdc) \
 	  HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/bislig_sce.v) \
 	  HANDOFF_SPEF_SS=$(abspath $(HANDOFF_DIR)/bislig_sce_SS.spef) \
+	  HANDOFF_SPEF_TT=$(abspath $(HANDOFF_DIR)/bislig_sce_TT.spef) \
 	  HANDOFF_SPEF_FF=$(abspath $(HANDOFF_DIR)/bislig_sce_FF.spef) HANDOFF_SDC_OUT=$(abspath $(HANDOFF_DIR)/$*.sdc)
 
 # Write the scan chains as the routed netlist holds them
