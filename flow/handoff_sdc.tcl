@@ -3,11 +3,15 @@
 set mode_sdc $::env(HANDOFF_MODE_SDC)
 set written $::env(HANDOFF_SDC_OUT)
 
-# Load the slow and fast corners together
-# The reference pin must be near the mean arrival at both, because an SoC session may load either or both.
-define_corners SS FF
+# Load the slow, typical and fast corners together
+# The reference pin must be near the mean arrival at each, because an SoC session may load any of them. Chosen at SS
+# and FF alone, the pin of run W lay 0.52 ps from the mean at TT.
+define_corners SS TT FF
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner SS $lib
+}
+foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner TT $lib
 }
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner FF $lib
@@ -18,6 +22,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_verilog $::env(HANDOFF_NETLIST)
 link_design bislig_sce
 read_spef -corner SS $::env(HANDOFF_SPEF_SS)
+read_spef -corner TT $::env(HANDOFF_SPEF_TT)
 read_spef -corner FF $::env(HANDOFF_SPEF_FF)
 
 # Read the mode behind the built trees, so that the budgets take their reference pins
@@ -68,7 +73,7 @@ dict for {name clock} $budgets {
   set clock [lindex $value 1]
   set pin [get_full_name [lindex $value 3]]
   set latency {}
-  foreach corner {SS FF} {
+  foreach corner {SS TT FF} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 [lindex $value 3]]
     if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
       puts "handoff_sdc: FAIL no rising arrival of $clock at $pin at $corner"
@@ -93,9 +98,9 @@ foreach line [lrange $lines 1 end] {
     puts $handle "# Propagate the clocks through the built trees, since every budget counts from a register's"
     puts $handle "# clock pin."
     puts $handle "set_propagated_clock \[all_clocks\]"
-    puts $handle "# Each reference pin is the register clock pin nearest the mean arrival of its clock at SS and FF"
-    puts $handle "# together, chosen with both corners loaded, so that one file serves either corner. Their clock"
-    puts $handle "# arrivals on the final layout, midway between early and late:"
+    puts $handle "# Each reference pin is the register clock pin nearest the mean arrival of its clock at SS, TT and"
+    puts $handle "# FF together, chosen with the three corners loaded, so that one file serves each corner. Their"
+    puts $handle "# clock arrivals on the final layout, midway between early and late:"
     foreach entry $chosen {
       puts $handle "#   $entry"
     }
