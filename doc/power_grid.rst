@@ -11,8 +11,8 @@ the settings in ``flow/config.mk``.
 
 All coordinates are in um from the die's SW corner. The die is
 325.62 x 217.08 um, and the core runs from (3.24, 2.16) to (322.38, 214.92).
-Every measured figure below comes from run U, the 1.47 GHz grade of release
-1.7, and its sign-off run, unless a table or sentence names another run, and
+Every measured figure below comes from run W, the 1.47 GHz grade of release
+1.8, and its sign-off run, unless a table or sentence names another run, and
 the drop budget under `Sizing`_ is a design estimate. `Regenerating the
 tables`_ tells you how to print the tables again from a later layout.
 
@@ -23,7 +23,7 @@ Each layer carries VDD and VSS straps in turn, and the straps of one net lie
 halfway between those of the other. The table gives the pitch between two
 straps of one net and the centre of the first strap of each net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run U: straps
+.. Printed by flow/grid_tracks.py from the final layout of run W: straps
 
 =====  ==========  ==========  ================  ==============  ==============
 Layer  Direction   Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -52,7 +52,7 @@ strap layer up, and the M1 and M2 rails are joined along their whole length.
 M5 reaches M2 through stacks of small via arrays on M3 and M4, where it
 crosses a rail of its net.
 
-.. Printed by flow/grid_tracks.py from the final layout of run U: vias
+.. Printed by flow/grid_tracks.py from the final layout of run W: vias
 
 ========  ===  =============  ==============  ================  =====================  ======
 Layers    Cut  Cut size (um)  Cut pitch (um)  Least pitch (um)  Cuts (rows x columns)  Count
@@ -86,7 +86,7 @@ rails with V4 vias and meets the core's M6 straps with the V5 bar vias of the
 table above. The offsets are counted from the macro's west edge and are the
 same in both orientations (R0 and MY).
 
-.. Printed by flow/grid_tracks.py from the final layout of run U: SRAM grids
+.. Printed by flow/grid_tracks.py from the final layout of run W: SRAM grids
 
 =====  ===============  =====  ==========  ================  ==============  ==============
 Layer  Macro            Count  Width (um)  Pitch a net (um)  First VDD (um)  First VSS (um)
@@ -113,7 +113,7 @@ Only the bumps whose centre lies inside the die feed the block, 14 a rail.
 The east column (x = 325 um) lies 0.62 um inside the east edge, so only one
 M9 strap of each net under those pads lies inside the die.
 
-.. Printed by flow/grid_tracks.py from the final layout of run U: bumps
+.. Printed by flow/grid_tracks.py from the final layout of run W: bumps
 
 ====  ============  ===  ======================  ======================  ===========
 Bump  Centre (um)   Net  M9 straps, x (um)       M8 straps, y (um)       Feed points
@@ -185,7 +185,7 @@ All                                                                    3.1
 
 The mesh row spreads about 14 mA from each pad over its 50 x 50 um. The sum
 is what an even load drops, and it is close to the mean drop over every
-supply pin of run U (4.6 mV on VDD and 4.0 mV on VSS, from its hand-off drop
+supply pin of run W (4.5 mV on VDD and 3.9 mV on VSS, from its hand-off drop
 files).
 
 The worst pins are set by row ends instead. A cell row that ends at a
@@ -245,7 +245,7 @@ free run in x or in y is shorter than 15 um. The rest are rows, which
 include the centre corridor between the south and north macros. Over the
 SRAMs, M4 belongs to the macro's own obstruction.
 
-.. Printed by flow/grid_tracks.py from the final layout of run U: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
+.. Printed by flow/grid_tracks.py from the final layout of run W: tracks, bands at x = 3.24, 53.95, 133.58, 189.65, 322.38 um
 
 ======================================  ==========  ======  ======  ======  ======
 Region                                  Area (um2)  M4 (%)  M5 (%)  M6 (%)  M7 (%)
@@ -273,26 +273,27 @@ Static IR drop
 --------------
 
 Sign-off solves the static drop of each rail at the power of the peak
-workload's activity. In its sign-off run, run U drew 126.42 mW at TT, with
+workload's activity. In its sign-off run, run W drew 124.97 mW at TT, with
 each SRAM at the specification's estimate and only typical SRAM views, so its
 drop figures are estimates too.
 
-.. Printed by flow/ir_map.py from the sign-off run of run U
+.. Printed by flow/ir_map.py from the sign-off run of run W
 
-====  ================  ================  =====================  ================
-Rail  Worst drop        At 1.25x power    Worst pin              Place (um)
-====  ================  ================  =====================  ================
-VDD   11.58 mV (1.65%)  14.47 mV (2.07%)  ``FILLER_783_3424``    188.163, 213.570
-VSS   9.69 mV (1.38%)   12.11 mV (1.73%)  ``clkbuf_leaf_8_clk``  167.022, 178.740
-====  ================  ================  =====================  ================
+====  ================  ================  =======================  ================
+Rail  Worst drop        At 1.25x power    Worst pin                Place (um)
+====  ================  ================  =======================  ================
+VDD   12.26 mV (1.75%)  15.33 mV (2.19%)  ``clkbuf_leaf_247_clk``  187.920, 213.030
+VSS   12.82 mV (1.83%)  16.02 mV (2.29%)  ``clkbuf_4_0__f_clk``    98.442, 84.240
+====  ================  ================  =======================  ================
 
 Both rails meet the specification's 3% at 1.25 times the power. The lane
 region, between the weight column and the accumulator column, is the broad
-maximum of both maps, and both worst pins lie in it. The VSS worst is the
-leaf buffer ``clkbuf_leaf_8_clk``. The VDD worst is a fill cell on the rail
-at y = 213.57 um, 1.5 um west of ``u_acc_2_0`` near the north edge, and
-sign-off's own check names the leaf buffer ``clkbuf_leaf_236_clk`` on the
-same rail, 0.03 um from it, with the same 11.6 mV. The map shows the worst
+maximum of both maps. The VDD worst is the leaf buffer
+``clkbuf_leaf_247_clk`` (BUFx8) in it, on the rail at y = 213.03 um near the
+north edge, 1.7 um west of ``u_acc_2_0``. The VSS worst lies west of the
+weight column, at the south edge of the band between the macro rows: the
+buffer ``clkbuf_4_0__f_clk`` (BUFx12f) of the clock tree's upper levels,
+which drives a branch of the tree in every cycle. The map shows the worst
 pin of each 1 um bin, VDD on the left and VSS on the right, with full red at
 16.8 mV. The rings mark the bumps, white for the rail's own, the dots its
 feed points, the grey boxes the SRAMs and the magenta ring the worst pin.

@@ -1158,10 +1158,10 @@ its LVT twin, and an LVT cell about 6% more than its RVT twin. The clock pin
 of an LVT SDFHx1 takes 0.75 fJ a cycle at a clock slew of 5 to 20 ps, 0.78 fJ
 at 40 ps, about 0.80 fJ at 55 ps and 0.83 fJ at 80 ps.
 
-Release 1.5 recovers power in the 1.47 GHz grade (run Qt) with four levers,
-each judged at the stage that it changes and measured by sign-off's power
-check on trial layouts (see the run record Power recovery of the 1.47 GHz
-grade):
+The 1.47 GHz grade recovers power with five levers, each judged at the stage
+that it changes and measured by sign-off's power check on trial layouts (see
+the run records Power recovery of the 1.47 GHz grade and Power pricing in
+placement and repair):
 
 ======================================  ============================  ==============================
 Lever                                   Expected                      Measured (trial, power_mw)
@@ -1180,6 +1180,10 @@ Units' regions released before the      the tree of run P3 (about      127.79 mW
 tree                                    980 buffers) in place of       standing (Qq) to 125.85 mW
                                         1,682                          (Qs); 125.63 mW with run R's
                                                                        pins (Qt)
+Placement and every repair price        slack beyond each repair's     126.42 mW (run U) to
+power (``POWER_PRICING``)               target kept for area and       124.97 mW (run W)
+                                        power, registers lined up
+                                        for their leaves
 ======================================  ============================  ==============================
 
 The ECO repairs setup to the grade's aim of 10 ps beyond the uncertainty
@@ -1192,42 +1196,37 @@ Setup repair behind the tree and the global routes sizes flip-flops up on
 paths that met as well. Before detailed routing, each flip-flop above size 1
 goes down to SDFHx1 wherever every path through it keeps 11 ps of setup at SS
 on the global routes and its hold margin (``REGISTER_SIZE_MARGIN``), so that
-the clock leaves are routed to the final cells. In release 1.7 this took
-2,848 of 2,909 such flip-flops down and the 1.47 GHz grade from 126.76 to
-126.42 mW (runs U1 and U3). The check reads slack alone: in the compact
+the clock leaves are routed to the final cells. Without power pricing this
+took 2,848 of 2,909 such flip-flops down and the grade from 126.76 to
+126.42 mW (runs U1 and U3); in run W it takes 1,041 of 1,212 down. The check
+reads slack alone: in the compact
 derivative it left 18 pins over the slew limit at SS (run C24), so the
 derivative keeps the sizes that repair chose.
 
-Run Qt draws 125.63 mW, against the goal of 126.0 mW:
+Run W, the grade's layout of release 1.8, draws 124.97 mW, against the goal
+of 126.0 mW:
 
 ==================================  ==============  ==============  ==========
-Class                               Run R           Run Qt          Change
+Class                               Run R           Run W           Change
 ==================================  ==============  ==============  ==========
-Flip-flops (18,184)                 29.78           27.86           -1.92
-Clock tree buffers                  11.34 (1,294)   8.96 (1,107)    -2.39
+Flip-flops                          29.78 (18,184)  27.60 (18,183)  -2.18
+Clock tree buffers                  11.34 (1,294)   8.59 (1,031)    -2.75
 Clock gates                         0.19            0.18            -0.01
-Inverters on a flip-flop's QN       2.15 (8,189)    1.81 (8,110)    -0.34
-Hold cells                          1.78 (4,717)    1.83 (4,436)    +0.05
-Repair buffers                      3.45 (2,795)    3.26 (3,033)    -0.19
-Other logic                         22.61           21.25           -1.36
-SRAM pins                           2.02            2.00            -0.02
+Inverters on a flip-flop's QN       2.15 (8,189)    1.80 (8,151)    -0.35
+Hold cells                          1.78 (4,717)    1.79 (4,389)    +0.01
+Repair buffers                      3.45 (2,795)    3.14 (3,136)    -0.31
+Other logic                         22.61           21.33           -1.28
+SRAM pins                           2.02            2.04            +0.02
 SRAM estimates                      58.50           58.50
-All                                 131.83          125.63          -6.20
+All                                 131.83          124.97          -6.86
 ==================================  ==============  ==============  ==========
 
 Figures are in mW, with cell counts in brackets. Internal power fell from
-39.8 to 35.9 mW and switching from 33.3 to 31.2 mW; leakage is 0.06 mW. Of
-the flip-flops, 14,817 are RVT in run Qt against 5,214 in run R. The
+39.8 to 35.6 mW and switching from 33.3 to 30.8 mW; leakage is 0.06 mW. Of
+the flip-flops, 14,843 are RVT in run W against 5,214 in run R. The
 flow's own power estimate (the layout tool's report on the same activity)
 read the cells of run R 18% below sign-off (60.0 against 73.3 mW), so every
 lever was judged by sign-off's figure.
-
-Run U, the grade's layout of the mended RTL in release 1.7, draws
-126.42 mW with the same levers and the flip-flops sized down, and misses the
-goal by 0.42 mW. Against run Qt the accumulator with its wrappers draws
-0.56 mW more, in logic and wire that the new placement spread, and the
-flip-flops 0.36 mW less (see the run record A register access across
-reg_rst_n alone).
 
 RTL freeze
 ----------
