@@ -22,32 +22,34 @@ from the grade that you integrate, because its netlist, parasitics, timing
 views, constraints, scan order, clock arrivals and power are its own:
 
 ==========================================  ==========================  =========================
-SS / TT / FF where three                    1.47 GHz grade (run U,      1.55 GHz grade (run V,
-                                            release 1.7)                release 1.7)
+SS / TT / FF where three                    1.47 GHz grade (run W,      1.55 GHz grade (run V,
+                                            release 1.8)                release 1.7)
 ==========================================  ==========================  =========================
 clk in func                                 0.680 ns                    0.645 ns
 Hand-off folder                             ``build/handoff/``          ``build/1550/handoff/``
-clk insertion delay                         346.2 / 263.3 / 218.8 ps    340.0 / 258.7 / 216.5 ps
-Mean clk arrival at the port registers      320.4 / 241.6 / 197.6 ps    316.7 / 241.6 / 199.7 ps
-clk to ``result_valid``, late               540.0 / 388.1 / 302.7 ps    495.1 / 368.4 / 296.8 ps
-Power at the peak workload (TT)             126.4 mW                    138.9 mW
-Static IR drop, VDD / VSS                   1.65% / 1.38%               1.54% / 1.33%
+clk insertion delay                         339.6 / 255.8 / 213.0 ps    340.0 / 258.7 / 216.5 ps
+Mean clk arrival at the port registers      310.2 / 234.0 / 191.9 ps    316.7 / 241.6 / 199.7 ps
+clk to ``result_valid``, late               542.0 / 389.9 / 304.8 ps    495.1 / 368.4 / 296.8 ps
+Power at the peak workload (TT)             125.0 mW                    138.9 mW
+Static IR drop, VDD / VSS                   1.75% / 1.83%               1.54% / 1.33%
 SRAM power estimate, each                   2.5, 2.5 and 1.5 mW         2.64, 2.64 and 1.59 mW
 ==========================================  ==========================  =========================
 
-Release 1.7 lays out both grades again from a mended register port, with
-the same abstract, pins, bumps and grid: take their netlists, parasitics,
-timing views, constraints, scan order and clock arrivals again.
+Release 1.8 lays out the 1.47 GHz grade again (run W), with the same
+abstract, pins, bumps and grid: take its netlist, parasitics, timing views,
+constraints, scan order and clock arrivals again. The 1.55 GHz grade keeps
+its layout of release 1.7 (run V).
 
-In the 1.55 GHz grade (run V) the hand-off SDC files' reference pin of clk is
-``g_lane[3].u_lane.weight_now[45]$_DFF_P_/CLK`` (316.7 ps at SS, 199.7 ps at
-FF) and that of reg_clk ``u_reg_port.reg_rdata[14]$_DFFE_PP_/CLK`` (57.8 ps
-and 34.6 ps). Its hand-off check also ended with all 68 paths within 0.1 ps
-of sign-off. The register port (4.000 ns), the scan shift (5.000 ns) and the
-300 ps outside the block on each stream port are the same in both grades. In
-the 1.55 GHz grade the crossing and reset bounds are 0.645 ns and the scan
-budgets in func 129 ps, a fifth of the period. The figures in the rest of
-these notes are the 1.47 GHz grade's unless a row names the grade.
+In the 1.55 GHz grade the hand-off SDC files' reference pin of clk is
+``u_acc_1_0.rdata[45]$_DFF_P_/CLK`` (316.8 ps at SS, 241.6 ps at TT and
+199.8 ps at FF) and that of reg_clk ``u_reg_port.reg_rdata[14]$_DFFE_PP_/CLK``
+(57.8, 42.6 and 34.6 ps). Its hand-off check also ended with all 68 paths
+within 0.1 ps of sign-off. The register port (4.000 ns), the scan shift
+(5.000 ns) and the 300 ps outside the block on each stream port are the same
+in both grades. In the 1.55 GHz grade the crossing and reset bounds are
+0.645 ns and the scan budgets in func 129 ps, a fifth of the period. The
+figures in the rest of these notes are the 1.47 GHz grade's unless a row
+names the grade.
 
 Compact derivative
 ------------------
@@ -72,8 +74,8 @@ East pins, lowest to highest                y = 90.05 to 116.19 um
 Bumps                                       24, 12 VDD and 12 VSS
 clk insertion delay                         321.9 / 242.5 / 204.2 ps
 clk skew over every sink                    35.5 / 28.5 / 30.0 ps
-Reference pin arrival, clk                  294.6 ps at SS, 183.7 ps at FF
-Reference pin arrival, reg_clk              49.1 ps at SS, 26.5 ps at FF
+Reference pin arrival, clk                  294.6 / 223.2 / 183.7 ps
+Reference pin arrival, reg_clk              49.1 / 34.2 / 26.5 ps
 clk to ``result_valid``, late               469.9 / 338.6 / 266.1 ps
 reg_clk to ``reg_ack``, late                204.6 / 136.1 / 98.1 ps
 Power at the peak workload (TT)             126.7 mW
@@ -92,10 +94,8 @@ its pins, as in the grades, so its tree is as short as theirs. The hand-off
 SDC files' reference pins are ``u_acc_3_0.rdata[53]$_DFF_P_/CLK`` for clk
 and ``u_reg_port.request_spent$_SDFFE_PP0P_/CLK`` for reg_clk. The hand-off
 check on run C23 ended with 68 paths within 0.1 ps of sign-off, the register
-port's hold paths among them. Release 1.7 lays the derivative out again from
-the mended register port with the same outline, pins and bumps: take its
-netlist, parasitics, timing views, constraints, scan order and clock
-arrivals again.
+port's hold paths among them. Release 1.8 keeps the derivative's layout of
+release 1.7.
 
 Views
 -----
@@ -150,19 +150,19 @@ clock port would otherwise be counted into every arc, and your own drivers
 are timed at the SoC. ``scan_en`` is left free there, so the views hold the
 arcs of the scan ports as well as the functional ones. Each arc counts from
 the clock pin and contains the block's insertion delay, which the views also
-give as clock tree paths (about 346 ps at SS). Time the block with
+give as clock tree paths (about 340 ps at SS). Time the block with
 propagated clocks, because with ideal clocks the timer takes that insertion
 delay out of the arcs again. The arcs carry no OCV derate, so the SoC's own
 derates apply to them. ``make handoff`` prints the clock to output of
-``result_valid`` into 5 fF, on run U (the 1.47 GHz grade of release 1.7) for
+``result_valid`` into 5 fF, on run W (the 1.47 GHz grade of release 1.8) for
 example:
 
 ======  ==========  ===========
 Corner  Late (ps)   Early (ps)
 ======  ==========  ===========
-SS      540.0       496.9
-TT      388.1       362.3
-FF      302.7       286.4
+SS      542.0       495.6
+TT      389.9       362.3
+FF      304.8       287.2
 ======  ==========  ===========
 
 The three SPEF files are the parasitics on which the block was signed off,
@@ -182,31 +182,32 @@ Constraints
 
 The two SDC files are the block's mode files with the shared constraints
 written in, and they need nothing outside themselves. Each port budget counts
-from the mean clock arrival at the block's registers. On the final layout
-that is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
-register nearest the mean arrival at SS and at FF together, and a comment in
-each file names that pin and its arrivals. On run U the pin of clk is
-``g_lane[4].u_lane.g_weight[0].stored[103]$_DFF_P_/CLK`` (320.4 ps at SS,
-197.5 ps at FF) and that of reg_clk
-``u_reg_port.hold_wdata[5]$_DFFE_PP_/CLK`` (48.7 ps and 26.6 ps). Each lies
-within 2.1 ps of sign-off's reference pin, early and late, at SS, TT and FF,
-by the hand-off check on run U. The files keep every reason of the block's
-own constraints. The hand-off check reads both files in a session where the
-sign-off installation is hidden, times the routed netlist with its SPEF at
-SS, TT and FF, and holds one input and one output budget of each interface to
-the sign-off run's slack on the same path. Since the SPEF is sign-off's own,
-only the reference pin can set the two apart, by its distance from sign-off's
-mean arrival at each corner. The check fails on a difference over 0.1 ps that
-the reference pin does not explain.
+from the mean clock arrival at the block's registers. On the final layout that
+is given as ``-clock`` and ``-reference_pin`` with the clock pin of the
+register nearest the mean arrival at SS, TT and FF together, and a comment in
+each file names that pin and its arrivals. On run W the pin of clk is
+``u_compactor.g_entry[20].pair[21]$_DFF_P_/CLK`` (310.1 ps at SS, 233.9 ps at
+TT and 191.9 ps at FF) and that of reg_clk
+``u_reg_port.hold_wdata[4]$_DFFE_PP_/CLK`` (53.8, 39.3 and 31.5 ps). Each lies
+within 0.8 ps of sign-off's reference pin, early and late, at SS, TT and FF,
+by the hand-off check on run W. The files keep every reason of the block's own
+constraints. The hand-off check reads both files in a session where the
+sign-off installation is hidden, times the routed netlist with its SPEF at SS,
+TT and FF, and holds one input and one output budget of each interface to the
+sign-off run's slack on the same path. Since the SPEF is sign-off's own, only
+the reference pin can set the two apart, by its distance from sign-off's mean
+arrival at each corner. The check fails on a difference over 0.1 ps that the
+reference pin does not explain.
 
 The layout's ECO loads the slow and the fast corner in one session, so the
 constraints count every port budget there from one register for both corners,
 where sign-off takes the register nearest the mean arrival at each corner. On
-run U that register is the hand-off files' reference pin, within 0.2 ps of
-sign-off's mean arrival at SS and at FF for clk and reg_clk. Because the
-ECO's timing of the port paths can still differ from sign-off's, the power
-recovery of both grades leaves the cells on those paths at their threshold
-voltage, 1,142 in run U and 1,155 in run V. A level may set
+run W that register is ``u_compactor.g_entry[30].pair[10]$_DFF_P_/CLK`` for
+clk and ``u_reg_port.hold_addr[1]$_DFFE_PP_/CLK`` for reg_clk, within 0.2 ps
+of sign-off's mean arrival at SS and at FF. Because the ECO's timing of the
+port paths can still differ from sign-off's, the power recovery of both
+grades leaves the cells on those paths at their threshold voltage, 1,180 in
+run W and 1,155 in run V. A level may set
 ``ECO_PORT_CORNERS = slow fast``: the ECO then counts each ``-max`` budget
 from the register nearest the slow corner's mean and each ``-min`` budget
 from the one nearest the fast corner's, among those no farther from the other
@@ -254,26 +255,26 @@ reg_clk    4.000 ns    5.000 ns    asynchronous to clk
 
 The insertion delay of clk inside the block, from the clock pin to the
 registers, is at most 380 ps at every corner, with at most 60 ps of skew over
-every leaf sink of clk, the 25 SRAM clock pins included. Run U, the 1.47 GHz
-grade of release 1.7, measures as follows, from the project's clock check on
+every leaf sink of clk, the 25 SRAM clock pins included. Run W, the 1.47 GHz
+grade of release 1.8, measures as follows, from the project's clock check on
 sign-off's parasitics, with the spread of the port registers around their
-mean arrival from sign-off's clocks check. The SRAM clock pins arrive 6.8 ps
-before to 12.7 ps after the register mean at SS, and 2.9 ps before to 16.5 ps
+mean arrival from sign-off's clocks check. The SRAM clock pins arrive 16.2 ps
+before to 9.7 ps after the register mean at SS, and 10.0 ps before to 16.1 ps
 after it at FF. The unused spare flip-flops have their clocks tied low and
 are no sinks:
 
 ======  ================  ==========  ===========================
 Corner  Insertion delay   Skew        Port registers from mean
 ======  ================  ==========  ===========================
-SS      346.2 ps          33.2 ps     12.1 ps (282 registers)
-TT      263.3 ps          26.9 ps     8.3 ps
-FF      218.8 ps          26.8 ps     8.2 ps
+SS      339.6 ps          43.5 ps     19.0 ps (284 registers)
+TT      255.8 ps          32.7 ps     14.1 ps
+FF      213.0 ps          31.2 ps     11.6 ps
 ======  ================  ==========  ===========================
 
 You must balance the SoC's registers that talk to the block against this
 insertion delay, because the block's port budgets count from the mean clock
-arrival at its own port registers (320.4 ps at SS, 241.6 ps at TT and
-197.6 ps at FF), not from the clock pin. The Liberty views time every port
+arrival at its own port registers (310.2 ps at SS, 234.0 ps at TT and
+191.9 ps at FF), not from the clock pin. The Liberty views time every port
 from the clock pin, so the measured insertion delay of each corner is in
 their arcs, and the hand-off SDC files name the register pin that stands for
 the mean.
@@ -336,7 +337,7 @@ and the pattern tool must be given the chain lengths and order of the
 hand-off scan chain file, which is traced from the routed netlist. No chain
 mixes clocks, so the block has no lockup latch. The chains are ordered behind
 the clock tree, with the flip-flops of each leaf buffer in a row, so the
-order follows the layout, and the two grades of release 1.7 differ in every
+order follows the layout, and the two grades (runs W and V) differ in every
 chain. Take it from the hand-off file of the release and grade that you
 integrate.
 
@@ -358,10 +359,10 @@ drops of the levels add. Its share is 3% per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload's own power (16.8 mV at 0.70
 V), counted from the bump to the cells. The drop in the package and the bumps
 comes on top of it and belongs to the SoC's share. At its peak workload the
-1.47 GHz grade draws 126.4 mW at TT (sign-off's power check on run U), with
-60.5 mW of it in the SRAMs at the specification's estimate and 9.3 mW in the
-clock tree and its gates. Its static drop is then 11.6 mV (1.65%) on VDD and
-9.7 mV (1.38%) on VSS, and 1.25 times that power would give 2.1% at most,
+1.47 GHz grade draws 125.0 mW at TT (sign-off's power check on run W), with
+60.5 mW of it in the SRAMs at the specification's estimate and 8.8 mW in the
+clock tree and its gates. Its static drop is then 12.3 mV (1.75%) on VDD and
+12.8 mV (1.83%) on VSS, and 1.25 times that power would give 2.3% at most,
 against the 3% share. The SRAM power is an estimate and the SRAM views are
 typical only, so these figures are estimates too. The Bislig-SCE power grid
 description gives the straps, the bumps and the map of the drop, and

@@ -88,6 +88,13 @@ V1, mended RTL, SLVT 28.26%              sign-off FAIL    +16.9 (SO)  0         
 run V, released, recovery at 6 ps        sign-off PASS    +6.0 (SO)   0            +2.9 (SO)   0         0      12,581        ``28_register_port_reset.rst``
 run C23, released, 126.68 mW             sign-off OPEN    +11.0 (SO)  0            +4.4 (SO)   0         0      12,429        ``28_register_port_reset.rst``
 C24, C23 with flip-flops sized down      sign-off FAIL    +11.0 (SO)  0            +4.0 (SO)   0         0      12,389        ``28_register_port_reset.rst``
+W1, repair of failing ends, 126.25 mW    power (SO)       +10.3       0            +3.6        0         0      n/a           ``29_power_pricing.rst``
+W2, W1 with setup aim 5 ps, 126.14 mW    power (SO)       +5.5        0            +3.3        0         0      n/a           ``29_power_pricing.rst``
+W3, power priced, 124.97 mW              sign-off slack   +11.0 (SO)  0            +4.9 (SO)   0         0      n/a           ``29_power_pricing.rst``
+W4, tree repair of failing ends          clock tree       -210.9      -20,388      n/a         n/a       n/a    n/a           ``29_power_pricing.rst``
+C25, derivative priced, 126.39 mW        power (SO)       +10.9       0            +3.4        0         0      n/a           ``29_power_pricing.rst``
+run W, released, 124.97 mW               sign-off PASS    +11.0 (SO)  0            +4.9 (SO)   0         0      12,304        ``29_power_pricing.rst``
+release run on run W's layout            release PASS     +11.0 (SO)  0            +4.9 (SO)   0         0      12,304        ``29_power_pricing.rst``
 =======================================  ===============  ==========  ===========  ==========  ========  =====  ============  ===========================
 
 SO marks a figure from the sign-off command's timing group on extracted
@@ -110,16 +117,19 @@ global route. Run S was signed off and released too, but its pins differed
 from run R's, so run T replaces it. ``signoff.csv`` holds the figures of the last whole sign-off
 run with ``--record`` of each level, which the command's record check
 compares against, and ``signoff_final.txt``, ``signoff_final_1550.txt`` and
-``signoff_final_compact.txt`` their verdict lines (runs U, V and C23 of
-release 1.7, each a ``make signoff`` on a fresh clone with an empty build
-folder). ``checks_final*.txt`` hold the project's own checks of those runs,
-``release_final*.txt`` the verdict lines of the release runs on the same
-layouts, and ``hold_cells_1_7*.txt`` their hold cells. Rows U1 to C24 are
-release 1.7's layouts of the mended RTL; setup and hold without (SO) are the
-flow's after the ECO. ``compare_grades_1_7.txt`` and
+``signoff_final_compact.txt`` their verdict lines (run W of release 1.8
+and runs V and C23 of release 1.7, each a ``make signoff`` on a fresh clone
+with an empty build folder). ``checks_final*.txt`` hold the project's own
+checks of those runs, ``release_final*.txt`` the verdict lines of the
+release runs on the same layouts, and ``hold_cells_1_8.txt`` and
+``hold_cells_1_7_1550.txt`` and ``hold_cells_1_7_compact.txt`` their hold
+cells. Rows U1 to C24 are release 1.7's layouts of the mended RTL, and rows
+W1 to C25 release 1.8's trials of the 1.47 GHz grade's power; setup and
+hold without (SO) are the flow's after the ECO, and rows W1, W2 and C25
+give sign-off's power_mw. ``compare_grades_1_7.txt`` and
 ``compare_compact_1_7.txt`` compare the abstracts of release 1.7; the
 files of earlier releases (``compare_*_1_3`` to ``_1_6``,
-``hold_cells_1_0`` to ``_1_6``) stay as their runs left them. ``make_signoff_1_2.txt``
+``hold_cells_1_0`` to ``_1_7``) stay as their runs left them. ``make_signoff_1_2.txt``
 and ``release_final_1_2.txt`` are release 1.2's ``make signoff`` and release
 run on run N, ``make_signoff_1_1.txt`` release 1.1's ``make signoff`` and
 ``closing_make_signoff.txt`` release 1.0's. ``hold_cells_1_0.txt`` to

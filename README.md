@@ -12,117 +12,119 @@ the same outline, pins, grid and bumps, and a compact derivative of the
 1.47 GHz block on an outline 9.7% smaller, with its own floorplan, pin
 places, bumps and grid.
 
-![Routed layout of run U, the 1.47 GHz grade of release 1.7: SRAM macros in light green, the spare clusters as dark green squares, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
+![Routed layout of run W, the 1.47 GHz grade of release 1.8: SRAM macros in light green, the spare clusters as dark green squares, the clock and other non-signal nets drawn by layer](doc/images/bislig_sce_layout.png)
 
-![Standard cells of run U coloured by unit, with the planned regions of the lanes, the register port and the drain's control outlined (make unit-picture)](doc/images/bislig_sce_units.png)
+![Standard cells of run W coloured by unit, with the planned regions of the lanes, the west band and the drain's control outlined (make unit-picture)](doc/images/bislig_sce_units.png)
 
 ![Routed layout of run C23, the compact derivative of release 1.7, drawn the same way; the grey boxes are the regions of the weight SRAMs' registers](doc/images/bislig_sce_compact_layout.png)
 
 ![Standard cells of run C23 coloured by unit, with the regions of lane 0, the register port, the drain's control and the issue pipeline outlined (make GRADE=compact unit-picture)](doc/images/bislig_sce_compact_units.png)
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 changes the register port's handling of `reg_rst_n` alone and
-lays out the three levels again from that RTL. `reg_rst_n` reaches the
-register port's `reg_clk` side alone and holds `reg_ack` low; an access in
-flight is performed once and acknowledged after the reset, and `rst_n`
-clears the handshake on both sides. The interface (Resets) states what a
-request in flight does across each reset. The testbench's `reg_reset` run
-writes CONTROL.start with `reg_rst_n` falling in each cycle of the access,
-with the drain free and stalled, and the tile-protocol model checks the
-same rule. The run record
-[runs/28_register_port_reset.rst](runs/28_register_port_reset.rst) holds
-the change, the layouts and the sign-off runs.
+Release 1.8 lays out the 1.47 GHz grade again, as run W, so that it meets
+its power goal, which release 1.7's run U missed (126.42 mW against
+126.0 mW). Placement and every repair now price power from the floorplan on
+(`POWER_PRICING` in [flow/config.mk](flow/config.mk), with the layout
+tool's setting in `tools/`): the slack beyond each repair's target goes to
+area and power, and placement lines the registers up for their clock leaves.
+From the same netlist, run W draws 124.97 mW at the peak workload, with
+0.53 mW less in the clock tree and 0.60 mW less in the other logic than run
+U, and keeps every other target. The RTL, outline, pins, bumps, grid, spare
+plan, modes, constraints, budgets, workload and SRAM estimates are release
+1.7's. The run record
+[runs/29_power_pricing.rst](runs/29_power_pricing.rst) gives the cause, the
+trials and the sign-off runs.
 
-The three levels are run U (1.47 GHz, level `bislig_sce`), run V
-(1.55 GHz, `bislig_sce_1550`) and run C23 (compact, `bislig_sce_compact`),
-built by `make layout` from commit 8cad4e1 (C23 from c681a75) and every
-later commit up to the release, with each level's outline, pins, bumps,
-grid, spare plan, modes, constraints, budgets and workload unchanged. Two
-settings are new: the 1.47 GHz grade sizes flip-flops back down before
-detailed routing (`REGISTER_SIZE_MARGIN`), and the 1.55 GHz grade recovers
-threshold voltage behind its ECO (`POWER_RECOVERY_MARGIN = 6`).
+The 1.55 GHz grade (run V) and the compact derivative (run C23) keep their
+release 1.7 layouts and leave the pricing off: `make GRADE=1550 layout` and
+`make GRADE=compact layout` at commit 267828c wrote their final DEFs again
+byte for byte (73fa6aee45b8925c and dc07662a07f58969). Priced in a trial
+(C25), the derivative drew 126.39 mW, still over the goal.
 
-**The 1.47 GHz grade and the compact derivative are not signed off.** Run U
-draws 126.42 mW at the peak workload against the grade's goal of
-126.0 mW, which run Qt of release 1.5 met at 125.63 mW, and run C23 draws
-126.68 mW against the same goal (run C21: 126.83 mW). Each stands in
-`signoff/pending`, so each level's sign-off run ends OPEN on its power goal
-alone, and a release run, whose bars allow nothing open, fails on it.
-The 1.55 GHz grade is signed off. Every other target holds at every level.
+In that RTL, `reg_rst_n` reaches the register port's `reg_clk` side alone and holds `reg_ack` low; an access in flight is performed once
+and acknowledged after the reset, and `rst_n` clears the handshake on both
+sides. The interface (Resets) states what a request in flight does across
+each reset. The testbench's `reg_reset` run writes CONTROL.start with
+`reg_rst_n` falling in each cycle of the access, with the drain free and
+stalled, and the tile-protocol model checks the same rule
+([runs/28_register_port_reset.rst](runs/28_register_port_reset.rst)).
+
+**The 1.47 GHz grade and the 1.55 GHz grade are signed off; the compact
+derivative is not.** Run C23 draws 126.68 mW at the peak workload against
+the goal of 126.0 mW, which stands in `signoff/pending`, so its sign-off run
+ends OPEN on that goal alone, and a release run, whose bars allow nothing
+open, fails on it. Every other target holds at every level.
 
 - `make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` on a
-  fresh clone built run U's final DEF (sha256 5da6e082839d32f1, the same as
-  the working build) and ended `SIGNOFF OPEN bislig_sce (not signed off):
-  28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels,
-  record`, with `goals 3 of 4 items passed` (power_mw 126.42, pending) and
-  `faults 10 of 10 items passed`, and every one of the project's own checks
-  passed ([runs/signoff_final.txt](runs/signoff_final.txt),
+  fresh clone of 267828c with an empty build folder built run W's final DEF
+  (sha256 db8069832e1c451c, the same as trial W3's) and ended `SIGNOFF PASS
+  bislig_sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  record`, with `goals 4 of 4 items passed` and `faults 10 of 10 items
+  passed`, and every one of the project's own checks passed
+  ([runs/signoff_final.txt](runs/signoff_final.txt),
   [runs/checks_final.txt](runs/checks_final.txt)).
-- `make GRADE=1550 signoff` the same way built run V's final DEF
-  (73fa6aee45b8925c) and ended `SIGNOFF PASS bislig_sce_1550: 29 passed;
-  not applicable: frozen, antenna, rebuilt, levels, record`, with `faults 10
-  of 10 items passed`, and every one of the project's own checks passed
+- The release run, `signoff run signoff/bislig_sce.toml -j 6 --release` in
+  that clone with the records of this run, ended `SIGNOFF PASS bislig_sce:
+  30 passed; not applicable: frozen, antenna, rebuilt, levels`, with
+  `faults 16 of 16 items passed` (the six tile-protocol faults among them)
+  and `record 22 of 22 items passed`
+  ([runs/release_final.txt](runs/release_final.txt)).
+- Runs V and C23 are release 1.7's sign-off runs, each a `make signoff` of
+  the same kind: `SIGNOFF PASS bislig_sce_1550: 29 passed` on run V
+  (73fa6aee45b8925c), and `SIGNOFF OPEN bislig_sce_compact (not signed
+  off): 28 passed; open: goals` on run C23 (dc07662a07f58969), with `goals 2
+  of 3 items passed` (power_mw 126.68, pending); each with `faults 10 of 10
+  items passed` and every one of the project's own checks passed
   ([runs/signoff_final_1550.txt](runs/signoff_final_1550.txt),
-  [runs/checks_final_1550.txt](runs/checks_final_1550.txt)).
-- `make GRADE=compact signoff` the same way built run C23's final DEF
-  (dc07662a07f58969) and ended `SIGNOFF OPEN bislig_sce_compact (not
-  signed off): 28 passed; open: goals; not applicable: frozen, antenna,
-  rebuilt, levels, record`, with `goals 2 of 3 items passed` (power_mw
-  126.68, pending) and `faults 10 of 10 items passed`, and every one of the
-  project's own checks passed
-  ([runs/signoff_final_compact.txt](runs/signoff_final_compact.txt),
-  [runs/checks_final_compact.txt](runs/checks_final_compact.txt)).
-- The release runs, `signoff run signoff/NAME.toml -j 6 --release` in that
-  clone with the records of these runs, ended `SIGNOFF PASS
-  bislig_sce_1550: 30 passed; not applicable: frozen, antenna, rebuilt,
-  levels` on run V and `SIGNOFF FAIL bislig_sce (not signed off): 29
-  passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels`
-  on run U, each with `faults 16 of 16 items passed` (the six tile-protocol
-  faults among them) and `record 22 of 22 items passed`
-  ([runs/release_final.txt](runs/release_final.txt),
-  [runs/release_final_1550.txt](runs/release_final_1550.txt)). The release
-  bars allow nothing open, so run U's pending power row fails there; it is
-  the only item that failed. The same run on run C23 ended `SIGNOFF FAIL
-  bislig_sce_compact (not signed off): 29 passed; failed: goals`, with the
-  16 faults and 22 recorded figures passing and the pending power row
-  failing alone ([runs/release_final_compact.txt](runs/release_final_compact.txt)).
-- `make handoff`, `make GRADE=1550 handoff` and `make GRADE=compact
-  handoff` on the sign-off runs wrote and read back every view, and their
-  constraint checks ended `68 paths agree with sign-off within 0.1 ps once
-  the reference pin is counted` on each level.
-- `make compare-grades` on run U's abstract and run V's: `PASS outline and
+  [runs/checks_final_1550.txt](runs/checks_final_1550.txt),
+  [runs/signoff_final_compact.txt](runs/signoff_final_compact.txt),
+  [runs/checks_final_compact.txt](runs/checks_final_compact.txt)). Their
+  release runs, `signoff run signoff/NAME.toml -j 6 --release`, ended
+  `SIGNOFF PASS bislig_sce_1550: 30 passed` on run V and `SIGNOFF FAIL
+  bislig_sce_compact (not signed off): 29 passed; failed: goals` on run
+  C23, the pending power row failing alone, each with `faults 16 of 16
+  items passed` and `record 22 of 22 items passed`
+  ([runs/release_final_1550.txt](runs/release_final_1550.txt),
+  [runs/release_final_compact.txt](runs/release_final_compact.txt)).
+- `make handoff` on run W's sign-off run wrote and read back every view,
+  and its constraint check ended `68 paths agree with sign-off within
+  0.1 ps once the reference pin is counted`, and `make GRADE=1550
+  handoff` and `make GRADE=compact handoff` on runs V and C23 ended with the
+  same line. Each hand-off SDC's reference pins are chosen with SS, TT and
+  FF loaded.
+- `make compare-grades` on run W's abstract and run V's: `PASS outline and
   385 pins equal; obstructions and other statements equal`
-  ([runs/compare_grades_1_7.txt](runs/compare_grades_1_7.txt)), and `make
-  compare-compact` on run U's and run C23's: `PASS smaller outline; 385
+  ([runs/compare_grades_1_8.txt](runs/compare_grades_1_8.txt)), and `make
+  compare-compact` on run W's and run C23's: `PASS smaller outline; 385
   pins with the same names, directions, uses and layers, the signal pins
   with the same shape sizes on the same edges in the same order`
-  ([runs/compare_compact_1_7.txt](runs/compare_compact_1_7.txt)).
+  ([runs/compare_compact_1_8.txt](runs/compare_compact_1_8.txt)).
 
 ### The three levels
 
-| Figure (sign-off runs) | 1.47 GHz grade (run U) | 1.55 GHz grade (run V) | Compact derivative (run C23) |
+| Figure (sign-off runs) | 1.47 GHz grade (run W) | 1.55 GHz grade (run V) | Compact derivative (run C23) |
 | --- | --- | --- | --- |
 | Core clock in func | 0.680 ns | 0.645 ns | 0.680 ns |
 | Outline | 325.62 x 217.08 um | 325.62 x 217.08 um | 309.42 x 206.28 um |
 | Die area | 70,685.6 um2 | 70,685.6 um2 | 63,827.2 um2 (limit 63,830) |
-| Utilization, routed | 67.4% | 67.6% | 74.7% |
+| Utilization, routed | 67.2% | 67.6% | 74.7% |
 | Bumps, VDD / VSS | 14 / 14 | 14 / 14 | 12 / 12 |
-| Cells as placed | 73,186 | 73,226 | 74,331 |
-| SLVT share | 5.2% (3,787 cells) | 4.7% (3,447 cells) | 4.1% (3,081 cells) |
-| Standard-cell area | 12,440 um2 | 12,581 um2 | 12,429 um2 |
-| Hold cells | 4,379 (369.0 um2) | 3,969 (308.0 um2) | 4,140 (347.6 um2) |
-| Wire length | 902,831 um | 918,724 um | 944,088 um |
-| Power at the peak workload (TT) | **126.42 mW (goal 126.0, open)** | 138.91 mW | **126.68 mW (goal 126.0, open)** |
-| Static IR drop, VDD | 1.65% (11.6 mV) | 1.54% (10.8 mV) | 1.67% (11.7 mV) |
-| Static IR drop, VSS | 1.38% (9.7 mV) | 1.33% (9.3 mV) | 1.35% (9.4 mV) |
-| Setup slack, SS / TT / FF | +11.0 / +129.1 / +177.8 ps | +6.0 / +119.4 / +161.8 ps | +11.0 / +106.4 / +156.2 ps |
-| Hold slack, SS / TT / FF | +7.2 / +8.1 / +1.9 ps | +21.8 / +13.5 / +2.9 ps | +24.5 / +15.5 / +4.4 ps |
-| clk insertion delay over every sink, SS / TT / FF | 346.2 / 263.3 / 218.8 ps | 340.0 / 258.7 / 216.5 ps | 321.9 / 242.5 / 204.2 ps |
-| clk skew over every sink, SS / TT / FF | 33.2 / 26.9 / 26.8 ps | 29.6 / 26.0 / 27.3 ps | 35.5 / 28.5 / 30.0 ps |
-| Worst distance to a spare flip-flop / spare gate | 22.3 / 21.6 um | 22.3 / 21.8 um | 24.8 / 24.4 um |
-| Global-route usage, M4 / M5 / M6 / M7 | 22.4 / 17.0 / 22.4 / 24.0% | 23.5 / 16.9 / 23.6 / 19.9% | 26.4 / 19.3 / 28.5 / 22.6% |
-| Die over what detailed routing can fill | 0.5% | 0.2% | 0.5% |
+| Cells as placed | 73,211 | 73,226 | 74,331 |
+| SLVT share | 4.1% (3,015 cells) | 4.7% (3,447 cells) | 4.1% (3,081 cells) |
+| Standard-cell area | 12,304 um2 | 12,581 um2 | 12,429 um2 |
+| Hold cells | 4,389 (369.9 um2) | 3,969 (308.0 um2) | 4,140 (347.6 um2) |
+| Wire length | 868,836 um | 918,724 um | 944,088 um |
+| Power at the peak workload (TT) | 124.97 mW (goal 126.0, met) | 138.91 mW | **126.68 mW (goal 126.0, open)** |
+| Static IR drop, VDD | 1.75% (12.3 mV) | 1.54% (10.8 mV) | 1.67% (11.7 mV) |
+| Static IR drop, VSS | 1.83% (12.8 mV) | 1.33% (9.3 mV) | 1.35% (9.4 mV) |
+| Setup slack, SS / TT / FF | +11.0 / +128.6 / +183.1 ps | +6.0 / +119.4 / +161.8 ps | +11.0 / +106.4 / +156.2 ps |
+| Hold slack, SS / TT / FF | +24.6 / +16.0 / +4.9 ps | +21.8 / +13.5 / +2.9 ps | +24.5 / +15.5 / +4.4 ps |
+| clk insertion delay over every sink, SS / TT / FF | 339.6 / 255.8 / 213.0 ps | 340.0 / 258.7 / 216.5 ps | 321.9 / 242.5 / 204.2 ps |
+| clk skew over every sink, SS / TT / FF | 43.5 / 32.7 / 31.2 ps | 29.6 / 26.0 / 27.3 ps | 35.5 / 28.5 / 30.0 ps |
+| Worst distance to a spare flip-flop / spare gate | 22.1 / 21.5 um | 22.3 / 21.8 um | 24.8 / 24.4 um |
+| Global-route usage, M4 / M5 / M6 / M7 | 22.0 / 15.8 / 22.3 / 22.7% | 23.5 / 16.9 / 23.6 / 19.9% | 26.4 / 19.3 / 28.5 / 22.6% |
+| Die over what detailed routing can fill | 0.7% | 0.2% | 0.5% |
 | Pair rate (cycles / pairs x 2) | 1.006 | 1.006 | 1.006 |
 
 The slack is the worst of func and scan_shift at each corner, from each
@@ -131,14 +133,12 @@ standard cells as placed, hold cells and spares included, and the macros.
 The global-route figures are the route stage's last global route, with no
 gcell edge over capacity in any level. The hold cells are counted by `make
 hold-report` on each sign-off run's netlist
-([runs/hold_cells_1_7.txt](runs/hold_cells_1_7.txt),
+([runs/hold_cells_1_8.txt](runs/hold_cells_1_8.txt),
 [runs/hold_cells_1_7_1550.txt](runs/hold_cells_1_7_1550.txt),
 [runs/hold_cells_1_7_compact.txt](runs/hold_cells_1_7_compact.txt)).
 Coverage (99.7% of lines, 99.6% of branches), mutants (96.7%), scan shift
 (17 chains), known state, equivalence, the rtl check, gate simulation, the
-port budgets and signals on M1 to M7 pass in every level. Run U keeps
-1.9 ps of hold at FF, under the ECO's aim of 2.5 ps: the flow read 3.0 ps
-on the same extraction.
+port budgets and signals on M1 to M7 pass in every level.
 
 ## How the levels are built
 
@@ -154,13 +154,14 @@ the spare clusters of its plan and full scan stitched by location.
   channel and the accumulator channel, the register port, configuration
   registers and reset synchronizers beside their pins on the west edge, and
   the drain's control at the east edge beside the result port. The regions
-  are released before the clock tree. The tree's leaves drive up to 32
-  registers at a slew of 55 ps. Before detailed routing each flip-flop above
+  are released before the clock tree. From the floorplan on, placement and
+  every repair price power (`POWER_PRICING`). The tree's leaves drive up to
+  32 registers at a slew of 55 ps. Before detailed routing each flip-flop above
   size 1 goes down to it wherever its paths keep 11 ps of setup. The ECO
   repairs setup to 10 ps, and then
   [flow/power_recovery.tcl](flow/power_recovery.tcl) swaps each cell off the
   clock tree to the next higher threshold voltage wherever every path
-  through it keeps 11 ps, leaving the 1,142 cells on the ports' paths as
+  through it keeps 11 ps, leaving the 1,180 cells on the ports' paths as
   they are. The pins come from `flow/pin_plan.txt`, written from run R's
   final DEF.
 - The 1.55 GHz grade ([flow/grade_1550.mk](flow/grade_1550.mk)) differs only
@@ -229,25 +230,25 @@ may not match. The trial's RTL is not merged.
 
 ## Targets and results
 
-The figures come from the sign-off runs of runs U, V and C23 and from the
+The figures come from the sign-off runs of runs W, V and C23 and from the
 project's own checks on the same layouts (`make signoff-checks`), unless
 the row names another check. The compact derivative's targets are the
 1.47 GHz grade's but for its outline.
 
-| Target | Limit | 1.47 GHz grade (run U) | 1.55 GHz grade (run V) | Compact derivative (run C23) | Status |
+| Target | Limit | 1.47 GHz grade (run W) | 1.55 GHz grade (run V) | Compact derivative (run C23) | Status |
 | --- | --- | --- | --- | --- | --- |
 | Clock | core 0.680 ns (0.645 ns for the 1.55 GHz grade), 250 MHz register port, 200 MHz shift | met in func and scan_shift at SS, TT and FF | the same | the same | closed |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | slack >= 0 | +11.0 ps (aim +10 ps) | +6.0 ps (aim +5 ps) | +11.0 ps (aim +10 ps) | closed |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.9 ps at FF, +7.2 ps at SS | +2.9 ps at FF, +21.8 ps at SS | +4.4 ps at FF, +24.5 ps at SS | closed |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.9 ps at FF, +24.6 ps at SS | +2.9 ps at FF, +21.8 ps at SS | +4.4 ps at FF, +24.5 ps at SS | closed |
 | Port budgets | streams 300 ps, register port 1.6 ns, scan 20% | met | met | met | closed |
-| Core clock insertion delay, every sink | at most 380 ps | 346.2 / 263.3 / 218.8 ps at SS / TT / FF | 340.0 / 258.7 / 216.5 ps | 321.9 / 242.5 / 204.2 ps | closed |
-| Core clock skew, every sink | at most 60 ps | 33.2 / 26.9 / 26.8 ps | 29.6 / 26.0 / 27.3 ps | 35.5 / 28.5 / 30.0 ps | closed |
-| SLVT share | at most 28% of cells | 5.2% (3,787 of 73,186) | 4.7% (3,447 of 73,226) | 4.1% (3,081 of 74,331) | closed |
-| Hold cells | at most 6,300 | 4,379 | 3,969 | 4,140 | closed |
-| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.65% on VDD (11.6 mV), 1.38% on VSS (9.7 mV) at 126.42 mW, estimate | 1.54% on VDD (10.8 mV), 1.33% on VSS (9.3 mV) at 138.91 mW, estimate | 1.67% on VDD (11.7 mV), 1.35% on VSS (9.4 mV) at 126.68 mW, estimate | closed |
-| Power at the peak workload, 1.47 GHz grade and derivative | goal at most 126.0 mW (TT, locked workload, SRAM estimates) | 126.42 mW | not a goal (138.91 mW) | 126.68 mW | **open** (runs U and C23) |
+| Core clock insertion delay, every sink | at most 380 ps | 339.6 / 255.8 / 213.0 ps at SS / TT / FF | 340.0 / 258.7 / 216.5 ps | 321.9 / 242.5 / 204.2 ps | closed |
+| Core clock skew, every sink | at most 60 ps | 43.5 / 32.7 / 31.2 ps | 29.6 / 26.0 / 27.3 ps | 35.5 / 28.5 / 30.0 ps | closed |
+| SLVT share | at most 28% of cells | 4.1% (3,015 of 73,211) | 4.7% (3,447 of 73,226) | 4.1% (3,081 of 74,331) | closed |
+| Hold cells | at most 6,300 | 4,389 | 3,969 | 4,140 | closed |
+| Static IR drop at peak workload | 2.4% per rail (3% at 1.25 times power) | 1.75% on VDD (12.3 mV), 1.83% on VSS (12.8 mV) at 124.97 mW, estimate | 1.54% on VDD (10.8 mV), 1.33% on VSS (9.3 mV) at 138.91 mW, estimate | 1.67% on VDD (11.7 mV), 1.35% on VSS (9.4 mV) at 126.68 mW, estimate | closed |
+| Power at the peak workload, 1.47 GHz grade and derivative | goal at most 126.0 mW (TT, locked workload, SRAM estimates) | 124.97 mW | not a goal (138.91 mW) | 126.68 mW | met in run W, **open** in run C23 |
 | Outline | 325.62 x 217.08 um (70,680 to 70,690 um2); the derivative at most 63,830 um2 | 70,685.6 um2 | 70,685.6 um2 | 63,827.2 um2 | closed |
-| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.3 um and 21.6 um | 22.3 um and 21.8 um | 24.8 um and 24.4 um | closed |
+| Spare cells | every flip-flop within 40 um of a spare flip-flop, every logic cell within 30 um of a spare gate | 22.1 um and 21.5 um | 22.3 um and 21.8 um | 24.8 um and 24.4 um | closed |
 | Pair rate | cycles / (pairs x P) at most 1.05 | 1.006 (44,798 cycles, 22,264 pairs, P = 2) | 1.006 (44,797 cycles) | 1.006 (44,798 cycles) | closed |
 | Routing | M1 to M7 signals, M8 and M9 power | no overflow, no router violation, DRC and LVS pass | the same | the same | closed |
 | Scan | full scan, 17 chains | 18,183 scan flip-flops, 16 chains on clk and one of 73 on reg_clk; shift simulation passes | the same | the same | closed |
@@ -288,27 +289,27 @@ them, and what it takes from each grade.
 
 ## What is open
 
-`signoff/pending` holds two rows, the power goals of the 1.47 GHz grade and
-of the compact derivative, so neither level is signed off. These limits of
-the evidence remain:
+`signoff/pending` holds one row, the compact derivative's power goal, so
+that level is not signed off. These limits of the evidence remain:
 
-- Power. Run U draws 126.42 mW at the peak workload against the goal of
-  126.0 mW, 0.79 mW more than run Qt of release 1.5, most of it in the
-  accumulator's logic and wire (0.56 mW), which the mend does not touch:
-  the new netlist was placed differently. Sizing its flip-flops back down
-  before detailed routing recovered 0.34 mW; sizing them down in the ECO
-  broke hold, and sizing the logic down at global route took every change
-  back (see the run record). Run C23 draws 126.68 mW; sized down the
-  same way (run C24) it drew 126.23 mW but left 18 pins over the slew limit
-  at SS, which the size check does not read, so the derivative keeps its
-  sizes. Its channels and band spread the accumulator's write side and
-  logic out, as in release 1.6. Power and IR drop rest on the
+- Power. Run C23 draws 126.68 mW at the peak workload against the goal of
+  126.0 mW. Sized down before detailed routing (run C24) it drew 126.23 mW
+  but left 18 pins over the slew limit at SS, which the size check does not
+  read, and priced as the 1.47 GHz grade (trial C25) it drew 126.39 mW, so
+  the derivative keeps run C23. Its channels and band spread the
+  accumulator's write side and logic out, as in release 1.6. Run W meets
+  the 1.47 GHz grade's goal by 1.03 mW. Power and IR drop rest on the
   specification's SRAM power estimates (scaled by 1.55 / 1.47 for the fast
   grade) and on the typical-only SRAM views, so they are estimates, and
   paths through the SRAMs are timed on those views with a 10% derate.
+- Priced placement lines the registers up for their leaves, and run W's
+  clock skew at SS is 43.5 ps against run U's 33.2 ps (limit 60 ps); its
+  VSS drop is 1.83% against 1.38%, at a buffer of the tree's upper levels
+  (limit 2.4%).
 - Run Qt (release 1.5), run T (release 1.3) and run C21 (release 1.6) are no
   longer delivered: they carry the register port that performs an access
-  twice across `reg_rst_n` alone. Their records stay in `runs/`.
+  twice across `reg_rst_n` alone. Run U (release 1.7) is replaced by run W.
+  Their records stay in `runs/`.
 - The testbench runs at the rated clocks only. Its register transfers fail
   an access of more than 12 cycles (16 after a reset), which the interface
   allows with clk at 5.000 ns (up to 13 and 19 edges); the access bounds at
@@ -317,22 +318,22 @@ the evidence remain:
   with one reset pin pulsed at a time; with both pulsed the search had not
   ended after 15 million states, so that combination is checked only in
   the power-up reset and in the testbench.
-- `make unit-spread UNIT_ARGS=--check` was not run on the release 1.7
-  layouts; on release 1.6's it failed on six wrapper sides of run C21 and
+- `make unit-spread UNIT_ARGS=--check` was not run on the layouts of
+  releases 1.7 and 1.8; on release 1.6's it failed on six wrapper sides of run C21 and
   six of run Qt, and on 19 units of run T, whose plan the 1.55 GHz grade
   still does not hold.
-- `make layout-correlation` was not run on the release 1.7 layouts. On run
-  Qt the flow read no worst hold end more than 1.67 ps better than sign-off,
-  under the ECO's margin of 2.5 ps.
-- Hold has 1.9 ps of margin at FF in the 1.47 GHz grade, 2.9 ps in the
-  1.55 GHz grade and 4.4 ps in the derivative. In run U the flow
-  read 3.0 ps where sign-off reads 1.9 ps, under the ECO's aim of 2.5 ps. The ECO keeps 2.5 ps on an extraction that equals sign-off's
-  apart from the date line, and 2 ps of that is a choice, not a
-  measurement.
+- `make layout-correlation` was not run on the layouts of releases 1.7 and
+  1.8. On run Qt the flow read no worst hold end more than 1.67 ps better
+  than sign-off, under the ECO's margin of 2.5 ps.
+- Hold has 4.9 ps of margin at FF in the 1.47 GHz grade, 2.9 ps in the
+  1.55 GHz grade and 4.4 ps in the derivative. In run W the flow's per-mode
+  report read 4.89 ps where sign-off reads 4.94 ps. The ECO keeps 2.5 ps on
+  an extraction that equals sign-off's apart from the date line, and 2 ps
+  of that is a choice, not a measurement.
 - The 1.55 GHz grade keeps 1 ps of setup beyond its aim of 5 ps in the
   threshold-voltage recovery; run V ends at +6.0 ps at SS.
 - The grades' ECOs leave `ECO_PORT_CORNERS` off and keep the cells on the
-  ports' paths out of the recovery (1,142 in run U). The ECO loads both
+  ports' paths out of the recovery (1,180 in run W). The ECO loads both
   corners in one session, so each clock's reference pin is chosen once for
   both, where sign-off chooses one a corner.
 - The clock gates' places, copies and subtrees are the tree builder's, and
@@ -373,10 +374,10 @@ synthesis, the layout from the netlist through detailed routing to the final
 views with the floorplan and flow checks, the equivalence of the final
 netlist to the RTL, and the early sign-off run on the placed design, all of
 the 1.47 GHz grade. It ends with a line that counts the passed and failed
-steps. The landing checks (`.ci/run`) on a clean clone of commit afa549f
-with an empty home folder printed `6 passed, 0 failed` in 39 minutes, with
-three sign-off runs sharing the machine, and rebuilt run U's final DEF
-(sha256 5da6e082839d32f1) on the way; later commits change documents and
+steps. The landing checks (`.ci/run`) on a clean clone of commit 267828c
+with an empty home folder printed `6 passed, 0 failed` in 35 minutes, with
+two sign-off runs sharing the machine, and rebuilt run W's final DEF
+(sha256 db8069832e1c451c) on the way; later commits change documents and
 records only. Other targets:
 
 Every target builds the 1.47 GHz grade in `build/`, with `GRADE=1550`
