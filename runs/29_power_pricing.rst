@@ -155,9 +155,18 @@ passed::
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS bislig_sce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Not done
---------
+Open
+----
 
-``make unit-spread UNIT_ARGS=--check``, ``make layout-correlation`` and the
-metal-only ECO's trial were not run on run W. The compact derivative's power
-goal stays open.
+``make unit-spread UNIT_ARGS=--check`` on run W fails on 6 of 72 units,
+the write sides of the coordinate list, map bank 0 and the four weight banks
+(1.4% to 70.3% of their registers in their channels; run Qt failed on six
+wrapper sides as well). ``make layout-correlation`` on run W fails in both
+modes: with each mode's own constraints the flow reads the worst hold end
+``u_probe.g_skid[1].slot_key[73]`` (SI, from ``scan_in[13]``) at SS 2.93 ps
+better than sign-off (33.33 against 30.39 ps), over the ECO's hold margin of
+2.5 ps, and with the layout's own constraints 0.60 ps better; at FF it reads
+no worst hold end more than 0.10 ps better. SS hold binds at 24.57 ps and FF
+at 4.94 ps. Both checks stand in ``signoff/pending``. The metal-only ECO's
+trial was not run on run W. The
+compact derivative's power goal stays open.

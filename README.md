@@ -54,7 +54,10 @@ stalled, and the tile-protocol model checks the same rule
 derivative is not.** Run C23 draws 126.68 mW at the peak workload against
 the goal of 126.0 mW, which stands in `signoff/pending`, so its sign-off run
 ends OPEN on that goal alone, and a release run, whose bars allow nothing
-open, fails on it. Every other target holds at every level.
+open, fails on it. Every other target holds at every level. Two of the
+project's checks outside `make signoff`, the layout correlation and the unit
+spread, fail on run W and stand in `signoff/pending` too (see What is
+open).
 
 - `make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` on a
   fresh clone of 267828c with an empty build folder built run W's final DEF
@@ -289,8 +292,10 @@ them, and what it takes from each grade.
 
 ## What is open
 
-`signoff/pending` holds one row, the compact derivative's power goal, so
-that level is not signed off. These limits of the evidence remain:
+`signoff/pending` holds the compact derivative's power goal, so that level
+is not signed off, and two of the project's own checks that fail on run W,
+the layout correlation and the unit spread (below). These limits of the
+evidence remain:
 
 - Power. Run C23 draws 126.68 mW at the peak workload against the goal of
   126.0 mW. Sized down before detailed routing (run C24) it drew 126.23 mW
@@ -318,13 +323,20 @@ that level is not signed off. These limits of the evidence remain:
   with one reset pin pulsed at a time; with both pulsed the search had not
   ended after 15 million states, so that combination is checked only in
   the power-up reset and in the testbench.
-- `make unit-spread UNIT_ARGS=--check` was not run on the layouts of
-  releases 1.7 and 1.8; on release 1.6's it failed on six wrapper sides of run C21 and
-  six of run Qt, and on 19 units of run T, whose plan the 1.55 GHz grade
-  still does not hold.
-- `make layout-correlation` was not run on the layouts of releases 1.7 and
-  1.8. On run Qt the flow read no worst hold end more than 1.67 ps better
-  than sign-off, under the ECO's margin of 2.5 ps.
+- `make unit-spread UNIT_ARGS=--check` on run W fails on 6 of 72 units,
+  the write sides of the coordinate list, map bank 0 and the four weight
+  banks, of whose registers 1% to 70% stand in the channel that the plan
+  gives them. It was not run on runs V and C23; on release 1.6's layouts it
+  failed on six wrapper sides of run C21 and on 19 units of run T, whose
+  plan the 1.55 GHz grade still does not hold.
+- `make layout-correlation` on run W fails: with each mode's own
+  constraints the flow reads one worst hold end at SS 2.93 ps better than
+  sign-off, over the ECO's hold margin of 2.5 ps
+  (`u_probe.g_skid[1].slot_key[73]` SI from `scan_in[13]`, a port path,
+  30.39 ps at sign-off, where SS hold binds at 24.57 ps), and with the
+  layout's constraints, which
+  the ECO reads, 0.60 ps. At FF, where hold binds, it reads no worst end
+  more than 0.10 ps better. It was not run on runs V and C23.
 - Hold has 4.9 ps of margin at FF in the 1.47 GHz grade, 2.9 ps in the
   1.55 GHz grade and 4.4 ps in the derivative. In run W the flow's per-mode
   report read 4.89 ps where sign-off reads 4.94 ps. The ECO keeps 2.5 ps on
