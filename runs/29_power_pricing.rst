@@ -14,10 +14,9 @@ met. Behind the tree it started from 850 failing ends (worst -210.9 ps, the
 reset synchroniser into an accumulator clock gate) and resized 34,217 cells,
 4,771 of them up. Behind the global routes a single end 2.25 ps short
 (``u_acc_0_0.wdata_q[23]``) had it resize 11,583 cells, 4,390 up, in one
-step::
-
-   [INFO RSZ-0051] Resized 11583 instances: 4390 up, 0 up match, 200 down, 6993 VT
-   [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met.
+step, which sizes every cell together wherever an end fails, most of them on
+paths that met. The layout tool's own lines are in
+``tools/logs/power_pricing.txt``.
 
 Against run Qt, run U's logic and repair buffers drew 0.87 mW more and its
 accumulator with its wrappers 0.56 mW more. ``make unit-wire`` on run U put
@@ -53,7 +52,7 @@ flip-flops stayed LVT and 178 SLVT, against 1,592 and 78 in run U. Trial W2
 lowered W1's setup aim to the 1.55 GHz grade's 5 ps and gained only
 0.11 mW, so the aim of 10 ps stays. Trial W4 gave the tree's repair the same
 option, which judged the miss of 210.9 ps out of reach and made no change
-(``RSZ-9960``, WNS still -210.9 ps), and was stopped.
+(WNS still -210.9 ps), and was stopped.
 
 Trial W3 gives placement and every repair the layout tool's pricing of power:
 the slack beyond a repair's target goes to area and power, and the
