@@ -386,11 +386,12 @@ synthesis, the layout from the netlist through detailed routing to the final
 views with the floorplan and flow checks, the equivalence of the final
 netlist to the RTL, and the early sign-off run on the placed design, all of
 the 1.47 GHz grade. It ends with a line that counts the passed and failed
-steps. The landing checks (`.ci/run`) on a clean clone of commit 267828c
+steps. The landing checks (`.ci/run`) on a clean clone of commit 97c3b24
 with an empty home folder printed `6 passed, 0 failed` in 35 minutes, with
-two sign-off runs sharing the machine, and rebuilt run W's final DEF
-(sha256 db8069832e1c451c) on the way; later commits change documents and
-records only. Other targets:
+a sign-off run sharing the machine, and rebuilt run W's final DEF (sha256
+db8069832e1c451c) on the way; later commits change documents, records,
+log excerpts and `signoff/pending`'s rows of the project's own checks only.
+Other targets:
 
 Every target builds the 1.47 GHz grade in `build/`, with `GRADE=1550`
 the 1.55 GHz grade in `build/1550/`, from its settings in
