@@ -54,8 +54,9 @@ deps:
 
 # Check the two protocol models (outside CI), or only the configurations that MODEL_CONFIGS names, with commas
 MODEL_CONFIGS ?=
+MODEL_THREADS ?=
 model:
-	bash murphi/run.sh $(BUILD)/murphi $(MODEL_CONFIGS)
+	MODEL_THREADS=$(MODEL_THREADS) bash murphi/run.sh $(BUILD)/murphi $(MODEL_CONFIGS)
 
 # Write the SRAM views that sign-off reads, without their placeholder power tables
 MACRO_VIEWS := $(BUILD)/views

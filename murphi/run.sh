@@ -17,8 +17,10 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 # Check one configuration: name, model, threads, the expected failure (words joined by _) or pass, and NAME=VALUE constants.
+# MODEL_THREADS replaces every configuration's thread count. With one thread the search is the same in every run, so a
+# model with several faults always reports the same one first.
 check() {
-  local name=$1 model=$2 threads=$3 expect=$4
+  local name=$1 model=$2 threads=${MODEL_THREADS:-$3} expect=$4
   shift 4
   local source=$build/$name.m
   local log=$build/$name.log

@@ -171,44 +171,46 @@ needs = ["$layout/6_final.def"]
 
 # Faults of the tile protocol model, each switched on in the model's constants
 # These run only at a release, because the clean model check alone takes about 150 s and needs rumur.
+# The search runs on one thread, so that a fault that breaks several properties always reports the same one. On two
+# threads tile_r3_core_reset reported "register access with no request" in one release run of run W.
 [[fault]]
 name = "tile_r3_fault"
 build = "sed -i 's/^  R3_FAULT: false;/  R3_FAULT: true;/' murphi/tile_protocol.m"
-command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
+command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile MODEL_THREADS=1"
 says = "request taken twice"
 release = true
 
 [[fault]]
 name = "tile_reg_reset_clears"
 build = "sed -i 's/^  REG_RESET_CLEARS: false;/  REG_RESET_CLEARS: true;/' murphi/tile_protocol.m"
-command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
+command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile MODEL_THREADS=1"
 says = "request taken twice"
 release = true
 
 [[fault]]
 name = "tile_r3_core_reset"
 build = "sed -i -e 's/^  R3_FAULT: false;/  R3_FAULT: true;/' -e 's/^  PULSE_REG_RST_N: true;/  PULSE_REG_RST_N: false;/' murphi/tile_protocol.m"
-command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
+command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile MODEL_THREADS=1"
 says = "handshake in step after every reset"
 release = true
 
 [[fault]]
 name = "tile_r4_fault"
 build = "sed -i 's/^  R4_FAULT: false;/  R4_FAULT: true;/' murphi/tile_protocol.m"
-command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
+command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile MODEL_THREADS=1"
 says = "header where a data beat was expected"
 release = true
 
 [[fault]]
 name = "tile_reset_return_data"
 build = "sed -i 's/^  RESET_RETURN_DATA: false;/  RESET_RETURN_DATA: true;/' murphi/tile_protocol.m"
-command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
+command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile MODEL_THREADS=1"
 says = "read returned the wrong data"
 release = true
 
 [[fault]]
 name = "tile_start_with_header"
 build = "sed -i 's/^  HEADER_KEEPS_READY: false;/  HEADER_KEEPS_READY: true;/' murphi/tile_protocol.m"
-command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile"
+command = "make --no-print-directory GRADE=compact model MODEL_CONFIGS=tile MODEL_THREADS=1"
 says = "data beat taken outside the load phase"
 release = true
