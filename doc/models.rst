@@ -12,7 +12,8 @@ You run them with ``make model``, which calls ``murphi/run.sh``. The script
 needs the Debian package ``rumur`` and a C compiler. It copies each model
 into ``build/murphi/`` with its constants set for one configuration,
 generates the checker, compiles it with ``cc -O2 -mcx16``, and runs it with
-at most two threads and a limit of 300 s. It prints a progress line every
+at most two threads and a limit of 300 s (``MODEL_THREADS`` sets one count
+for every configuration). It prints a progress line every
 15 s, one ``PASS`` or ``FAIL`` line for each configuration, a ``MODEL PASS``
 or ``MODEL FAIL`` line for each model, and exits non-zero if any
 configuration does not give its expected result. A configuration that holds
