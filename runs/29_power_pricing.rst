@@ -154,6 +154,20 @@ passed::
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS bislig_sce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+A second release run in that clone, at 97c3b24 with the two rows of the
+project's checks added to ``signoff/pending``, failed one model fault while
+the landing checks shared the machine::
+
+   fail tile_r3_core_reset: the command exited with 2 and did not print 'handshake in step after every reset'
+
+The planted model broke two properties, and the search on two threads met
+``register access with no request`` first in that run. The model faults now
+search on one thread (``MODEL_THREADS=1``, d960979), where the planted
+fault reported ``handshake in step after every reset`` in three runs out of
+three, and ``make model`` still passes every configuration. A third release
+run, and a release run of run V with the new fault commands, ended in
+ERROR when the machine's disk filled with trial builds, and judged nothing.
+
 Open
 ----
 

@@ -367,6 +367,10 @@ evidence remain:
   the accumulate loop model, are not listed as faults
   ([checks/README.rst](checks/README.rst) gives the reasons).
 - Four mutant survivors change nothing at the pins (see the run records).
+- The six model faults of every level now run the search on one thread, so
+  that each reports the same property in every run; the release runs of
+  runs V and C23 (release 1.7) ran them on two threads, and were not run
+  again with the new commands.
 - The ID register's revision field still reads 0x01, as the interface
   gives it, so software cannot tell the mended register port from the
   previous one by ID.
