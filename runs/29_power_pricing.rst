@@ -147,8 +147,7 @@ and ``make compare-compact`` passed on run W's abstract
 (``compare_grades_1_8.txt``, ``compare_compact_1_8.txt``).
 
 The release run, ``signoff run signoff/bislig_sce.toml -j 6 --release`` in
-the same clone with the records of the run above (``release_final.txt``),
-passed::
+the same clone at 057e417 with the records of the run above passed::
 
    PASS  faults       16 of 16 items passed, 139 s
    PASS  record       22 of 22 items passed, 0 s
@@ -167,6 +166,11 @@ fault reported ``handshake in step after every reset`` in three runs out of
 three, and ``make model`` still passes every configuration. A third release
 run, and a release run of run V with the new fault commands, ended in
 ERROR when the machine's disk filled with trial builds, and judged nothing.
+The fourth, at d960979, passed (``release_final.txt`` holds its lines)::
+
+   PASS  faults       16 of 16 items passed, 225 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS bislig_sce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Open
 ----

@@ -68,15 +68,13 @@ open).
   ([runs/signoff_final.txt](runs/signoff_final.txt),
   [runs/checks_final.txt](runs/checks_final.txt)).
 - The release run, `signoff run signoff/bislig_sce.toml -j 6 --release` in
-  that clone at 057e417 with the records of this run, ended `SIGNOFF PASS
+  that clone at d960979 with the records of this run, ended `SIGNOFF PASS
   bislig_sce: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
   with `faults 16 of 16 items passed` (the six tile-protocol faults among
-  them) and `record 22 of 22 items passed`
-  ([runs/release_final.txt](runs/release_final.txt)). A second one, at
-  97c3b24, failed the model fault `tile_r3_core_reset`, whose search on two
-  threads met another broken property first; the model faults now search
-  on one thread (see the run record). A release run at d960979, with that
-  change, had not ended when these records were written.
+  them, searched on one thread) and `record 22 of 22 items passed`
+  ([runs/release_final.txt](runs/release_final.txt)). The run record gives
+  the earlier release runs, one of which failed a model fault on two search
+  threads.
 - Runs V and C23 are release 1.7's sign-off runs, each a `make signoff` of
   the same kind: `SIGNOFF PASS bislig_sce_1550: 29 passed` on run V
   (73fa6aee45b8925c), and `SIGNOFF OPEN bislig_sce_compact (not signed
